@@ -1,0 +1,1 @@
+# Norma-WCB reference model
