@@ -1,0 +1,622 @@
+// Combine buffer: line match, allocation, masks and releases
+module wcb_combine (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_enable,
+
+  input  logic         s0_valid,
+  input  logic         s0_fence,
+  input  logic [45:0]  s0_line_addr,
+
+  input  logic         s1_valid,
+  input  logic         s1_fence,
+  input  logic         s1_live,
+  input  logic [45:0]  s1_line_addr,
+
+  input  logic         s2_valid,
+  input  logic         s2_fence,
+  input  logic         s2_write,
+  input  logic [51:4]  s2_addr,
+  input  logic [15:0]  s2_byte_en,
+  input  logic [127:0] s2_data,
+  input  logic [7:0]   s2_domain,
+
+  input  logic         owner_hold,
+  output logic         hold,
+  output logic         fence_retire,
+
+  input  logic         flush_start,
+  input  logic [39:0]  flush_page,
+  output logic         flush_busy,
+
+  input  logic [15:0]  timeout,
+
+  output logic         rel_valid,
+  output logic [4:0]   rel_line,
+  output logic         rel_full,
+  output logic         rel_held,
+  input  logic         rel_pop,
+
+  input  logic         disp_steal,
+  input  logic [4:0]   disp_line,
+  input  logic         disp_read,
+  input  logic [4:0]   disp_read_line,
+  input  logic         disp_half,
+  output logic [63:0]  disp_mask_data,
+  output logic [255:0] disp_line_data,
+  output logic [45:0]  disp_line_addr,
+  output logic [7:0]   disp_line_domain
+);
+
+  localparam int Lines = 32;
+  localparam int Groups = Lines / 8;
+  localparam logic [5:0] Capacity = 6'd30;
+
+  typedef enum logic [1:0] {
+    FlushIdle,
+    FlushClose,
+    FlushDrain
+  } flush_state_t;
+
+  // Line entries, clock gated in groups of eight
+  logic [Lines-1:0] open_q;
+  logic [Lines-1:0] allocated_q;
+  logic [45:0]      entry_addr_q [Lines];
+  logic [7:0]       entry_domain_q [Lines];
+  logic [15:0]      entry_stamp_q [Lines];
+  logic [Groups-1:0] group_enable;
+  logic [Groups-1:0] group_clk;
+
+  // Pipeline state
+  logic [Lines-1:0] s1_hit_q;
+  logic [Lines-1:0] s2_hit_q;
+  logic             s2_hit_any_q;
+  logic             s3_valid_q;
+  logic [4:0]       s3_line_q;
+  logic [1:0]       s3_quarter_q;
+  logic             s3_alloc_q;
+  logic [15:0]      s3_byte_en_q;
+  logic [127:0]     s3_data_q;
+  logic             fwd_valid_q;
+  logic [4:0]       fwd_line_q;
+  logic [63:0]      fwd_mask_q;
+  logic             s4_valid_q;
+  logic [4:0]       s4_line_q;
+  logic             s4_full_q;
+
+  // Age order of open lines, oldest first
+  logic [4:0]       age_q [Lines];
+  logic [5:0]       age_count_q;
+  logic [15:0]      now_q;
+  logic             oldest_valid_q;
+  logic [4:0]       oldest_line_q;
+  logic [15:0]      oldest_stamp_q;
+  logic             timeout_due_q;
+  logic [4:0]       timeout_line_q;
+
+  // Release queue
+  logic [5:0]       rel_q [Lines];
+  logic [5:0]       rel_wr_q;
+  logic [5:0]       rel_rd_q;
+  logic [5:0]       rel_rd_next;
+  logic [5:0]       rel_head_q;
+
+  // Flush
+  flush_state_t     flush_state_q;
+  logic [Lines-1:0] flush_vec_q;
+  logic [5:0]       flush_mark_q;
+
+  logic [39:0]      key_high;
+  logic [Lines-1:0] match;
+  logic [45:0]      s2_line_addr;
+  logic             needs_alloc;
+  logic             any_free;
+  logic [4:0]       alloc_line;
+  logic [4:0]       alloc_pick_q;
+  logic             alloc_pick_valid_q;
+  logic [Lines-1:0] alloc_avail;
+  logic [Lines-1:0] alloc_onehot;
+  logic             alloc_fire;
+  logic             snoop_s0;
+  logic             snoop_s1;
+  logic [4:0]       s2_hit_line;
+  logic [4:0]       s2_line;
+  logic             fence_wait;
+
+  logic [63:0]      mask_rdata;
+  logic [63:0]      mask_base;
+  logic [63:0]      mask_own;
+  logic [63:0]      new_mask;
+  logic [63:0]      line_rdata [4];
+
+  logic             full_close;
+  logic [Lines-1:0] flush_open;
+  logic             flush_close;
+  logic [4:0]       flush_line;
+  logic             flush_pick_valid_q;
+  logic [4:0]       flush_pick_q;
+  logic             oldest_close;
+  logic             timeout_close;
+  logic             close_valid;
+  logic [4:0]       close_line;
+  logic [4:0]       oldest;
+  logic [15:0]      oldest_age;
+
+  logic [Lines-1:0] pos_full;
+  logic [Lines-1:0] pos_flush;
+  logic [Lines-1:0] append_at;
+  logic [4:0]       remove_at;
+  logic [Lines-1:0] age_shift;
+
+  // Lowest set bit as an index, by a tree of pairwise choices
+  function automatic logic [4:0] lowest_index(input logic [Lines-1:0] vector);
+    logic [Lines-1:0] any;
+    logic [4:0]       index [Lines];
+    any = vector;
+    for (int k = 0; k < Lines; k++) begin
+      index[k] = 5'd0;
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int k = 0; k < (Lines >> (level + 1)); k++) begin
+        index[k] = any[2 * k] ? index[2 * k] : (index[2 * k + 1] | 5'(1 << level));
+        any[k] = any[2 * k] | any[2 * k + 1];
+      end
+    end
+    return index[0];
+  endfunction
+
+  // Index of a one-hot vector
+  function automatic logic [4:0] onehot_index(input logic [Lines-1:0] onehot);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int k = 0; k < Lines; k++) begin
+      index = index | ({5{onehot[k]}} & 5'(k));
+    end
+    return index;
+  endfunction
+
+  // Compare the S0 line address with every open line; a flush compares a page
+  assign key_high = flush_start ? flush_page : s0_line_addr[45:6];
+
+  for (genvar k = 0; k < Lines; k++) begin : gen_match
+    assign match[k] = open_q[k] & (entry_addr_q[k][45:6] == key_high)
+                    & (flush_start | (entry_addr_q[k][5:0] == s0_line_addr[5:0]));
+  end
+
+  // Free line for the next allocation, picked a cycle ahead from the lines
+  // that stay free after this cycle's allocation
+  assign alloc_line = alloc_pick_q;
+  assign alloc_avail = ~allocated_q & ~(alloc_fire ? alloc_onehot : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_pick_q <= 5'd0;
+      alloc_pick_valid_q <= 1'b1;
+    end else begin
+      alloc_pick_q <= lowest_index(alloc_avail);
+      alloc_pick_valid_q <= |alloc_avail;
+    end
+  end
+
+  assign any_free = alloc_pick_valid_q;
+  assign alloc_onehot = Lines'(1) << alloc_line;
+  assign s2_line_addr = s2_addr[51:6];
+  assign needs_alloc = s2_write & ~s2_hit_any_q;
+  assign alloc_fire = needs_alloc & ~hold;
+
+  // Allocation snoop for the beats behind; unused when held
+  assign snoop_s0 = needs_alloc & any_free & (s2_line_addr == s0_line_addr);
+  assign snoop_s1 = needs_alloc & any_free & (s2_line_addr == s1_line_addr);
+
+  // Line of the S2 beat
+  assign s2_hit_line = onehot_index(s2_hit_q);
+
+  assign s2_line = s2_hit_any_q ? s2_hit_line : alloc_line;
+
+  // Hold S0 to S2 together
+  assign fence_wait = s2_valid & s2_fence & (age_count_q != 6'd0);
+  assign hold = owner_hold | disp_steal | (needs_alloc & ~any_free) | fence_wait | (flush_state_q == FlushClose);
+  assign fence_retire = s2_valid & s2_fence & ~hold;
+
+  // Hit vectors of S1 and S2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_hit_q <= '0;
+      s2_hit_q <= '0;
+      s2_hit_any_q <= 1'b0;
+    end else if (!hold) begin
+      if (s0_valid && !s0_fence) begin
+        s1_hit_q <= match | (snoop_s0 ? alloc_onehot : '0);
+      end else begin
+        s1_hit_q <= '0;
+      end
+      if (s1_valid && !s1_fence) begin
+        s2_hit_q <= s1_hit_q | (snoop_s1 ? alloc_onehot : '0);
+        s2_hit_any_q <= (|s1_hit_q) | snoop_s1;
+      end else begin
+        s2_hit_q <= '0;
+        s2_hit_any_q <= 1'b0;
+      end
+    end
+  end
+
+  // S3 and S4 always advance; a hold leaves a bubble in S3
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid_q <= 1'b0;
+      fwd_valid_q <= 1'b0;
+      s4_valid_q <= 1'b0;
+      s4_full_q <= 1'b0;
+    end else begin
+      s3_valid_q <= s2_write & ~hold;
+      fwd_valid_q <= s3_valid_q;
+      s4_valid_q <= s3_valid_q;
+      s4_full_q <= s3_valid_q & (&new_mask);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      s3_line_q <= s2_line;
+      s3_quarter_q <= s2_addr[5:4];
+      s3_alloc_q <= ~s2_hit_any_q;
+      s3_byte_en_q <= s2_byte_en;
+      s3_data_q <= s2_data;
+    end
+    fwd_line_q <= s3_line_q;
+    fwd_mask_q <= new_mask;
+    s4_line_q <= s3_line_q;
+  end
+
+  // New mask: zero for a new line, else the word read at S2, or the mask the
+  // beat ahead wrote at that same edge, which the macro cannot return
+  assign mask_base = s3_alloc_q ? 64'd0 : ((fwd_valid_q && fwd_line_q == s3_line_q) ? fwd_mask_q : mask_rdata);
+  assign mask_own = {48'd0, s3_byte_en_q} << {s3_quarter_q, 4'd0};
+  assign new_mask = mask_base | mask_own;
+
+  // Mask macro: one byte mask per line; the dispatch takes the read port for a cycle
+  wcb_line_ram u_line_mask (
+    .clk   (clk),
+    .ren   (disp_steal | s2_write),
+    .raddr (disp_steal ? {1'b0, disp_line} : {1'b0, s2_line}),
+    .rdata (mask_rdata),
+    .wen   (s3_valid_q),
+    .waddr ({1'b0, s3_line_q}),
+    .wdata (new_mask),
+    .wmask ({64{1'b1}})
+  );
+
+  // Data macros: word w of a line in macro w mod 4 at {line, w div 4}
+  wcb_line_ram u_line_data0 (
+    .clk   (clk),
+    .ren   (disp_read),
+    .raddr ({disp_read_line, disp_half}),
+    .rdata (line_rdata[0]),
+    .wen   (s3_valid_q & ~s3_quarter_q[0]),
+    .waddr ({s3_line_q, s3_quarter_q[1]}),
+    .wdata (s3_data_q[63:0]),
+    .wmask (byte_mask(s3_byte_en_q[7:0]))
+  );
+
+  wcb_line_ram u_line_data1 (
+    .clk   (clk),
+    .ren   (disp_read),
+    .raddr ({disp_read_line, disp_half}),
+    .rdata (line_rdata[1]),
+    .wen   (s3_valid_q & ~s3_quarter_q[0]),
+    .waddr ({s3_line_q, s3_quarter_q[1]}),
+    .wdata (s3_data_q[127:64]),
+    .wmask (byte_mask(s3_byte_en_q[15:8]))
+  );
+
+  wcb_line_ram u_line_data2 (
+    .clk   (clk),
+    .ren   (disp_read),
+    .raddr ({disp_read_line, disp_half}),
+    .rdata (line_rdata[2]),
+    .wen   (s3_valid_q & s3_quarter_q[0]),
+    .waddr ({s3_line_q, s3_quarter_q[1]}),
+    .wdata (s3_data_q[63:0]),
+    .wmask (byte_mask(s3_byte_en_q[7:0]))
+  );
+
+  wcb_line_ram u_line_data3 (
+    .clk   (clk),
+    .ren   (disp_read),
+    .raddr ({disp_read_line, disp_half}),
+    .rdata (line_rdata[3]),
+    .wen   (s3_valid_q & s3_quarter_q[0]),
+    .waddr ({s3_line_q, s3_quarter_q[1]}),
+    .wdata (s3_data_q[127:64]),
+    .wmask (byte_mask(s3_byte_en_q[15:8]))
+  );
+
+  function automatic logic [63:0] byte_mask(input logic [7:0] enable);
+    for (int b = 0; b < 8; b++) begin
+      byte_mask[8*b +: 8] = {8{enable[b]}};
+    end
+  endfunction
+
+  assign disp_mask_data = mask_rdata;
+  assign disp_line_data = {line_rdata[3], line_rdata[2], line_rdata[1], line_rdata[0]};
+  assign disp_line_addr = entry_addr_q[disp_line];
+  assign disp_line_domain = entry_domain_q[disp_line];
+
+  // Close one line a cycle: full, flush, fence, capacity, timeout
+  assign oldest = age_q[0];
+  assign full_close = s4_valid_q & s4_full_q & open_q[s4_line_q];
+  assign flush_open = flush_vec_q & open_q;
+  assign flush_close = (flush_state_q == FlushClose) & flush_pick_valid_q & flush_open[flush_line];
+  assign oldest_close = fence_wait | (age_count_q >= Capacity);
+  assign timeout_close = timeout_due_q & (age_count_q != 6'd0) & (timeout_line_q == oldest);
+  assign close_valid = full_close | flush_close | oldest_close | timeout_close;
+
+  // The flush takes a line picked in the cycle before, so it closes a line at
+  // least every second cycle while S0 to S2 are held
+  assign flush_line = flush_pick_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pick_valid_q <= 1'b0;
+      flush_pick_q <= 5'd0;
+    end else begin
+      flush_pick_valid_q <= |flush_open;
+      flush_pick_q <= lowest_index(flush_open);
+    end
+  end
+
+  always_comb begin
+    if (full_close) begin
+      close_line = s4_line_q;
+    end else if (flush_close) begin
+      close_line = flush_line;
+    end else begin
+      close_line = oldest;
+    end
+  end
+
+  // Timeout of the oldest line in two register stages: its stamp, then the
+  // age compare; the age is counted modulo 2^16
+  assign oldest_age = now_q - oldest_stamp_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_q <= 16'd0;
+      oldest_valid_q <= 1'b0;
+      oldest_line_q <= 5'd0;
+      oldest_stamp_q <= 16'd0;
+      timeout_due_q <= 1'b0;
+      timeout_line_q <= 5'd0;
+    end else begin
+      now_q <= now_q + 16'd1;
+      oldest_valid_q <= age_count_q != 6'd0;
+      oldest_line_q <= oldest;
+      oldest_stamp_q <= entry_stamp_q[oldest];
+      timeout_due_q <= oldest_valid_q & (timeout != 16'd0) & (oldest_age > timeout);
+      timeout_line_q <= oldest_line_q;
+    end
+  end
+
+  // Remove the closed line from the age order and append the new one; the
+  // position of each close source is found from registers, since a compare
+  // with the selected close line would be too deep for one cycle
+  for (genvar p = 0; p < Lines; p++) begin : gen_age_position
+    assign pos_full[p] = (6'(p) < age_count_q) & (age_q[p] == s4_line_q);
+    assign pos_flush[p] = (6'(p) < age_count_q) & (age_q[p] == flush_line);
+  end
+
+  // Entries at and above the removed one move down; the removed position is
+  // encoded per source and compared with each position
+  always_comb begin
+    if (full_close) begin
+      remove_at = onehot_index(pos_full);
+    end else if (flush_close) begin
+      remove_at = onehot_index(pos_flush);
+    end else begin
+      remove_at = 5'd0;
+    end
+  end
+
+  for (genvar p = 0; p < Lines; p++) begin : gen_age_shift
+    assign age_shift[p] = close_valid & (remove_at <= 5'(p));
+  end
+
+  // Append position: the count, or one below it when a line closes, decoded
+  // from the count register alone
+  for (genvar p = 0; p < Lines; p++) begin : gen_age_append
+    assign append_at[p] = close_valid ? (age_count_q == 6'(p + 1)) : (age_count_q == 6'(p));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < Lines; p++) begin
+      if (alloc_fire && append_at[p]) begin
+        age_q[p] <= alloc_line;
+      end else if (age_shift[p] && p < Lines - 1) begin
+        age_q[p] <= age_q[(p + 1) % Lines];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_count_q <= 6'd0;
+    end else begin
+      case ({alloc_fire, close_valid})
+        2'b10: begin
+          age_count_q <= age_count_q + 6'd1;
+        end
+        2'b01: begin
+          age_count_q <= age_count_q - 6'd1;
+        end
+        default: begin
+          age_count_q <= age_count_q;
+        end
+      endcase
+    end
+  end
+
+  // Release queue of closed lines, in close order
+  // The queue head is kept in a register, away from the read mux
+  assign rel_valid = rel_wr_q != rel_rd_q;
+  assign rel_line = rel_head_q[5:1];
+  assign rel_full = rel_head_q[0];
+  assign rel_rd_next = rel_rd_q + {5'd0, rel_pop};
+
+  always_ff @(posedge clk) begin
+    if (rel_wr_q == rel_rd_next) begin
+      rel_head_q <= {close_line, full_close};
+    end else begin
+      rel_head_q <= rel_q[rel_rd_next[4:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_wr_q <= 6'd0;
+      rel_rd_q <= 6'd0;
+    end else begin
+      if (close_valid) begin
+        rel_wr_q <= rel_wr_q + 6'd1;
+      end
+      if (rel_pop) begin
+        rel_rd_q <= rel_rd_q + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      rel_q[rel_wr_q[4:0]] <= {close_line, full_close};
+    end
+  end
+
+  // A beat in S1 to S3 that holds the head line delays its dispatch
+  assign rel_held = (s1_valid & ~s1_fence & s1_live & s1_hit_q[rel_line])
+                  | (s2_write & s2_hit_q[rel_line])
+                  | (s3_valid_q & (s3_line_q == rel_line));
+
+  // Flush: snapshot the lines of a page, close them under hold, then wait for
+  // every line closed up to then to be dispatched
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_state_q <= FlushIdle;
+      flush_vec_q <= '0;
+      flush_mark_q <= 6'd0;
+    end else if (flush_start) begin
+      flush_state_q <= FlushClose;
+      flush_vec_q <= flush_vec_q | match;
+    end else begin
+      case (flush_state_q)
+        FlushClose: begin
+          if (!(|flush_open)) begin
+            flush_state_q <= FlushDrain;
+            flush_vec_q <= '0;
+            flush_mark_q <= rel_wr_q;
+          end
+        end
+        FlushDrain: begin
+          if (rel_rd_q == flush_mark_q) begin
+            flush_state_q <= FlushIdle;
+          end
+        end
+        default: begin
+          flush_state_q <= FlushIdle;
+        end
+      endcase
+    end
+  end
+
+  assign flush_busy = flush_state_q != FlushIdle;
+
+  // Entry groups
+  for (genvar g = 0; g < Groups; g++) begin : gen_group
+    logic [7:0] group_alloc;
+    logic [7:0] group_close;
+    logic [7:0] group_free;
+
+    for (genvar i = 0; i < 8; i++) begin : gen_bits
+      assign group_alloc[i] = alloc_fire & (alloc_line == 5'(8 * g + i));
+      assign group_close[i] = close_valid & (close_line == 5'(8 * g + i));
+      assign group_free[i] = rel_pop & (rel_line == 5'(8 * g + i));
+    end
+
+    assign group_enable[g] = ~rst_n | (|group_alloc) | (|group_close) | (|group_free);
+
+    wcb_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (group_enable[g]),
+      .scan_enable (scan_enable),
+      .gclk        (group_clk[g])
+    );
+
+    for (genvar i = 0; i < 8; i++) begin : gen_entry
+      logic        open_bit_q;
+      logic        allocated_bit_q;
+      logic [45:0] addr_q;
+      logic [7:0]  domain_q;
+      logic [15:0] stamp_q;
+
+      always_ff @(posedge group_clk[g]) begin
+        if (!rst_n) begin
+          open_bit_q <= 1'b0;
+          allocated_bit_q <= 1'b0;
+        end else if (group_alloc[i]) begin
+          open_bit_q <= 1'b1;
+          allocated_bit_q <= 1'b1;
+        end else begin
+          if (group_close[i]) begin
+            open_bit_q <= 1'b0;
+          end
+          if (group_free[i]) begin
+            allocated_bit_q <= 1'b0;
+          end
+        end
+      end
+
+      always_ff @(posedge group_clk[g]) begin
+        if (group_alloc[i]) begin
+          addr_q <= s2_line_addr;
+          domain_q <= s2_domain;
+          stamp_q <= now_q;
+        end
+      end
+
+      assign open_q[8 * g + i] = open_bit_q;
+      assign allocated_q[8 * g + i] = allocated_bit_q;
+      assign entry_addr_q[8 * g + i] = addr_q;
+      assign entry_domain_q[8 * g + i] = domain_q;
+      assign entry_stamp_q[8 * g + i] = stamp_q;
+    end
+  end
+
+  // Checks; addresses change only at allocation, so a new line whose address
+  // no open line holds keeps at most one open line per address
+  logic [Lines-1:0] holders;
+  assign holders = ((s1_valid & ~s1_fence & s1_live) ? s1_hit_q : '0)
+                 | (s2_write ? s2_hit_q : '0)
+                 | (s3_valid_q ? (Lines'(1) << s3_line_q) : '0);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((s1_hit_q & (s1_hit_q - 1'b1)) == '0)
+        else $error("S1 hit vector not one-hot");
+      assert ((s2_hit_q & (s2_hit_q - 1'b1)) == '0)
+        else $error("S2 hit vector not one-hot");
+      assert (!(disp_steal && s2_write && !hold))
+        else $error("two reads of the mask macro in one cycle");
+      assert (!(disp_read && holders[disp_read_line]))
+        else $error("dispatch read of a line with a holder in S1 to S3");
+      assert (!(disp_steal && holders[disp_line]))
+        else $error("dispatch mask read of a line with a holder in S1 to S3");
+      assert (!(alloc_fire && !any_free))
+        else $error("allocation without a free line");
+      assert (!(close_valid && !open_q[close_line]))
+        else $error("close of a line that is not open");
+      for (int k = 0; k < Lines; k++) begin
+        assert (!(alloc_fire && open_q[k] && entry_addr_q[k] == s2_line_addr))
+          else $error("two open lines hold one line address");
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,36 @@
+// NoC read-return pass-through
+module wcb_passthrough (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [511:0] in_data,
+  input  logic [15:0]  in_ctrl,
+  output logic [511:0] out_data,
+  output logic [15:0]  out_ctrl
+);
+
+  logic [511:0] stage1_data;
+  logic [15:0]  stage1_ctrl;
+  logic [511:0] stage2_data;
+  logic [15:0]  stage2_ctrl;
+
+  // Data stages, no reset
+  always_ff @(posedge clk) begin
+    stage1_data <= in_data;
+    stage2_data <= stage1_data;
+  end
+
+  // Control stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_ctrl <= '0;
+      stage2_ctrl <= '0;
+    end else begin
+      stage1_ctrl <= in_ctrl;
+      stage2_ctrl <= stage1_ctrl;
+    end
+  end
+
+  assign out_data = stage2_data;
+  assign out_ctrl = stage2_ctrl;
+
+endmodule
