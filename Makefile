@@ -1,0 +1,3 @@
+# Norma-WCB
+
+include flow/flow.mk

@@ -1,0 +1,75 @@
+# Norma-WCB OpenROAD-flow-scripts settings
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = norma_wcb
+export DESIGN_NICKNAME = norma_wcb
+export FLOW_VARIANT ?= base
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_ROOT)/flow/sources.mk
+
+# Sources
+export VERILOG_FILES ?= $(FLOW_RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
+
+# Libraries
+# LVT gives the flip-flops and clock buffers, SLVT is for critical paths.
+# The RVT buffer view is loaded for timing only, since the SDC drives every
+# input from BUFx4_ASAP7_75t_R; no RVT cell is placed.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x64.lib \
+                         $(LIB_DIR)/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                        $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                        $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export GDS_ALLOW_EMPTY = fake.*
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1
+
+# Synthesis
+# The stock adder map uses FAx1 and HAxp5, which are slower here than the
+# gates that ABC picks. Flip-flops keep their module names for the
+# floorplan's instance queries. DFFHQx4 (no scan twin) is excluded on the
+# make command line, because the platform overwrites DONT_USE_CELLS.
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 52
+export DIE_ASPECT_RATIO = 1.6
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/regions.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# Signals stay on M1 to M7, with M1 used for cell pins only; the router
+# starts at M2 as the platform does. M8 and M9 carry power alone.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

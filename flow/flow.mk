@@ -1,0 +1,101 @@
+# Implementation flow on OpenROAD-flow-scripts
+
+include flow/sources.mk
+
+PYTHON_EXE ?= python3
+
+FLOW_WORK ?= build/norma_wcb
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/norma_wcb/base
+VERILOG_FILES ?= $(FLOW_RTL_FILES)
+FLOW_SDC = constraints/func.sdc constraints/environment.sdc
+FLOW_SETTINGS = flow/config.mk flow/sources.mk
+
+# Exclude cells on the command line
+# The platform's config.mk overwrites DONT_USE_CELLS. DFFHQx4 has no scan
+# twin, and the RVT cells are loaded only to drive the ports in the SDC.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: synth floorplan place cts route final check-floorplan FORCE
+
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
+
+# Stage inputs
+# Each .in stamp holds a hash of the stage's input files and is rewritten
+# only when that hash changes. Synthesis passes on a hash of its netlist, so
+# a change that leaves the netlist alone stops there.
+$(FLOW_STAMPS)/synth.in: FORCE
+	@scripts/stamp.sh $@ $(VERILOG_FILES) $(FLOW_SDC) $(FLOW_SETTINGS) flow/synth.tcl -- $(FLOW_DONT_USE)
+
+$(FLOW_STAMPS)/floorplan.in: $(FLOW_STAMPS)/synth.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/synth.out $(FLOW_SETTINGS) \
+		flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
+
+$(FLOW_STAMPS)/place.in: $(FLOW_STAMPS)/floorplan.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/floorplan.in
+
+$(FLOW_STAMPS)/cts.in: $(FLOW_STAMPS)/place.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/place.in flow/post_cts.tcl
+
+$(FLOW_STAMPS)/route.in: $(FLOW_STAMPS)/cts.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/cts.in
+
+$(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/route.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/final_rc.tcl
+
+# Stages
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.in
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@scripts/stamp.sh $(FLOW_STAMPS)/synth.out $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc
+	ln -sfn results/asap7/norma_wcb/base/1_2_yosys.v $(FLOW_WORK)/synth.v
+	touch $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.in
+	$(ORFS) do-floorplan
+	ln -sfn results/asap7/norma_wcb/base/2_floorplan.odb $(FLOW_WORK)/floorplan.odb
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.in
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+	ln -sfn results/asap7/norma_wcb/base/3_4_place_resized.odb $(FLOW_WORK)/placed.odb
+	touch $@
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.in
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	ln -sfn results/asap7/norma_wcb/base/4_cts.odb $(FLOW_WORK)/cts.odb
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.in
+	$(ORFS) do-route
+	ln -sfn results/asap7/norma_wcb/base/5_route.odb $(FLOW_WORK)/routed.odb
+	touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.in
+	$(ORFS) do-finish
+	ln -sfn results/asap7/norma_wcb/base/6_final.odb $(FLOW_WORK)/final.odb
+	ln -sfn results/asap7/norma_wcb/base/6_final.gds $(FLOW_WORK)/final.gds
+	touch $@
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_STAMPS)/place.done
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+		--floorplan $(FLOW_WORK)/floorplan.odb --placed $(FLOW_WORK)/placed.odb --config flow/config.mk
+
+# Picture of the placed design
+FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_64x64.lef)
+
+runs/placed.png: $(FLOW_STAMPS)/place.done scripts/layout_image.py
+	ODB=$(FLOW_WORK)/placed.odb DEF=$(FLOW_WORK)/placed.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/placed.def $@ $(FLOW_LEFS)

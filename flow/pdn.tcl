@@ -1,0 +1,36 @@
+# Power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M9 straps
+# Power stays on M1, M2, M8 and M9. The M9 pitch plus a strap's width is
+# less than a line memory's width, so every macro lies under a VDD and a VSS
+# strap.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 0.4 -pitch 6.48 -offset 1.62 -extend_to_core_ring
+
+# M8 straps between rails
+# M8 runs parallel to the rails, so a strap over a rail would block the via
+# stacks from M9 to every rail under it. Each strap therefore sits midway
+# between two rails (an odd multiple of 0.135 um from the core edge) and is
+# narrow enough to clear the stack landings on both.
+add_pdn_stripe -grid core -layer M8 -nets VDD -width 0.12 -pitch 6.48 -offset 1.755 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M8 -nets VSS -width 0.12 -pitch 6.48 -offset 4.995 -extend_to_core_ring
+
+# Join rails and straps by via stacks
+# Two cuts at 0.114 um per level keep the V6 to V8 arrays legal and leave
+# most M3 to M7 tracks under a strap free.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -max_rows 1 -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Reach the memories' M4 pins from the M9 straps that cross them
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+    -cells {fakeram_256x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2 -max_rows 2 -cut_pitch 0.114

@@ -1,0 +1,37 @@
+#!/bin/sh
+# Content stamp
+#
+# stamp.sh OUT FILE... [-- WORD...] writes the hash of the files (names and
+# contents) and words to OUT, and rewrites OUT only when the hash changes, so
+# that make redoes a stage on a change of content and never on a date alone.
+set -eu
+out=$1
+shift
+
+# Check the inputs before hashing them
+for name in "$@"; do
+    [ "$name" = "--" ] && break
+    if [ ! -f "$name" ]; then
+        echo "stamp.sh: missing input $name" >&2
+        exit 1
+    fi
+done
+
+# Hash names, contents and words
+contents() {
+    while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+        printf '%s\n' "$1"
+        cat "$1"
+        shift
+    done
+    [ $# -gt 0 ] && shift
+    printf '%s\n' "$@"
+}
+hash=$(contents "$@" | sha256sum | cut -d' ' -f1)
+
+# Rewrite the stamp only on a change
+mkdir -p "$(dirname "$out")"
+if [ ! -f "$out" ] || [ "$(cat "$out")" != "$hash" ]; then
+    echo "$hash" >"$out"
+    echo "stamp: $(basename "$out") changed"
+fi
