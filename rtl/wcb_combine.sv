@@ -455,8 +455,8 @@ module wcb_combine (
     end
   end
 
-  // Release queue of closed lines, in close order
-  // The queue head is kept in a register, away from the read mux
+  // Release queue of closed lines, in close order; the head is kept in a
+  // register, away from the read mux
   assign rel_valid = rel_wr_q != rel_rd_q;
   assign rel_line = rel_head_q[5:1];
   assign rel_full = rel_head_q[0];

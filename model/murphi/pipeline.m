@@ -148,7 +148,7 @@ var
   cfg_issued: Id;
   cfg_resets: 0..CFG_RESETS;
 
-  -- set when the environment stops offering work, to check that the pipeline drains
+  -- Set when the environment stops offering work, to check that the pipeline drains
   draining: boolean;
 
   -- checking state
