@@ -59,6 +59,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/post_resize.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -43,7 +43,7 @@ $(FLOW_STAMPS)/floorplan.in: $(FLOW_STAMPS)/synth.done FORCE
 		flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
 
 $(FLOW_STAMPS)/place.in: $(FLOW_STAMPS)/floorplan.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/floorplan.in
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/floorplan.in flow/post_resize.tcl
 
 $(FLOW_STAMPS)/cts.in: $(FLOW_STAMPS)/place.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/place.in flow/post_cts.tcl

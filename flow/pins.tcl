@@ -122,8 +122,10 @@ proc place_side {edge groups main} {
 
 # West edge: test and scan, ingress, clocks and resets, control, key
 set scan_test [port_bits {scan_in test_mode scan_enable}]
-set ingress [port_bits {in_valid in_ready in_fence in_req_id in_domain in_byte_en in_addr in_data}]
-set clocks_resets [port_bits {core_clk core_rst_n cfg_clk cfg_rst_n}]
+# The core reset sits beside in_ready, because in_ready is gated by it
+# through one gate and the two port budgets leave 65 ps for that path.
+set ingress [port_bits {in_valid core_rst_n in_ready in_fence in_req_id in_domain in_byte_en in_addr in_data}]
+set clocks_resets [port_bits {core_clk cfg_clk cfg_rst_n}]
 set control [port_bits {axil_awvalid axil_awready axil_awaddr axil_wvalid axil_wready axil_wdata axil_wstrb
     axil_bvalid axil_bready axil_bresp axil_arvalid axil_arready axil_araddr axil_rvalid axil_rready axil_rdata axil_rresp}]
 set key [port_bits {key_load key_value}]
