@@ -1,3 +1,51 @@
 # Norma-WCB
 
+SIGNOFF_CONFIG = signoff/norma_wcb.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: all ci lock model model-test unit function function-full early check-placed signoff
+
+all: place
+
 include flow/flow.mk
+
+# CI: function, model tests and the flow through global placement
+ci: lock model-test function place check-floorplan check-placed early
+	@echo "ci: every step passed"
+
+lock:
+	signoff lock
+
+# Murphi models, outside CI
+model:
+	model/murphi/run.sh
+
+# Python reference model
+model-test:
+	python3 -m pytest model/tests -q
+
+# Unit benches of the units
+unit:
+	tests/unit/run_engine_tb.sh
+	tests/unit/run_core_tb.sh
+
+# Bench, design rules and mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# Coverage as well, from RTL freeze on
+function-full:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_full -j $(SIGNOFF_CORES)
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/placed.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# Unconstrained endpoints, unmatched constraints, macros and supplies
+check-placed: place
+	DB=$(FLOW_WORK)/placed.odb SDC=constraints/func.sdc OUT=build/check_placed \
+		openroad -no_init -no_splash -exit -threads 4 scripts/check_placed.tcl
+
+# Whole sign-off on the final layout
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

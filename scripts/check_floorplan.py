@@ -267,8 +267,11 @@ def scan_pin(inst, names):
 def check_scan(block, expected):
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential() and scan_pin(inst, ("SI",))]
     if not flops:
-        report("scan chains", not expected,
-               "not stitched (no scan flip-flop); " + ("scan is expected" if expected else "not judged until scan is expected (--expect-scan)"))
+        if expected:
+            report("scan chains", False, "not stitched (no scan flip-flop), and scan is expected")
+        else:
+            print("check_floorplan: SKIP scan chains: not stitched yet (no scan flip-flop), so chain count and balance are not judged; "
+                  "--expect-scan judges them", flush=True)
         return
 
     # Trace each chain from its scan_in port to its scan_out port
