@@ -1,0 +1,24 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+SS with the aging derate, read with placement parasitics and ideal clocks, and
+rests on the typical-only macro views, so every slack here is an estimate.
+Global-route overflow is from a global route of the placed database, which is
+not kept.
+
+============  ========================  ==========  ==========  =========  ==========  =====  ================
+Run           Stage reached             WNS (ps)    TNS (ps)    Hold (ps)  Overflow    DRC    Cell area (um2)
+============  ========================  ==========  ==========  =========  ==========  =====  ================
+engine-alone  detailed placement        +318.4      0           --         --          --     1,418
+place-1       global placement          -347.5      -9,089      +2.5       --          --     --
+place-2       global placement          -56.1       -217        +2.6       0           --     11,309
+place-4       global placement          -44.5       -792        +2.5       --          --     --
+============  ========================  ==========  ==========  =========  ==========  =====  ================
+
+Records:
+
+- ``engine_alone.rst``: the MAC engine alone at aged SS, which decided two
+  rounds a cycle.
+- ``placement.rst``: the first placements of the whole block, which decided
+  the engine count, the reset retiming and the position of the reset pin.

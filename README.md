@@ -1,0 +1,71 @@
+# Norma-WCB
+
+Norma-WCB is the ownership-checked DMA write combiner of the accelerator's
+trusted-device host port. It checks each decrypted write beat against an
+attested ownership table of 512 pages, merges the beats that pass into 64-byte
+lines in a 32-line buffer, computes a 64-bit keyed MAC on the Ascon-p
+permutation over each released line, and sends the line east in two 256-bit
+beats. A 528-bit NoC read-return bus crosses the block south to north through
+two register stages. The block is hardened flat on ASAP7 at 1.06 GHz (943 ps)
+under a 10-year aging grade, with two fakeram_256x64 and five
+fakeregfile_64x64 macros and four MAC engines.
+
+<img src="runs/placed.png" width="480" alt="Placed norma_wcb">
+
+The picture is the placed database of run `place-4` (global placement and
+placement repair, no clock tree yet).
+
+The design is **not signed off**. It is placed on its floorplan, and the clock
+tree, routing, GDS and the whole `signoff` run are still to come. Every open
+item stands in `signoff/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 943 ps at SS, 5% OCV and 5% aging | WNS -44.5 ps, TNS -792 ps at placement, ideal clocks (estimate, typical-only macro views) | `place-4` |
+| Hold | 8 ps uncertainty, FF and SS | +2.5 ps at placement, ideal clocks (estimate) | `place-4` |
+| Throughput | 3.2 B/cycle per engine | 12.8 B/cycle with 4 engines, 3.2 per engine | bench `test=workload` |
+| Engines | 4 to 6, placed count nearest 50,000 | 4 (85,694 placed instances; 5 engines synthesize to 78,254 cells) | `synth-4`, `synth-5` |
+| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,079 | `synth-4` |
+| Starting utilization | 52% | 52.1% at floorplan | `place-4` |
+| Outline | 1.6:1, north and south long | 196.02 x 122.58 um (1.599:1) | `place-4` |
+| SLVT share | at most 28% of instances | 20.2% at placement | `place-4` |
+| Max transition | 70 ps data, 45 ps clock | not measured yet (no clock tree) | |
+| Static IR drop | 2% per rail | not run yet | |
+| Clock wires | trunks on M6 and M7 only | not built yet | |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.4% branches | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` |
+
+The runs are listed in `runs/README.rst`.
+
+## Using the repository
+
+The test command, which CI runs, is
+
+    make ci
+
+It checks the locked limits, runs the Python model tests, runs the bench,
+design rules and mutants under `signoff`, takes the block through synthesis,
+floorplan and global placement, holds the placed database to the floorplan and
+constraint targets, and runs `signoff --early` on it. `make model` runs the
+Murphi models (outside CI), `make unit` the unit benches, and `make signoff`
+the whole flow and sign-off.
+
+Tools that the project needs:
+
+- `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS signs
+  the block off.
+- OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), OpenROAD and
+  Yosys with the slang frontend.
+- Verilator 5 for the benches, and rumur for `make model`.
+- Python 3 with `pytest` and `ascon` (the model tests import the latter to
+  cross-check the permutation).
+
+## Documents
+
+- `doc/plan.rst`: the specification of the implementation, with floorplan,
+  clocking, budgets and sizing.
+- `doc/interface.rst`: ports, registers and behaviour, which the bench is
+  written from.
+- `doc/design_review.rst`: the review findings and what covers each.
