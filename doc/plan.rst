@@ -1,0 +1,305 @@
+Norma-WCB implementation plan
+=============================
+
+Norma-WCB is the host-side write combiner of the confidential-computing
+accelerator, one per trusted-device port. It takes decrypted DMA write beats
+from the IDE block on its west edge, checks each beat against an attested
+ownership table, merges the beats that pass into 64-byte lines, computes a
+64-bit keyed MAC over each released line and sends the line east in two beats.
+A 528-bit NoC read-return bus crosses the block from south to north through two
+register stages. The ports and registers are specified in ``doc/interface.rst``.
+This page is the specification of the implementation: units, pipeline,
+memories, clocks, timing budgets, floorplan, power and test.
+
+The block is hardened flat as one level, ``norma_wcb``, on ASAP7 at 1.06 GHz
+(943 ps) under the 10-year aging grade.
+
+Units
+-----
+
+======================  ================================================================  ============
+Unit                    Function                                                          Cells
+======================  ================================================================  ============
+``wcb_ingress``         S0 register, 2-entry skid buffer, malformed check, fence hold     2,161
+``wcb_owner``           Table lookup and verdict, commands, reset sweep, drop log         4,696
+``wcb_combine``         32-line CAM, allocation, mask update, releases, line memories     14,215
+``wcb_dispatch``        Reads a released line into the next engine                        543
+``wcb_mac_engine``      Keyed sponge on Ascon-p, two rounds a cycle, own line buffer      9,180 each
+``wcb_egress``          End of the merge chain, two-line queue, beat serializer           4,466
+``wcb_passthrough``     Two register stages, 528 bits                                     2,147
+``wcb_csr``             AXI4-Lite slave, registers, counters                              3,399
+``wcb_key``             Key register and the scan unlock flag                             702
+======================  ================================================================  ============
+
+The cell counts are from the synthesis of run ``synth-4`` (``runs/placement.rst``),
+with 69,079 cells in all. Wrappers
+(``wcb_table_ram``, ``wcb_line_ram``, ``wcb_clock_gate``) hold the memories and
+the clock gate cell.
+
+Ingress pipeline
+----------------
+
+A beat moves through five stages after it is taken at the port:
+
+#. S0 registers the beat. The set index ``in_addr[19:12]`` is presented to both
+   table memories, and the line address ``in_addr[51:6]`` is compared with all
+   open lines.
+#. S1 holds the table words. The two tag compares, the domain compare, the
+   sub-page bit select and the parity check are done in this cycle, and the
+   verdict is registered at S2.
+#. S2 takes the line that the beat hit, or opens the lowest free line. The mask
+   word of the line is read.
+#. S3 writes the two line-data memories of the beat's quarter with byte masks,
+   and writes the new mask word.
+#. S4 releases the line when the new mask is all ones.
+
+S0, S1 and S2 stall together. S3 and S4 never stall, so a stall puts a bubble
+into S3. A stall is caused by a table access of a command or the reset sweep,
+by a partial release that reads the mask memory, by an S2 beat that needs a
+line when none is free, and by a fence in S2.
+
+Line selection
+~~~~~~~~~~~~~~
+
+Each beat in S1 and S2 carries a registered 32-bit hit vector. The S0 compare
+sees the open lines at the start of the cycle. When the S2 beat opens line k in
+a cycle, every beat in S0 and S1 with the same line address gets bit k set in
+the vector that it registers at the end of that cycle, whether it moves or is
+held. A beat therefore sees every line opened after its own compare, however
+the pipeline stalls.
+
+A release closes the line's CAM entry in the cycle that it is decided. Beats
+that already hold the line keep it and write it. A beat held in S0 compares
+again in every cycle, so it does not take a line that closed while it waited.
+There is no match against older beats by address, because such a match can
+steer a younger beat into a line that has already closed. The hit vector is
+at most one-hot, and an assertion checks it.
+
+A closed line is read for dispatch only when no beat in S1, S2 or S3 holds it.
+No beat can join a closed line, so this wait ends.
+
+Mask update
+~~~~~~~~~~~
+
+The S2 beat reads the line's mask word in every cycle that it waits in S2. At
+S3 the new mask is the word that was read, ORed with the beat's byte enables
+in its quarter. When the beat ahead wrote the same line's mask at the edge that
+ended S2, its new mask is used in place of the word read, because the memory
+does not return a word written at the same edge. An opening beat starts from
+zero and writes the whole word, so stale bits of the previous line are cleared.
+
+Releases
+~~~~~~~~
+
+At most one line closes per cycle. A closed line is pushed into a 32-entry
+release queue with a flag that says whether it was full. Lines are read out of
+the queue in order, and that order is the egress order. A full line is
+dispatched with an all-ones mask and no mask read. Any other line reads its
+mask once, after its last writer, which stops S0 to S2 for that cycle. The open
+lines are kept in allocation order, so the oldest open line is always known
+for a capacity or timeout release.
+
+Commands and revocation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The control side raises a request level with the command's operands, the core
+side executes it and raises an acknowledge level, and each side drops its level
+when it sees the other. A revocation clears the table entry, drops the beats of
+the page in S1 and S2 as revoked, closes every open line of the page and
+completes when the last of those lines has left the release queue. A table
+write flushes both the old and the new page in the same way before it writes
+the new entry.
+
+MAC engines
+-----------
+
+Each engine holds one line and a 320-bit Ascon state and computes two rounds a
+cycle. A line arrives in two halves on the line read bus. The engine absorbs
+the first block in the cycle after the first half, and each 12-round
+permutation takes 6 cycles, so the tag is ready 19 cycles after the first half
+and is handed to egress in the 20th. The engine accepts the next line's first
+half in that same cycle. The period of an engine is therefore 20 cycles, and
+ENGINES engines sustain 64 * ENGINES / 20 = 3.2 * ENGINES bytes a cycle. With 5
+engines this is 16 B/cycle, which is one ingress beat a cycle.
+
+The engine outputs are merged by a one-hot AND-OR chain that runs through the
+engine tiles to the egress queue, so each tile boundary carries one 694-bit
+bus. Dispatch is round-robin, so engines finish in dispatch order, and egress
+drains them in the same order.
+
+Memories
+--------
+
+=================================  ====================  ============  ==================================
+Instance                           Macro                 Size (um)     Use
+=================================  ====================  ============  ==================================
+``u_owner/u_table_way0``           fakeram_256x64        16.72 x 42.0  Way 0, 256 sets
+``u_owner/u_table_way1``           fakeram_256x64        16.72 x 42.0  Way 1, 256 sets
+``u_combine/u_line_data0`` to 3    fakeregfile_64x64     8.36 x 28.0   Word w of a line in memory w mod 4
+``u_combine/u_line_mask``          fakeregfile_64x64     8.36 x 28.0   Byte mask of each line
+=================================  ====================  ============  ==================================
+
+Each macro sits behind a wrapper with the project's own simulation model in
+``rtl/models``. The platform's fakeregfile model has the wrong ports and its
+fakeram model ORs writes. The macros have typical timing views only, so their
+timing carries a 10% derate, and every figure that rests on them is an
+estimate.
+
+Clocks
+------
+
+``core_clk`` clocks every register but the control registers of ``wcb_csr``,
+which are on ``cfg_clk``. ``cfg_clk`` is ``core_clk`` divided by 2 outside the
+block with rising edges aligned, so the two are timed together, and a path
+between them is a single-cycle ``core_clk`` path. The ``cfg_clk`` tree is built
+to the insertion delay of the ``core_clk`` tree. Clock gates (``wcb_clock_gate``,
+an ICG whose test enable is ``scan_enable``) gate each engine, each group of 8
+CAM entries, each egress queue entry and the control register bank. Synthesis
+adds clock gates for the remaining registers with enables.
+
+Every clock net above the leaf buffers is routed on M6 and M7 with double width
+and double spacing, and only leaf nets use lower layers. The macros hang on the
+register tree.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) with cell delays derated late by 1.10 and
+early by 0.95 (5% on-chip variation plus 5% aging) and net delays by 5%, with
+28 ps of setup uncertainty. Hold is checked at FF (fresh, 5% both ways) and at
+SS (aged) with 8 ps of uncertainty. The maximum transition is 70 ps on data
+and 45 ps on clock pins.
+
+=================================================  =========================================
+Path                                               Budget at SS
+=================================================  =========================================
+Register to register, ``core_clk``                  943 - 28 = 915 ps
+Ingress port to S0                                 943 - 28 - 380 = 535 ps
+Egress register to port                            943 - 28 - 470 = 445 ps
+Pass-through port to stage 1, stage 2 to port      943 - 28 - 425 = 490 ps
+Key sideband to the key register                   943 - 28 - 470 = 445 ps
+AXI4-Lite port to register, register to port       1886 - 28 - 940 = 918 ps
+Table read, compares and verdict (S1)              915 ps less the macro's 240 ps clock to output
+=================================================  =========================================
+
+Floorplan
+---------
+
+The outline is sized from the first synthesis. The cells take 9,556 um2 and the
+macros 2,575 um2, so 52% starting utilization needs a core of 23,345 um2. At
+1.6:1 with north and south long and a margin of 1.08 um (four rows) this gives
+a die of 196.02 x 122.58 um and a core from (1.08, 1.08) to (194.94, 121.50).
+``flow/floorplan.tcl`` computes these numbers from the netlist, so they follow
+the design until the outline is frozen.
+
+The data flow runs west to east and the pass-through crosses it south to
+north:
+
+==============================  ===============  ==================================================
+Region                          Place            Content
+==============================  ===============  ==================================================
+Ingress and ownership           west fifth       S0 to S2, the two table ways, CSR and key
+Combine                         0.2 W to 0.42 W  CAM, line control, the five line memories
+MAC                             0.42 W to 0.86 W the four engines
+Egress                          0.86 W to W      end of the merge chain, queue, output registers
+Pass-through                    south and north  stage 1 along the south edge, stage 2 along the north
+==============================  ===============  ==================================================
+
+The two table ways are stacked in one column 17.98 um from the west edge with
+their pins facing west, and way 0 is mirrored so that both read buses face the
+28 um channel between them, where the tag compare sits. The five line
+memories stand in two columns at x = 53.57 and 75.17 um with their pins facing
+west. Every macro keeps 4 um from the north and south core edges, so that the
+four rows of a pass-through stage run unbroken. The pass-through registers are
+held in fences along the south and north edges. The other regions are not
+fenced, and the placer is left to keep them in order.
+
+==========  =====  ========  ===========
+Edge        Pins   Layers    Pitch (um)
+==========  =====  ========  ===========
+West        480    M4, M6    0.144
+East        431    M4, M6    0.192
+South       528    M5        0.336
+North       528    M5        0.336
+==========  =====  ========  ===========
+
+Pass-through bit i leaves the north edge at the x at which it enters the south
+edge. ``core_rst_n`` sits beside ``in_ready``, because ``in_ready`` is gated by
+it through one gate, and the two port budgets leave 65 ps for that path.
+
+Power
+-----
+
+The grid has M1 and M2 rails and M8 and M9 straps joined by via stacks, and
+reaches the macros through M9 crossings. Signals are routed on M1 to M7. The
+static IR drop budget is 2% of the supply on each rail at the typical corner,
+with 3 mW for each fakeram_256x64 and 2 mW for each fakeregfile_64x64.
+
+Test
+----
+
+Every flip-flop but the key register and the scan unlock flag is a scan
+flip-flop. Sixteen scan chains are stitched by location after global
+placement, balanced within one flip-flop, with a lockup latch wherever a chain
+passes between ``cfg_clk`` and ``core_clk`` registers. The engine registers
+form segments of their own whose outputs are forced to zero until the unlock
+flag is set (``doc/interface.rst``, Test mode).
+
+Sizing
+------
+
+ENGINES sets the size of the block and its line rate, and it is set to the
+value whose placed count comes nearest 50,000 instances.
+
+=======  =================  ================  ================
+ENGINES  Synthesized cells  Placed instances  Line rate
+=======  =================  ================  ================
+4        69,079             85,694            12.8 B/cycle
+5        78,254             not placed        16.0 B/cycle
+=======  =================  ================  ================
+
+Four engines are nearest, so ``ENGINES = 4``. Placement adds about 16,600
+instances to the synthesized netlist: port buffers, slew repair of the wide
+buses and taps. The planned 50,000 rests on estimates that were about 1.4
+times low for the engines and twice for the ingress units. The engine alone
+meets two rounds a cycle at aged SS with 318 ps to spare
+(``runs/engine_alone.rst``), so it is the engine of record.
+
+Verification
+------------
+
+The reference model in ``model/`` (Ascon-p, the line MAC and the combine
+rules) is tested with pytest and cross-checks the permutation against the
+``ascon`` package. Two Murphi models check the protocol before the RTL:
+``model/murphi/protocol.m`` the messages between requester, table, buffer,
+command handshake and egress, and ``model/murphi/pipeline.m`` the pipeline cycle
+by cycle. ``make model`` runs both, each in under two minutes on four threads.
+
+The top-level bench ``tb/norma_wcb_tb.sv`` was written from
+``doc/interface.rst`` by an engineer who did not write the RTL. It has its own
+scoreboard and MAC model, and its runs are:
+
+==================  ================================================================
+Run                 Content
+==================  ================================================================
+``workload``        Sustained full-line streams, ``FIGURE line_bytes_per_cycle``
+``timeout``         Partial lines and timeout, expiry swept over a same-line beat
+``capacity``        More than 30 open partial lines
+``fence``           Fences between streams
+``revoke``          Revocation and table writes in mid-traffic
+``drops``           Every drop reason, drop log and counters
+``backpressure``    Long egress back-pressure and key changes
+``resets``          Each reset alone and both, at minimum length, mid-traffic
+``testmode``        Test-mode entry with idle engines
+``random``          Mixed random traffic
+==================  ================================================================
+
+Pass-through latency, reset gating of the ready and valid outputs and payload
+stability are checked in every run. The unit benches in ``tests/unit`` test the
+engines, the CSR and the ingress pipeline alone.
+
+The design is not at RTL freeze. The model leaves out byte enables within a
+quarter, the malformed, parity and sub-page verdicts, the skid buffer, the
+reset sweep and more than one outstanding command, and the message model
+checks one table set with one byte a line. These are covered by the Python
+model and the bench only.
