@@ -195,15 +195,15 @@ the design until the outline is frozen.
 The data flow runs west to east and the pass-through crosses it south to
 north:
 
-==============================  ===============  ==================================================
-Region                          Place            Content
-==============================  ===============  ==================================================
-Ingress and ownership           west fifth       S0 to S2, the two table ways, CSR and key
-Combine                         0.2 W to 0.42 W  CAM, line control, the five line memories
-MAC                             0.42 W to 0.86 W the four engines
-Egress                          0.86 W to W      end of the merge chain, queue, output registers
-Pass-through                    south and north  stage 1 along the south edge, stage 2 along the north
-==============================  ===============  ==================================================
+======================  =================  ======================================================
+Region                  Place              Content
+======================  =================  ======================================================
+Ingress and ownership   west fifth         S0 to S2, the two table ways, CSR and key
+Combine                 0.2 W to 0.42 W    CAM, line control, the five line memories
+MAC                     0.42 W to 0.86 W   the four engines
+Egress                  0.86 W to W        end of the merge chain, queue, output registers
+Pass-through            south and north    stage 1 along the south edge, stage 2 along the north
+======================  =================  ======================================================
 
 The two table ways are stacked in one column 17.98 um from the west edge with
 their pins facing west, and way 0 is mirrored so that both read buses face the
