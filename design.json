@@ -35,6 +35,7 @@
       "+test=fence",
       "+test=revoke",
       "+test=drops",
+      "+test=flush",
       "+test=backpressure",
       "+test=resets",
       "+test=testmode",

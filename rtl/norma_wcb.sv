@@ -284,7 +284,8 @@ module norma_wcb #(
     .disp_mask_data   (disp_mask_data),
     .disp_line_data   (disp_line_data),
     .disp_line_addr   (disp_line_addr),
-    .disp_line_domain (disp_line_domain)
+    .disp_line_domain (disp_line_domain),
+    .ev_line_out      (ev_line_out)
   );
 
   // Dispatch to the engines

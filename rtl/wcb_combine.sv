@@ -45,7 +45,9 @@ module wcb_combine (
   output logic [63:0]  disp_mask_data,
   output logic [255:0] disp_line_data,
   output logic [45:0]  disp_line_addr,
-  output logic [7:0]   disp_line_domain
+  output logic [7:0]   disp_line_domain,
+
+  input  logic         ev_line_out
 );
 
   localparam int Lines = 32;
@@ -82,7 +84,7 @@ module wcb_combine (
   logic [63:0]      fwd_mask_q;
   logic             s4_valid_q;
   logic [4:0]       s4_line_q;
-  logic             s4_full_q;
+  logic             full_close_q;
 
   // Age order of open lines, oldest first
   logic [4:0]       age_q [Lines];
@@ -103,8 +105,12 @@ module wcb_combine (
 
   // Flush
   flush_state_t     flush_state_q;
+  logic             flush_compare_q;
+  logic             key_select_q;
+  logic [39:0]      flush_key_q;
   logic [Lines-1:0] flush_vec_q;
   logic [5:0]       flush_mark_q;
+  logic [5:0]       out_count_q;
 
   logic [39:0]      key_high;
   logic [Lines-1:0] match;
@@ -119,7 +125,7 @@ module wcb_combine (
   logic             alloc_fire;
   logic             snoop_s0;
   logic             snoop_s1;
-  logic [4:0]       s2_hit_line;
+  logic [4:0]       s2_hit_line_q;
   logic [4:0]       s2_line;
   logic             fence_wait;
 
@@ -131,21 +137,26 @@ module wcb_combine (
 
   logic             full_close;
   logic [Lines-1:0] flush_open;
+  logic [Lines-1:0] flush_candidates;
   logic             flush_close;
   logic [4:0]       flush_line;
   logic             flush_pick_valid_q;
   logic [4:0]       flush_pick_q;
   logic             oldest_close;
   logic             timeout_close;
+  logic             other_close;
   logic             close_valid;
   logic [4:0]       close_line;
+  logic [Lines-1:0] close_onehot;
+  logic             s3_line_stays_open;
   logic [4:0]       oldest;
   logic [15:0]      oldest_age;
 
   logic [Lines-1:0] pos_full;
   logic [Lines-1:0] pos_flush;
+  logic [Lines-1:0] above_full;
+  logic [Lines-1:0] above_flush;
   logic [Lines-1:0] append_at;
-  logic [4:0]       remove_at;
   logic [Lines-1:0] age_shift;
 
   // Lowest set bit as an index, by a tree of pairwise choices
@@ -165,6 +176,21 @@ module wcb_combine (
     return index[0];
   endfunction
 
+  // Set every bit at and above the lowest set bit, in five OR levels
+  function automatic logic [Lines-1:0] prefix_or(input logic [Lines-1:0] vector);
+    logic [Lines-1:0] spread;
+    spread = vector;
+    for (int shift = 1; shift < Lines; shift = shift * 2) begin
+      spread = spread | (spread << shift);
+    end
+    return spread;
+  endfunction
+
+  // One-hot vector of a line index
+  function automatic logic [Lines-1:0] decode(input logic [4:0] index);
+    return Lines'(1) << index;
+  endfunction
+
   // Index of a one-hot vector
   function automatic logic [4:0] onehot_index(input logic [Lines-1:0] onehot);
     logic [4:0] index;
@@ -175,12 +201,39 @@ module wcb_combine (
     return index;
   endfunction
 
+  // Register the flush request of the owner for the compare in the next cycle
+  // The key select is a copy of the request register, kept apart so that
+  // its fanout to the 40 key bits stays off the flush state logic.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_compare_q <= 1'b0;
+    end else begin
+      flush_compare_q <= flush_start;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_select_q <= 1'b0;
+    end else begin
+      key_select_q <= flush_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_start) begin
+      flush_key_q <= flush_page;
+    end
+  end
+
   // Compare the S0 line address with every open line; a flush compares a page
-  assign key_high = flush_start ? flush_page : s0_line_addr[45:6];
+  assign key_high = key_select_q ? flush_key_q : s0_line_addr[45:6];
 
   for (genvar k = 0; k < Lines; k++) begin : gen_match
     assign match[k] = open_q[k] & (entry_addr_q[k][45:6] == key_high)
-                    & (flush_start | (entry_addr_q[k][5:0] == s0_line_addr[5:0]));
+                    & (key_select_q | (entry_addr_q[k][5:0] == s0_line_addr[5:0]));
   end
 
   // Free line for the next allocation, picked a cycle ahead from the lines
@@ -199,7 +252,7 @@ module wcb_combine (
   end
 
   assign any_free = alloc_pick_valid_q;
-  assign alloc_onehot = Lines'(1) << alloc_line;
+  assign alloc_onehot = decode(alloc_line);
   assign s2_line_addr = s2_addr[51:6];
   assign needs_alloc = s2_write & ~s2_hit_any_q;
   assign alloc_fire = needs_alloc & ~hold;
@@ -208,10 +261,8 @@ module wcb_combine (
   assign snoop_s0 = needs_alloc & any_free & (s2_line_addr == s0_line_addr);
   assign snoop_s1 = needs_alloc & any_free & (s2_line_addr == s1_line_addr);
 
-  // Line of the S2 beat
-  assign s2_hit_line = onehot_index(s2_hit_q);
-
-  assign s2_line = s2_hit_any_q ? s2_hit_line : alloc_line;
+  // Line of the S2 beat; the index of its hit is registered with the hit vector
+  assign s2_line = s2_hit_any_q ? s2_hit_line_q : alloc_line;
 
   // Hold S0 to S2 together
   assign fence_wait = s2_valid & s2_fence & (age_count_q != 6'd0);
@@ -224,6 +275,7 @@ module wcb_combine (
       s1_hit_q <= '0;
       s2_hit_q <= '0;
       s2_hit_any_q <= 1'b0;
+      s2_hit_line_q <= 5'd0;
     end else if (!hold) begin
       if (s0_valid && !s0_fence) begin
         s1_hit_q <= match | (snoop_s0 ? alloc_onehot : '0);
@@ -233,36 +285,41 @@ module wcb_combine (
       if (s1_valid && !s1_fence) begin
         s2_hit_q <= s1_hit_q | (snoop_s1 ? alloc_onehot : '0);
         s2_hit_any_q <= (|s1_hit_q) | snoop_s1;
+        s2_hit_line_q <= onehot_index(s1_hit_q) | (snoop_s1 ? alloc_line : 5'd0);
       end else begin
         s2_hit_q <= '0;
         s2_hit_any_q <= 1'b0;
+        s2_hit_line_q <= 5'd0;
       end
     end
   end
 
   // S3 and S4 always advance; a hold leaves a bubble in S3
+  // The S4 full close is decided here from the S3 write, so that S4 closes
+  // from a register. It needs the line still open after this cycle's close.
+  assign s3_line_stays_open = open_q[s3_line_q] & ~close_onehot[s3_line_q];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid_q <= 1'b0;
       fwd_valid_q <= 1'b0;
       s4_valid_q <= 1'b0;
-      s4_full_q <= 1'b0;
+      full_close_q <= 1'b0;
     end else begin
       s3_valid_q <= s2_write & ~hold;
       fwd_valid_q <= s3_valid_q;
       s4_valid_q <= s3_valid_q;
-      s4_full_q <= s3_valid_q & (&new_mask);
+      full_close_q <= s3_valid_q & (&new_mask) & s3_line_stays_open;
     end
   end
 
+  // Load the S3 fields in every cycle; a bubble leaves them unused
   always_ff @(posedge clk) begin
-    if (!hold) begin
-      s3_line_q <= s2_line;
-      s3_quarter_q <= s2_addr[5:4];
-      s3_alloc_q <= ~s2_hit_any_q;
-      s3_byte_en_q <= s2_byte_en;
-      s3_data_q <= s2_data;
-    end
+    s3_line_q <= s2_line;
+    s3_quarter_q <= s2_addr[5:4];
+    s3_alloc_q <= ~s2_hit_any_q;
+    s3_byte_en_q <= s2_byte_en;
+    s3_data_q <= s2_data;
     fwd_line_q <= s3_line_q;
     fwd_mask_q <= new_mask;
     s4_line_q <= s3_line_q;
@@ -275,10 +332,11 @@ module wcb_combine (
   assign new_mask = mask_base | mask_own;
 
   // Mask macro: one byte mask per line; the dispatch takes the read port for a cycle
+  // An allocating beat reads nothing, since its new mask starts from zero.
   wcb_line_ram u_line_mask (
     .clk   (clk),
-    .ren   (disp_steal | s2_write),
-    .raddr (disp_steal ? {1'b0, disp_line} : {1'b0, s2_line}),
+    .ren   (disp_steal | (s2_write & s2_hit_any_q)),
+    .raddr (disp_steal ? {1'b0, disp_line} : {1'b0, s2_hit_line_q}),
     .rdata (mask_rdata),
     .wen   (s3_valid_q),
     .waddr ({1'b0, s3_line_q}),
@@ -343,27 +401,18 @@ module wcb_combine (
   assign disp_line_domain = entry_domain_q[disp_line];
 
   // Close one line a cycle: full, flush, fence, capacity, timeout
+  // Every source comes from registers: the full close from S3, the flush
+  // line from a pick made in the cycle before among the lines that this
+  // cycle's close leaves open.
   assign oldest = age_q[0];
-  assign full_close = s4_valid_q & s4_full_q & open_q[s4_line_q];
+  assign full_close = full_close_q;
   assign flush_open = flush_vec_q & open_q;
-  assign flush_close = (flush_state_q == FlushClose) & flush_pick_valid_q & flush_open[flush_line];
+  assign flush_line = flush_pick_q;
+  assign flush_close = (flush_state_q == FlushClose) & flush_pick_valid_q & ~full_close;
   assign oldest_close = fence_wait | (age_count_q >= Capacity);
   assign timeout_close = timeout_due_q & (age_count_q != 6'd0) & (timeout_line_q == oldest);
+  assign other_close = ~full_close & ~flush_close & (oldest_close | timeout_close);
   assign close_valid = full_close | flush_close | oldest_close | timeout_close;
-
-  // The flush takes a line picked in the cycle before, so it closes a line at
-  // least every second cycle while S0 to S2 are held
-  assign flush_line = flush_pick_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_pick_valid_q <= 1'b0;
-      flush_pick_q <= 5'd0;
-    end else begin
-      flush_pick_valid_q <= |flush_open;
-      flush_pick_q <= lowest_index(flush_open);
-    end
-  end
 
   always_comb begin
     if (full_close) begin
@@ -372,6 +421,23 @@ module wcb_combine (
       close_line = flush_line;
     end else begin
       close_line = oldest;
+    end
+  end
+
+  assign close_onehot = ({Lines{full_close}} & decode(s4_line_q))
+                      | ({Lines{flush_close}} & decode(flush_line))
+                      | ({Lines{other_close}} & decode(oldest));
+
+  // Pick the next flush line
+  assign flush_candidates = flush_open & ~close_onehot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pick_valid_q <= 1'b0;
+      flush_pick_q <= 5'd0;
+    end else begin
+      flush_pick_valid_q <= |flush_candidates;
+      flush_pick_q <= lowest_index(flush_candidates);
     end
   end
 
@@ -397,28 +463,20 @@ module wcb_combine (
     end
   end
 
-  // Remove the closed line from the age order and append the new one; the
-  // position of each close source is found from registers, since a compare
-  // with the selected close line would be too deep for one cycle
+  // Remove the closed line from the age order and append the new one
+  // Each close source finds its line's position from registers, and the
+  // entries at and above it move down, which a prefix OR of the position
+  // marks.
   for (genvar p = 0; p < Lines; p++) begin : gen_age_position
     assign pos_full[p] = (6'(p) < age_count_q) & (age_q[p] == s4_line_q);
     assign pos_flush[p] = (6'(p) < age_count_q) & (age_q[p] == flush_line);
   end
 
-  // Entries at and above the removed one move down; the removed position is
-  // encoded per source and compared with each position
-  always_comb begin
-    if (full_close) begin
-      remove_at = onehot_index(pos_full);
-    end else if (flush_close) begin
-      remove_at = onehot_index(pos_flush);
-    end else begin
-      remove_at = 5'd0;
-    end
-  end
+  assign above_full = prefix_or(pos_full);
+  assign above_flush = prefix_or(pos_flush);
 
   for (genvar p = 0; p < Lines; p++) begin : gen_age_shift
-    assign age_shift[p] = close_valid & (remove_at <= 5'(p));
+    assign age_shift[p] = (full_close & above_full[p]) | (flush_close & above_flush[p]) | other_close;
   end
 
   // Append position: the count, or one below it when a line closes, decoded
@@ -495,14 +553,27 @@ module wcb_combine (
                   | (s2_write & s2_hit_q[rel_line])
                   | (s3_valid_q & (s3_line_q == rel_line));
 
+  // Count the lines that left egress
+  // Lines leave egress in release order, so the push count of the release
+  // queue at the end of a flush is reached by this count when the last line
+  // released up to then has left. At most 32 lines in the buffer, one per
+  // engine and three in egress are in flight, so six bits never wrap past it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_count_q <= 6'd0;
+    end else if (ev_line_out) begin
+      out_count_q <= out_count_q + 6'd1;
+    end
+  end
+
   // Flush: snapshot the lines of a page, close them under hold, then wait for
-  // every line closed up to then to be dispatched
+  // every line closed up to then to leave egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_state_q <= FlushIdle;
       flush_vec_q <= '0;
       flush_mark_q <= 6'd0;
-    end else if (flush_start) begin
+    end else if (flush_compare_q) begin
       flush_state_q <= FlushClose;
       flush_vec_q <= flush_vec_q | match;
     end else begin
@@ -515,7 +586,7 @@ module wcb_combine (
           end
         end
         FlushDrain: begin
-          if (rel_rd_q == flush_mark_q) begin
+          if (out_count_q == flush_mark_q) begin
             flush_state_q <= FlushIdle;
           end
         end
@@ -536,11 +607,18 @@ module wcb_combine (
 
     for (genvar i = 0; i < 8; i++) begin : gen_bits
       assign group_alloc[i] = alloc_fire & (alloc_line == 5'(8 * g + i));
-      assign group_close[i] = close_valid & (close_line == 5'(8 * g + i));
+      assign group_close[i] = close_onehot[8 * g + i];
       assign group_free[i] = rel_pop & (rel_line == 5'(8 * g + i));
     end
 
-    assign group_enable[g] = ~rst_n | (|group_alloc) | (|group_close) | (|group_free);
+    // Open the group clock for any source that may change an entry; the
+    // entries keep their value when no update is selected
+    assign group_enable[g] = ~rst_n
+                           | (needs_alloc & (alloc_line[4:3] == 2'(g)))
+                           | (full_close_q & (s4_line_q[4:3] == 2'(g)))
+                           | ((flush_state_q == FlushClose) & flush_pick_valid_q & (flush_pick_q[4:3] == 2'(g)))
+                           | ((oldest_close | timeout_due_q) & (oldest[4:3] == 2'(g)))
+                           | (rel_pop & (rel_line[4:3] == 2'(g)));
 
     wcb_clock_gate u_clock_gate (
       .clk         (clk),

@@ -34,6 +34,8 @@ module wcb_ingress (
   logic                 ready_q;
   logic                 fence_block_q;
   logic [1:0]           skid_count_q;
+  logic                 skid_write_q;
+  logic                 skid_read_q;
   logic [BeatWidth-1:0] skid_q [2];
   logic                 s0_valid_q;
   logic [BeatWidth-1:0] s0_q;
@@ -67,12 +69,20 @@ module wcb_ingress (
       ready_q <= 1'b0;
       fence_block_q <= 1'b0;
       skid_count_q <= 2'd0;
+      skid_write_q <= 1'b0;
+      skid_read_q <= 1'b0;
       s0_valid_q <= 1'b0;
       ev_beat <= 1'b0;
     end else begin
       ready_q <= core_ready & ~fence_block_next & (skid_count_next != 2'd2);
       fence_block_q <= fence_block_next;
       skid_count_q <= skid_count_next;
+      if (skid_push) begin
+        skid_write_q <= ~skid_write_q;
+      end
+      if (skid_pop) begin
+        skid_read_q <= ~skid_read_q;
+      end
       if (s0_free) begin
         s0_valid_q <= (skid_count_q != 2'd0) | accept;
       end
@@ -81,25 +91,21 @@ module wcb_ingress (
   end
 
   // Skid entries
+  // The free entry at the write pointer takes the port fields in every ready
+  // cycle, so that in_valid and the hold reach only the pointers. An entry
+  // counts once the push moves the pointer past it.
   always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      skid_q[0] <= skid_q[1];
-    end
-    if (skid_push) begin
-      if (skid_count_q - {1'b0, skid_pop} == 2'd0) begin
-        skid_q[0] <= beat_in;
-      end else begin
-        skid_q[1] <= beat_in;
-      end
+    if (ready_q) begin
+      skid_q[skid_write_q] <= beat_in;
     end
   end
 
-  // S0 register
+  // S0 register, loaded when free; s0_valid says whether it holds a beat
   always_ff @(posedge clk) begin
     if (s0_free) begin
       if (skid_count_q != 2'd0) begin
-        s0_q <= skid_q[0];
-      end else if (accept) begin
+        s0_q <= skid_q[skid_read_q];
+      end else begin
         s0_q <= beat_in;
       end
     end

@@ -96,8 +96,6 @@ module wcb_owner (
   logic        way_q;
   logic [31:0] tag_q;
   logic [24:0] body_q;
-  logic        old_valid_q;
-  logic [31:0] old_tag_q;
 
   // S1 and S2 beat registers
   logic         s1_valid_q;
@@ -135,6 +133,11 @@ module wcb_owner (
   logic         domain_ok;
   logic [15:0]  bitmap;
   logic         subpage_ok;
+  logic [2:0]   table_reason;
+  logic [2:0]   s1_table_reason;
+  logic         s1_fresh_q;
+  logic [2:0]   s1_table_reason_q;
+  logic         reread;
   logic [2:0]   s1_reason;
 
   logic [63:0]  read_word;
@@ -145,6 +148,10 @@ module wcb_owner (
   logic         mark_new;
   logic         marking;
   logic         s1_marked;
+  logic         guard_q;
+  logic         guard_old_q;
+  logic [31:0]  guard_tag_old_q;
+  logic         s1_guarded;
   logic         s2_marked;
 
   logic         drop_fire;
@@ -190,20 +197,46 @@ module wcb_owner (
   assign subpage_ok = bitmap[s1_addr_q[11:8]];
 
   always_comb begin
+    if (parity_error) begin
+      table_reason = ReasonParity;
+    end else if (!(match[0] | match[1])) begin
+      table_reason = ReasonMiss;
+    end else if (!domain_ok) begin
+      table_reason = ReasonDomain;
+    end else if (!subpage_ok) begin
+      table_reason = ReasonSubpage;
+    end else begin
+      table_reason = ReasonPass;
+    end
+  end
+
+  // Keep the table part of the verdict while S1 is held
+  // The words are read for the S1 beat when it enters S1 and again after a
+  // command step. In other held cycles the table reads the S0 set, so that
+  // no table pin waits for the hold, and S1 keeps the verdict it had.
+  assign s1_table_reason = s1_fresh_q ? table_reason : s1_table_reason_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_fresh_q <= 1'b0;
+    end else begin
+      s1_fresh_q <= ~hold | reread;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_table_reason_q <= s1_table_reason;
+  end
+
+  always_comb begin
     if (s1_malformed_q) begin
       s1_reason = ReasonMalformed;
     end else if (s1_revoked_q) begin
       s1_reason = ReasonRevoked;
-    end else if (parity_error) begin
-      s1_reason = ReasonParity;
-    end else if (!(match[0] | match[1])) begin
-      s1_reason = ReasonMiss;
-    end else if (!domain_ok) begin
-      s1_reason = ReasonDomain;
-    end else if (!subpage_ok) begin
-      s1_reason = ReasonSubpage;
+    end else if (s1_guarded && s1_table_reason != ReasonPass) begin
+      s1_reason = ReasonRevoked;
     end else begin
-      s1_reason = ReasonPass;
+      s1_reason = s1_table_reason;
     end
   end
 
@@ -218,7 +251,9 @@ module wcb_owner (
   assign s2_marked = marking & s2_valid_q & ~s2_fence_q & (s2_addr_q[19:12] == set_q)
                    & ((mark_old & (s2_addr_q[51:20] == mark_tag_old)) | (mark_new & (s2_addr_q[51:20] == tag_q)));
 
-  // Table port: sweep and command steps, else the S1 beat while held, else S0
+  // Table port: sweep and command steps, else the S1 beat after a command
+  // step, else S0
+  assign reread = hold_q & ~port_owner;
   assign revoke_match[0] = table_rdata[0][56] & (table_rdata[0][31:0] == tag_q);
   assign revoke_match[1] = table_rdata[1][56] & (table_rdata[1][31:0] == tag_q);
   assign new_body = {6'b0, body_q, tag_q};
@@ -248,9 +283,9 @@ module wcb_owner (
         table_wdata = {(^new_body) ^ parity_invert, new_body};
       end
     end else begin
-      table_addr = hold ? s1_addr_q[19:12] : s0_addr[19:12];
+      table_addr = reread ? s1_addr_q[19:12] : s0_addr[19:12];
       for (int w = 0; w < 2; w++) begin
-        table_ce[w] = hold ? s1_valid_q : s0_valid;
+        table_ce[w] = reread ? s1_valid_q : s0_valid;
         table_we[w] = 1'b0;
       end
     end
@@ -299,10 +334,13 @@ module wcb_owner (
     endcase
   end
 
-  // The flush compares a page against the open lines while S0 to S2 hold
-  assign flush_start = ((state_q == StSnapOld) & ((op_q == OpRevoke) | old_valid_q))
-                     | ((state_q == StSnapNew) & (op_q == OpTableWrite) & body_q[24]);
-  assign flush_page = {((state_q == StSnapOld) & (op_q == OpTableWrite)) ? old_tag_q : tag_q, set_q};
+  // Request the flush compare of the step after: the old page in SnapOld,
+  // the new page of a table write in SnapNew. The combine buffer registers
+  // the request, so that the compare starts from its own flip-flops while
+  // S0 to S2 hold.
+  assign flush_start = ((state_q == StEval) & ((op_q == OpRevoke) | ((op_q == OpTableWrite) & read_word[56])))
+                     | ((state_q == StSnapOld) & (op_q == OpTableWrite) & body_q[24]);
+  assign flush_page = {((state_q == StEval) & (op_q == OpTableWrite)) ? read_word[31:0] : tag_q, set_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -312,7 +350,6 @@ module wcb_owner (
       ack_q <= 1'b0;
       ready_q <= 1'b0;
       hold_q <= 1'b0;
-      old_valid_q <= 1'b0;
       cmd_rdata <= 64'd0;
     end else begin
       state_q <= state_next;
@@ -327,11 +364,8 @@ module wcb_owner (
       if (state_q == StIdle && !ack_q && cmd_req) begin
         busy_q <= 1'b1;
       end
-      if (state_q == StEval) begin
-        old_valid_q <= (op_q == OpTableWrite) & read_word[56];
-        if (op_q == OpTableRead) begin
-          cmd_rdata <= read_word;
-        end
+      if (state_q == StEval && op_q == OpTableRead) begin
+        cmd_rdata <= read_word;
       end
       if (state_q == StDone) begin
         busy_q <= 1'b0;
@@ -354,10 +388,28 @@ module wcb_owner (
       end
       body_q <= cmd_entry[56:32];
     end
-    if (state_q == StEval) begin
-      old_tag_q <= read_word[31:0];
+  end
+
+  // Keep the flushed pages guarded until the command completes
+  // A beat of a flushed page that would be dropped while its lines drain is
+  // logged as revoked, not as a miss, so that software can tell the drops of
+  // a running revocation or table write from those of an absent page.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      guard_q <= 1'b0;
+      guard_old_q <= 1'b0;
+      guard_tag_old_q <= '0;
+    end else if (state_q == StEval && op_q != OpTableRead) begin
+      guard_q <= 1'b1;
+      guard_old_q <= mark_old;
+      guard_tag_old_q <= mark_tag_old;
+    end else if (state_q == StDone || state_q == StIdle) begin
+      guard_q <= 1'b0;
     end
   end
+
+  assign s1_guarded = guard_q & (s1_addr_q[19:12] == set_q)
+                    & ((guard_old_q & (s1_addr_q[51:20] == guard_tag_old_q)) | (mark_new & (s1_addr_q[51:20] == tag_q)));
 
   // S1 stage
   always_ff @(posedge clk) begin

@@ -3,11 +3,12 @@ module norma_wcb_tb;
   import norma_wcb_tb_pkg::*;
 
   // Engine count of the design's default configuration
-  localparam int Engines = 5;
-  localparam int LinesInFlight = Engines + 3;
+  localparam int Engines = 4;
   localparam int SweepCycles = 256;
   localparam int TimeoutSlack = 80;
-  localparam int ForbidSlack = 48;
+
+  // Cycles from a beat's acceptance until its verdict is surely registered
+  localparam int VerdictCycles = 24;
 
   // Clocks, resets and test
   logic core_clk = 1'b0;
@@ -227,6 +228,7 @@ module norma_wcb_tb;
 
   // Lines that must not leave after a revocation or ownership change
   forbid_t forbids[$];
+  window_beat_t window_beats[$];
 
   // Scoreboard
   beat_record_t beats[$];
@@ -284,9 +286,14 @@ module norma_wcb_tb;
   bit axi_aborted [int];
   logic [31:0] axi_read_data [int];
   int axi_handshake_cycle [int];
+  int axi_complete_cycle [int];
+  int last_read_handshake = 0;
+  int last_read_complete = 0;
 
   // Requests of the test thread, served at the drive point
   bit cmd_done_request = 1'b0;
+  int cmd_done_cycle = 0;
+  int narrow_request_cycle = -1;
   bit window_end_request = 1'b0;
   bit window_end_apply = 1'b0;
   bit settle_request = 1'b0;
@@ -375,6 +382,10 @@ module norma_wcb_tb;
     endfunction
 
     static function void sample_all();
+      // take a beat at the edge that first samples core_rst_n low before the scoreboard forgets its line
+      if (!core_rst_n && !core_in_reset && !monitors_paused) begin
+        egress_sample(1'b1);
+      end
       reset_tracking();
       retry_resolved();
       port_reset_checks();
@@ -387,7 +398,6 @@ module norma_wcb_tb;
         end
       end
       key_sample();
-      forbid_sample();
     endfunction
 
     static function void reset_tracking();
@@ -420,8 +430,9 @@ module norma_wcb_tb;
 
     static function void port_reset_checks();
       bit core_side_down;
+      // out_valid may still be high in the cycle in which core_rst_n falls, since no edge has sampled it yet
       if (core_in_reset || core_sweeping()) begin
-        if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
+        if (in_ready !== 1'b0 || (out_valid !== 1'b0 && !(core_in_reset && cycle == core_reset_fall))) begin
           fail($sformatf("in_ready %b out_valid %b (core_rst_n fell in cycle %0d) %s", in_ready, out_valid, core_reset_fall,
                          core_in_reset ? "while core_rst_n is low"
                                        : $sformatf("%0d cycles after core_rst_n rose, during the table sweep", cycle - core_reset_rise)));
@@ -698,15 +709,32 @@ module norma_wcb_tb;
       cmd_outstanding = 1'b0;
     endfunction
 
+    static function bit window_flushes(beat_t beat);
+      for (int i = 0; i < 2; i++) begin
+        if (window_cleared_valid[i] && beat.address[51:12] == window_cleared_page[i]) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Outcomes a beat can have besides its old verdict. A beat of a flushed page is revoked from the clear of the
+    // old entry until completion, so the cleared word alone decides only beats of other pages.
     static function int window_extra(beat_t beat);
       int extra;
-      extra = 0;
-      for (int i = 0; i < 2; i++) begin
-        if (window_cleared_valid[i] && beat.address[51:12] == window_cleared_page[i]) extra = 1 << ReasonRevoked;
-      end
-      extra |= 1 << verdict_with(beat, window_clear[0], window_clear[1]);
-      extra |= 1 << verdict_with(beat, window_new[0], window_new[1]);
+      extra = 1 << verdict_with(beat, window_new[0], window_new[1]);
+      if (window_flushes(beat)) extra |= 1 << ReasonRevoked;
+      else extra |= 1 << verdict_with(beat, window_clear[0], window_clear[1]);
       return extra;
+    endfunction
+
+    // Track a beat accepted while the command runs; its verdict is the old, the revoked or the new one
+    static function void window_track(int index);
+      window_beat_t entry;
+      int old_reason;
+      if (!window_flushes(beats[index].beat)) return;
+      old_reason = verdict_with(beats[index].beat, window_old[0], window_old[1]);
+      entry.index = index;
+      entry.new_reason = verdict_with(beats[index].beat, window_new[0], window_new[1]);
+      if (entry.new_reason != old_reason) window_beats.push_back(entry);
     endfunction
 
     static function void window_compute();
@@ -734,7 +762,7 @@ module norma_wcb_tb;
     endfunction
 
     static function void window_begin(int op);
-      logic [63:0] entry;
+      int owner;
       window_open = 1'b1;
       window_op = op;
       if (op == OpTableWrite) begin
@@ -747,6 +775,7 @@ module norma_wcb_tb;
       window_compute();
 
       // widen the beats that may still be ahead of the table read
+      window_beats.delete();
       foreach (recent[i]) begin
         if (beats[recent[i]].epoch == epoch && int'(beats[recent[i]].beat.address[19:12]) == window_set
             && beats[recent[i]].allowed != (1 << ReasonMalformed)) begin
@@ -754,73 +783,94 @@ module norma_wcb_tb;
         end
       end
 
-      // a new owner may send lines again
-      if (op == OpTableWrite) begin
-        entry = window_new[window_way];
-        if (entry[56]) forbid_regrant({entry[31:0], 8'(window_set)}, entry[39:32]);
+      // the owner of a flushed page in the new table may send lines again once the command completes
+      for (int i = 0; i < 2; i++) begin
+        owner = admitted_domain(window_cleared_page[i], window_new[0], window_new[1]);
+        if (window_cleared_valid[i] && owner >= 0) forbid_regrant(window_cleared_page[i], 8'(owner));
       end
     endfunction
 
-    static function void window_end(bit apply);
-      logic [63:0] old_word, new_word;
+    // Domain that a table set admits for a page, or -1
+    static function int admitted_domain(logic [39:0] page, logic [63:0] way0, logic [63:0] way1);
+      if ((^way0) || (^way1)) return -1;
+      if (way0[56] && way0[31:0] == page[39:8]) return int'(way0[39:32]);
+      if (way1[56] && way1[31:0] == page[39:8]) return int'(way1[39:32]);
+      return -1;
+    endfunction
+
+    // Apply the command's table change; no line of a flushed page may leave after completion
+    // unless its domain owns the page in the new table.
+    static function void window_end(bit apply, int completed_cycle = -1);
+      logic [255:0] domains;
+      int owner;
       if (!window_open) return;
       window_open = 1'b0;
+      window_beats.delete();
       if (!apply) return;
       table_model[window_set][0] = window_new[0];
       table_model[window_set][1] = window_new[1];
-      if (window_op == OpRevoke) begin
-        forbid_add(window_page, -1);
-      end else begin
-        old_word = window_old[window_way];
-        new_word = window_new[window_way];
-        if (old_word[56] && !(new_word[56] && new_word[39:0] == old_word[39:0])) begin
-          forbid_add({old_word[31:0], 8'(window_set)}, int'(old_word[39:32]));
+      for (int i = 0; i < 2; i++) begin
+        if (window_cleared_valid[i]) begin
+          domains = '1;
+          owner = admitted_domain(window_cleared_page[i], window_new[0], window_new[1]);
+          if (owner >= 0) domains[owner] = 1'b0;
+          forbid_add(window_cleared_page[i], domains, completed_cycle < 0 ? cycle : completed_cycle);
         end
       end
     endfunction
 
-    static function void forbid_add(logic [39:0] page, int domain);
+    static function void forbid_add(logic [39:0] page, logic [255:0] domains, int from_cycle);
       forbid_t record;
       record.page = page;
-      record.domain = domain;
-      record.except_domains = '0;
-      record.from_cycle = cycle;
-      record.blocked_cycles = 0;
-      record.lines_after = 0;
+      record.domains = domains;
+      record.from_cycle = from_cycle;
       forbids.push_back(record);
     endfunction
 
     static function void forbid_regrant(logic [39:0] page, logic [7:0] domain);
       for (int i = forbids.size() - 1; i >= 0; i--) begin
         if (forbids[i].page == page) begin
-          if (forbids[i].domain == int'(domain)) begin
-            forbids.delete(i);
-          end else if (forbids[i].domain == -1) begin
-            forbids[i].except_domains[domain] = 1'b1;
-          end
+          forbids[i].domains[domain] = 1'b0;
+          if (forbids[i].domains == '0) forbids.delete(i);
         end
       end
     endfunction
 
-    static function void forbid_sample();
-      if (!out_ready) begin
-        foreach (forbids[i]) forbids[i].blocked_cycles++;
-      end
-    endfunction
-
+    // A flushing command completes only after its lines have left egress, so the check has no slack
     static function void forbid_check(line_record_t line);
       logic [39:0] page;
-      bit applies;
       page = line.line_address[45:6];
       foreach (forbids[i]) begin
-        applies = forbids[i].page == page
-                  && (forbids[i].domain == -1 ? !forbids[i].except_domains[line.domain] : forbids[i].domain == int'(line.domain));
-        if (applies && (line.cycle > forbids[i].from_cycle + ForbidSlack + forbids[i].blocked_cycles
-                        || forbids[i].lines_after >= LinesInFlight)) begin
-          fail($sformatf("line %h of domain %h left at cycle %0d, after the revocation or ownership change of its page completed at cycle %0d (%0d lines later)",
-                         line.line_address, line.domain, line.cycle, forbids[i].from_cycle, forbids[i].lines_after));
+        if (forbids[i].page == page && forbids[i].domains[line.domain] && line.last_cycle > forbids[i].from_cycle) begin
+          fail($sformatf("line %h of domain %h (beats taken at cycles %0d and %0d) left after the command that flushed its page had completed (STATUS read at cycle %0d)",
+                         line.line_address, line.domain, line.cycle, line.last_cycle, forbids[i].from_cycle));
         end
-        forbids[i].lines_after++;
+      end
+    endfunction
+
+    // Rule out the new-entry verdict of window beats whose verdicts were registered before a STATUS read that
+    // still showed the command running
+    static function void window_narrow(int read_cycle);
+      int index, reason;
+      logic [45:0] line;
+      for (int i = window_beats.size() - 1; i >= 0; i--) begin
+        index = window_beats[i].index;
+        reason = window_beats[i].new_reason;
+        if (beats[index].accept_cycle + VerdictCycles >= read_cycle) continue;
+        window_beats.delete(i);
+        if (beats[index].epoch != epoch || beats[index].outcome >= 0 || !beats[index].allowed[reason]) continue;
+        beats[index].allowed = beats[index].allowed & ~(1 << reason);
+        line = beats[index].beat.address[51:6];
+        if (reason == 0 && pending.exists(line)) begin
+          foreach (pending[line][k]) begin
+            if (pending[line][k] == index) begin
+              pending[line].delete(k);
+              break;
+            end
+          end
+          retry_lines.push_back(line);
+        end
+        if (count_ones(beats[index].allowed) == 1) resolve(index, lowest_reason(beats[index].allowed));
       end
     endfunction
 
@@ -831,6 +881,15 @@ module norma_wcb_tb;
         if (value[i]) count++;
       end
       return count;
+    endfunction
+
+    static function string reasons_text(int allowed);
+      string text;
+      text = "";
+      for (int r = 0; r < 7; r++) begin
+        if (allowed[r]) text = {text, (text == "") ? "" : " or ", (r == 0) ? "pass" : $sformatf("reason %0d", r)};
+      end
+      return text;
     endfunction
 
     static function int lowest_reason(int allowed);
@@ -885,6 +944,7 @@ module norma_wcb_tb;
       end
       record.outcome = (count_ones(record.allowed) == 1) ? reason : -1;
       beats.push_back(record);
+      if (reason != ReasonMalformed && window_open && int'(beat.address[19:12]) == window_set) window_track(index);
       if (record.outcome > 0) drop_count[record.outcome]++;
       if (record.outcome < 0) unresolved++;
       line = beat.address[51:6];
@@ -914,8 +974,8 @@ module norma_wcb_tb;
       logic [45:0] line;
       if (beats[index].outcome >= 0) return;
       if (!beats[index].allowed[outcome]) begin
-        fail($sformatf("beat req %h addr %h ended with outcome %0d, expected one of %b",
-                       beats[index].beat.request, beats[index].beat.address, outcome, beats[index].allowed));
+        fail($sformatf("beat req %h addr %h ended with outcome %0d, expected %s",
+                       beats[index].beat.request, beats[index].beat.address, outcome, reasons_text(beats[index].allowed)));
       end
       beats[index].outcome = outcome;
       beats[index].settled = 1'b1;
@@ -1091,6 +1151,7 @@ module norma_wcb_tb;
       logic [45:0] address;
       index = lines.size();
       address = line.line_address;
+      line.last_cycle = cycle;
       line.epoch = epoch;
       line.matched = 1'b0;
       line.first_beat = -1;
@@ -1144,6 +1205,7 @@ module norma_wcb_tb;
       allocation_order_last = -1;
       overflow_model = 1'b0;
       forbids.delete();
+      window_beats.delete();
       for (int s = 0; s < 256; s++) begin
         table_model[s][0] = '0;
         table_model[s][1] = '0;
@@ -1197,7 +1259,7 @@ module norma_wcb_tb;
       end
     endfunction
 
-    static function void egress_sample();
+    static function void egress_sample(bit reset_edge = 1'b0);
       if (core_in_reset) begin
         egress_stall_previous = 1'b0;
         egress_have_first = 1'b0;
@@ -1205,7 +1267,7 @@ module norma_wcb_tb;
       end
       if (egress_stall_previous) begin
         if (out_valid !== 1'b1) begin
-          fail("out_valid fell before out_ready accepted the beat");
+          if (!reset_edge) fail("out_valid fell before out_ready accepted the beat");
         end else if (out_data !== egress_data_previous || out_mask !== egress_mask_previous || out_addr !== egress_addr_previous
                      || out_domain !== egress_domain_previous || out_tag !== egress_tag_previous || out_last !== egress_last_previous) begin
           fail($sformatf("egress payload changed while out_valid was high and out_ready low (address %h to %h)",
@@ -1277,6 +1339,7 @@ module norma_wcb_tb;
 
     static function void axi_complete(logic [31:0] data);
       axi_finished[axi_current.serial] = 1'b1;
+      axi_complete_cycle[axi_current.serial] = cycle;
       axi_read_data[axi_current.serial] = data;
       axi_active = 1'b0;
     endfunction
@@ -1411,6 +1474,8 @@ module norma_wcb_tb;
       axi_wait(serial);
       if (axi_aborted.exists(serial)) fail($sformatf("bench: read of %h aborted by a cfg reset", address));
       data = axi_read_data.exists(serial) ? axi_read_data[serial] : '0;
+      last_read_handshake = axi_handshake_cycle.exists(serial) ? axi_handshake_cycle[serial] : cycle;
+      last_read_complete = axi_complete_cycle.exists(serial) ? axi_complete_cycle[serial] : cycle;
     endtask
 
     static task csr_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
@@ -1429,17 +1494,19 @@ module norma_wcb_tb;
       forever begin
         csr_read(RegStatus, value);
         if (value[StatusCmdDone]) break;
+        narrow_request_cycle = last_read_handshake;
         if (cycle - start > limit) begin
           fail($sformatf("command %0d not done within %0d cycles (STATUS %h)", cmd_op, limit, value));
           break;
         end
       end
-      cmd_done_observed();
+      cmd_done_observed(last_read_complete);
       status = value;
     endtask
 
-    static function void cmd_done_observed();
+    static function void cmd_done_observed(int completed_cycle);
       cmd_done_request = 1'b1;
+      cmd_done_cycle = completed_cycle;
     endfunction
 
     static task cmd_run(int op);
@@ -1508,7 +1575,8 @@ module norma_wcb_tb;
         if (record.beat.request == request && record.beat.address[51:4] == address && record.beat.domain == domain) begin
           void'(candidates.pop_front());
           if (reason == 0 || reason > 6 || !record.allowed[reason]) begin
-            fail($sformatf("drop log gives reason %0d for beat %s, expected one of %b", reason, describe_beat(index), record.allowed));
+            fail($sformatf("drop log gives reason %0d for beat %s, expected %s", reason, describe_beat(index),
+                           reasons_text(record.allowed)));
           end else if (record.outcome < 0) begin
             resolve(index, reason);
           end else if (record.outcome != reason) begin
@@ -1560,8 +1628,12 @@ module norma_wcb_tb;
 
     static function void serve_requests();
       logic [95:0] entry;
+      if (narrow_request_cycle >= 0) begin
+        if (window_open) window_narrow(narrow_request_cycle);
+        narrow_request_cycle = -1;
+      end
       if (cmd_done_request) begin
-        if (cmd_outstanding && (cmd_op == OpTableWrite || cmd_op == OpRevoke)) window_end(1'b1);
+        if (cmd_outstanding && (cmd_op == OpTableWrite || cmd_op == OpRevoke)) window_end(1'b1, cmd_done_cycle);
         cmd_outstanding = 1'b0;
         cmd_done_request = 1'b0;
       end
@@ -2450,6 +2522,184 @@ module norma_wcb_tb;
       checkpoint("revocation across resets");
     endtask
 
+    // Write the table operands of one entry and start its TABLE_WRITE without waiting
+    static task table_write_operands(int set, int way, logic [63:0] entry);
+      csr_write(RegTableIndex, {23'h0, 1'(way), 8'(set)});
+      csr_write(RegTableWdataLo, entry[31:0]);
+      csr_write(RegTableWdataHi, entry[63:32]);
+    endtask
+
+    // Poll STATUS while egress is held and require the command to keep running
+    static task expect_cmd_waiting(int polls, string what);
+      static logic [31:0] status;
+      repeat (polls) begin
+        wait_cycles(40);
+        csr_read(RegStatus, status);
+        if (status[StatusCmdDone] || !status[StatusCmdBusy]) begin
+          fail($sformatf("STATUS %h at cycle %0d: command done while %s", status, last_read_handshake, what));
+        end
+        narrow_request_cycle = last_read_handshake;
+      end
+    endtask
+
+    static function bit line_left_by(logic [45:0] address, int bound);
+      if (!lines_of.exists(address)) return 1'b0;
+      foreach (lines_of[address][k]) begin
+        if (lines[lines_of[address][k]].last_cycle <= bound) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Flushing commands and egress, and one page held by two domains
+    static task test_flush();
+      static logic [39:0] page_p, page_q, line_page, page_d;
+      static logic [7:0] domain_p, domain_q, line_domain, domain_0, domain_1;
+      static logic [31:0] status;
+      static logic [45:0] address;
+      static beat_t burst[$];
+      static int offsets [14] = '{-4, -2, 0, 1, 2, 3, 4, 5, 6, 8, 11, 16, 24, 40};
+      static int serial, command_cycle, request_p, index, set, done_cycle;
+      bring_up(random_128());
+      grant_pages();
+      page_p = pages[0];
+      domain_p = domains[0];
+      page_q = pages[1];
+      domain_q = domains[1];
+      measure_write_latency(RegTableIndex, 32'h0);
+
+      // a line released by timeout before the command must leave egress before CMD_DONE
+      note("flushing commands behind a timed-out line held in egress");
+      set_timeout(8);
+      for (int variant = 0; variant < 4; variant++) begin
+        line_page = (variant % 2 == 0) ? page_p : page_q;
+        line_domain = (variant % 2 == 0) ? domain_p : domain_q;
+        address = page_address(line_page, 10 + variant, 0) >> 6;
+        out_ready_mode = 1;
+        send(data_beat(page_address(line_page, 10 + variant, random_below(4)), partial_enable(), line_domain));
+        wait_ingress_idle();
+        wait_cycles(60);
+        if (variant < 2) begin
+          csr_write(RegRevokeLo, page_p[31:0]);
+          csr_write(RegRevokeHi, {24'h0, page_p[39:32]});
+          csr_write(RegCmd, OpRevoke);
+        end else begin
+          table_write_operands(int'(page_p[7:0]), 0, table_entry(page_p, domain_p ^ 8'h3C, 16'hFFFF, 1'b1));
+          csr_write(RegCmd, OpTableWrite);
+        end
+
+        // a beat of the flushed page while the command waits is dropped as revoked
+        wait_cycles(20);
+        request_p = request_counter;
+        send(data_beat(page_address(page_p, 20 + variant, 0), partial_enable(), domain_p));
+        wait_ingress_idle();
+        expect_cmd_waiting(6, $sformatf("the line %h released by timeout waits in egress with out_ready low", address));
+        out_ready_mode = 0;
+        cmd_wait_done(status);
+        done_cycle = last_read_complete;
+        if (!line_left_by(address, done_cycle)) begin
+          fail($sformatf("CMD_DONE read at cycle %0d before the last beat of line %h, released by timeout before the command, was taken",
+                         done_cycle, address));
+        end
+        wait_cycles(70);
+        drain_log();
+        index = find_beat(request_p);
+        if (index < 0 || beats[index].outcome != ReasonRevoked) begin
+          fail($sformatf("beat of the flushed page sent while the command waited ended with outcome %0d, expected %0d",
+                         index < 0 ? -1 : beats[index].outcome, ReasonRevoked));
+        end
+        note($sformatf("variant %0d: line %h left at cycle %0d, CMD_DONE read at %0d", variant, address,
+                       lines[lines_of[address][0]].last_cycle, done_cycle));
+        grant(page_p, domain_p);
+      end
+      set_timeout(65535);
+      checkpoint("commands behind egress");
+
+      // way 0 (P, D0) and way 1 (P, D1): a D0 line is open when way 0 is invalidated, then D1 beats follow
+      note("one page in both ways: way 0 invalidated under an open line of its domain");
+      set = 200;
+      page_d = new_page(set);
+      domain_0 = 8'hA1;
+      domain_1 = 8'hB6;
+      grant(page_d, domain_1, 16'hFFFF, 1);
+      for (int round = 0; round < 2; round++) begin
+        foreach (offsets[k]) begin
+          grant(page_d, domain_0, 16'hFFFF, 0);
+          address = page_address(page_d, k, 0) >> 6;
+          send(data_beat(page_address(page_d, k, 0), partial_enable(), domain_0));
+          wait_ingress_idle();
+          wait_cycles(10);
+          table_write_operands(set, 0, table_entry(page_d, domain_0, 16'hFFFF, 1'b0));
+          if (round == 1) out_ready_mode = 1;
+          align_cfg();
+          command_cycle = cycle + 8;
+          burst.delete();
+          burst.push_back(data_beat(page_address(page_d, k, 1), partial_enable(), domain_1));
+          burst.push_back(data_beat(page_address(page_d, k, 0), partial_enable(), domain_1));
+          command_with_beats(OpTableWrite, command_cycle, command_cycle + write_latency + offsets[k] + 20 * round, burst, 2,
+                             serial);
+          if (round == 1) begin
+            wait_cycles(60);
+            out_ready_mode = 0;
+          end
+          cmd_wait_done(status);
+          send(data_beat(page_address(page_d, k, 2), partial_enable(), domain_1));
+          wait_ingress_idle();
+          wait_cycles(70);
+          drain_log();
+          flush_all();
+          note($sformatf("offset %0d: %0d line(s) of %h", offsets[k] + 20 * round,
+                         lines_of.exists(address) ? lines_of[address].size() : 0, address));
+          lines_of.delete(address);
+        end
+      end
+      checkpoint("way 0 invalidated");
+
+      // way 1 (P, D1) while D1 and D0 beats stream, then way 0 is written with (P, D0)
+      note("one page in both ways: way 0 written while way 1's domain streams");
+      set = 201;
+      page_d = new_page(set);
+      grant(page_d, domain_1, 16'hFFFF, 1);
+      foreach (offsets[k]) begin
+        table_write_operands(set, 0, table_entry(page_d, domain_0, 16'hFFFF, 1'b1));
+        for (int i = 0; i < 2; i++) send(data_beat(page_address(page_d, 2 * k + i, 3), partial_enable(), domain_1));
+        wait_ingress_idle();
+        align_cfg();
+        command_cycle = cycle + 8;
+        burst.delete();
+        for (int i = 0; i < 6; i++) begin
+          burst.push_back(data_beat(page_address(page_d, 2 * k + i % 2, i % 3), partial_enable(), (i % 2 == 0) ? domain_1 : domain_0));
+        end
+        command_with_beats(OpTableWrite, command_cycle, command_cycle + write_latency + offsets[k] - 6, burst, 2, serial);
+        cmd_wait_done(status);
+        send(data_beat(page_address(page_d, 2 * k, 3), partial_enable(), domain_0));
+        wait_ingress_idle();
+        wait_cycles(70);
+        drain_log();
+        flush_all();
+        table_write(set, 0, 64'h0);
+      end
+      checkpoint("way 0 written over way 1");
+
+      // random beats of both domains across repeated ownership flips of the duplicated page
+      note("ownership flips of a page held in both ways");
+      out_ready_mode = 2;
+      out_ready_percent = 70;
+      for (int step = 0; step < 8; step++) begin
+        for (int i = 0; i < 4; i++) begin
+          send(data_beat(page_address(page_d, random_below(4), random_below(4)), partial_enable(),
+                         random_percent(50) ? domain_0 : domain_1), random_below(4));
+        end
+        table_write_operands(set, 0, table_entry(page_d, domain_0, 16'hFFFF, step % 2 == 0));
+        csr_write(RegCmd, OpTableWrite);
+        cmd_wait_done(status);
+        wait_ingress_idle();
+        wait_cycles(70);
+        drain_log();
+      end
+      table_write(set, 0, 64'h0);
+      checkpoint("ownership flips", 1'b1);
+    endtask
+
     // Drop reasons, drop log, counters and registers
     static task test_drops();
       static logic [31:0] value;
@@ -2683,14 +2933,42 @@ module norma_wcb_tb;
       checkpoint("key changes in flight");
     endtask
 
+    // Leave beats, fences, back-pressure and register transfers in flight, with a command among them
+    static function void random_start_stimulus();
+      int target;
+      logic [63:0] entry;
+      out_ready_mode = 2;
+      out_ready_percent = 20 + random_below(80);
+      axi_ready_percent = 40 + random_below(61);
+      random_traffic(100 + random_below(200), 1 + random_below(16), random_below(80), random_below(20), random_below(30));
+      if (random_percent(50)) send(fence_beat(1'b1), random_below(3));
+      random_traffic(60, 4, 50, 0, 10);
+      void'(axi_start(1'b1, RegTimeout, 32'(4 + random_below(60))));
+      target = random_below(8);
+      if (random_percent(50)) begin
+        void'(axi_start(1'b1, RegRevokeLo, pages[target][31:0]));
+        void'(axi_start(1'b1, RegRevokeHi, {24'h0, pages[target][39:32]}));
+        void'(axi_start(1'b1, RegCmd, OpRevoke));
+      end else begin
+        entry = table_entry(pages[target], domains[target] ^ 8'h21, 16'hFFFF, 1'b1);
+        void'(axi_start(1'b1, RegTableIndex, {24'h0, pages[target][7:0]}));
+        void'(axi_start(1'b1, RegTableWdataLo, entry[31:0]));
+        void'(axi_start(1'b1, RegTableWdataHi, entry[63:32]));
+        void'(axi_start(1'b1, RegCmd, OpTableWrite));
+      end
+      void'(axi_start(1'b0, RegStatus));
+      void'(axi_start(1'b0, RegCntBeats));
+    endfunction
+
     // Resets
     static task test_resets();
       static logic [39:0] page;
       static logic [31:0] status;
       static logic [63:0] entry, word, previous;
       static logic [45:0] address;
-      static int serial, length, table_set;
+      static int serial, length, table_set, skew, count;
       static string outcome, which_name;
+      static bit delivered;
 
       // both resets at their minimum length from a random state, then a table write in the first cfg cycle
       note("both resets at minimum length from power-up");
@@ -2717,6 +2995,78 @@ module norma_wcb_tb;
       if (!lines_of.exists(address)) fail("beat to the page written right after reset did not reach egress");
       grant_pages();
       checkpoint("power-up");
+
+      // both resets at minimum length from random mid-traffic states, with a command and transfers in flight
+      for (int start = 0; start < 3; start++) begin
+        note($sformatf("both resets at minimum length from random mid-traffic state %0d", start));
+        random_start_stimulus();
+        length = 20 + random_below(400);
+        for (int i = 0; i < length; i++) begin
+          if (random_percent(2)) load_key(random_128());
+          tick();
+        end
+        align_cfg();
+        skew = random_below(2);
+        note($sformatf("resets after %0d cycles, core_rst_n %0d cycle(s) after cfg_rst_n", length, skew));
+        cfg_rst_n_drive = 1'b0;
+        if (skew == 1) tick();
+        core_rst_n_drive = 1'b0;
+        ingress_flush();
+        request_window_end(1'b0);
+        wait_cycles(2);
+        core_rst_n_drive = 1'b1;
+        load_key(random_128());
+        wait_cycles(2 - skew);
+        cfg_rst_n_drive = 1'b1;
+        axi_ready_percent = 100;
+        out_ready_mode = 0;
+        page = new_page(255);
+        entry = table_entry(page, 8'h5A, 16'hFFFF, 1'b1);
+        serial = axi_start(1'b1, RegTableIndex, 32'h0FF);
+        axi_wait(serial);
+        if (axi_handshake_cycle[serial] < core_reset_rise + SweepCycles) fail("register write taken during the table sweep");
+        csr_write(RegTableWdataLo, entry[31:0]);
+        csr_write(RegTableWdataHi, entry[63:32]);
+        cmd_run(OpTableWrite);
+        wait_until_cycle(core_reset_rise + 300);
+        address = page_address(page, 0, 0) >> 6;
+        send(data_beat(page_address(page, 0, 0), partial_enable(), 8'h5A));
+        flush_all();
+        if (!lines_of.exists(address)) fail("beat to the page written right after the resets did not reach egress");
+        csr_expect(RegTimeout, 32'd512, 32'hFFFF);
+        grant_pages();
+        checkpoint("after resets from a random state");
+      end
+
+      // core reset in the cycle of an egress handshake; the beat taken at that edge counts as delivered
+      for (int which = 0; which < 2; which++) begin
+        note($sformatf("core reset while egress takes beat %0d of a line", which));
+        set_timeout(0);
+        out_ready_mode = 0;
+        stream_lines(2, 8, pages, domains, 0, stray_page);
+        count = 0;
+        while (!(out_valid === 1'b1 && out_last === 1'(which))) begin
+          tick();
+          count++;
+          if (count > 2000) begin
+            fail("no egress beat to reset under");
+            break;
+          end
+        end
+        count = lines.size();
+        core_rst_n_drive = 1'b0;
+        ingress_flush();
+        tick();
+        delivered = lines.size() > count;
+        if (delivered && (which == 0 || !lines[count].matched)) fail("line taken at the reset edge does not match its beats");
+        if (delivered) note("line delivered by the beat taken at the edge that sampled core_rst_n low");
+        wait_cycles(2);
+        core_rst_n_drive = 1'b1;
+        load_key(random_128());
+        wait_core_ready();
+        regrant_pages();
+        checkpoint("reset at an egress handshake");
+      end
 
       // core reset alone in mid-traffic, a beat and a register read waiting for its end
       for (int round = 0; round < 2; round++) begin
@@ -3123,6 +3473,10 @@ module norma_wcb_tb;
       "drops": begin
         cycle_limit = 40000;
         bench::test_drops();
+      end
+      "flush": begin
+        cycle_limit = 60000;
+        bench::test_flush();
       end
       "backpressure": begin
         cycle_limit = 40000;

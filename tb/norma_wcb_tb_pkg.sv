@@ -125,6 +125,7 @@ package norma_wcb_tb_pkg;
     logic [7:0]   domain;
     logic [63:0]  tag;
     int           cycle;
+    int           last_cycle;
     int           epoch;
     bit           matched;
     int           first_beat;
@@ -145,15 +146,18 @@ package norma_wcb_tb_pkg;
     int          serial;
   } axi_op_t;
 
-  // Line of a page that must not leave new_allowed a revocation or ownership change
+  // Domains whose lines of a page must not leave after a flushing command completed
   typedef struct {
-    logic [39:0] page;
-    int          domain;
-    logic [255:0] except_domains;
-    int          from_cycle;
-    int          blocked_cycles;
-    int          lines_after;
+    logic [39:0]  page;
+    logic [255:0] domains;
+    int           from_cycle;
   } forbid_t;
+
+  // Beat of a flushed page whose new-entry verdict is ruled out while the command runs
+  typedef struct {
+    int index;
+    int new_reason;
+  } window_beat_t;
 
   typedef struct {
     int           from_cycle;

@@ -19,11 +19,13 @@ const
   -- Variants of the command sequencing, kept to replay their counterexamples
   WRITE_FIRST: true;
   CFG_BLOCK: true;
+  EGRESS_COMPLETION: true;
 
 type
   Line: 0..LINES - 1;
   Pos: 0..LINES - 1;
   Count: 0..LINES;
+  DrainCount: 0..LINES + 1;
   Addr: 0..ADDRS - 1;
   Quarter: 0..QUARTERS - 1;
   Domain: 0..DOMAINS - 1;
@@ -112,6 +114,13 @@ type
     full: boolean;
   end;
 
+  -- Engines and egress as one stage of one line
+  Downstream: record
+    valid: boolean;
+    addr: Addr;
+    gen: Gen;
+  end;
+
 var
   s0: Beat;
   s1: Beat;
@@ -132,13 +141,14 @@ var
   disp_line: Line;
   disp_mask: Mask;
   disp_data: array[Quarter] of Version;
+  downstream: Downstream;
 
   owner_state: OwnerState;
   owner_cmd: Command;
   owner_old: Entry;
   flush_pages: PageSet;
   flush_vec: HitVector;
-  drain_count: Count;
+  drain_count: DrainCount;
   busy: boolean;
   ack: boolean;
 
@@ -254,7 +264,7 @@ function quiescent(): boolean;
 begin
   return !s0.valid & !s1.valid & !s2.valid & !s3.valid & !s4.valid
        & (forall k: Line do !lines[k].alloc end)
-       & rel_count = 0 & disp_state = D_IDLE
+       & rel_count = 0 & disp_state = D_IDLE & !downstream.valid
        & owner_state = O_IDLE & !busy & !ack & !cfg_req & !fence_pending;
 end;
 
@@ -327,6 +337,9 @@ begin
       assert lines[k].gen = gen[lines[k].addr] "line of a revoked page left after completion";
     endif;
   end;
+  if downstream.valid & flush_pages[downstream.addr] then
+    assert downstream.gen = gen[downstream.addr] "line of a revoked page left egress after completion";
+  endif;
 end;
 
 startstate "reset"
@@ -361,6 +374,8 @@ begin
   undefine disp_line;
   undefine disp_mask;
   undefine disp_data;
+  undefine downstream;
+  downstream.valid := false;
   owner_state := O_IDLE;
   undefine owner_cmd;
   undefine owner_old;
@@ -385,12 +400,16 @@ begin
 end;
 
 -- One core_clk cycle. inp: 0 none, 1 fence, else a data beat.
--- engine_free: the next engine accepts a line. expire: the oldest line times out.
+-- engine_free: the next engine accepts a line, which needs the downstream
+-- stage empty or emptied in this cycle. leave: the downstream line leaves
+-- egress. expire: the oldest line times out.
 -- Every decision reads the state at the start of the cycle; updates land at its end.
-ruleset inp: Input; engine_free: boolean; expire: boolean do
+ruleset inp: Input; engine_free: boolean; expire: boolean; leave: boolean do
 rule "cycle"
   (inp = 0 | can_accept())
-  & (!draining | (inp = 0 & engine_free & expire = (age_count > 0) & !quiescent()))
+  & (!leave | downstream.valid)
+  & (!engine_free | !downstream.valid | leave)
+  & (!draining | (inp = 0 & engine_free & expire = (age_count > 0) & leave = downstream.valid & !quiescent()))
   & (inp != 1 | (fences_in < FENCES & work_done() < WORK))
   & (inp < 2 | (beats_in < BEATS & work_done() < WORK))
   & (!expire | age_count > 0)
@@ -430,6 +449,13 @@ begin
     owner_cmd_id := owner_cmd.id;
   endif;
   stall := hold();
+
+  -- Line out of egress
+  if leave then
+    undefine downstream;
+    downstream.valid := false;
+  endif;
+
   n0 := s0;
   n1 := s1;
   n2 := s2;
@@ -629,6 +655,10 @@ begin
     pop := true;
     free_line := disp_line;
     check_departure(disp_line);
+    assert !downstream.valid "line dispatched into a busy engine";
+    downstream.valid := true;
+    downstream.addr := lines[disp_line].addr;
+    downstream.gen := lines[disp_line].gen;
     undefine disp_line;
       undefine disp_mask;
     undefine disp_data;
@@ -767,6 +797,9 @@ begin
     if (WRITE_FIRST & !flush_any()) | (!WRITE_FIRST & !page_flush_any()) then
       owner_state := O_DRAIN;
       drain_count := rel_count;
+      if EGRESS_COMPLETION & downstream.valid then
+        drain_count := drain_count + 1;
+      endif;
     endif;
   case O_DRAIN:
     if drain_count = 0 then
@@ -776,7 +809,7 @@ begin
       else
         owner_state := O_DONE;
       endif;
-    elsif pop then
+    elsif (EGRESS_COMPLETION & leave) | (!EGRESS_COMPLETION & pop) then
       drain_count := drain_count - 1;
     endif;
   case O_WRITE_NEW:

@@ -104,6 +104,7 @@ module core_tb;
   logic [63:0]        line_mask;
   logic [45:0]        line_addr;
   logic [7:0]         line_domain;
+  logic               ev_line_out = 1'b0;
 
   wcb_ingress u_ingress (
     .clk          (clk),
@@ -216,7 +217,8 @@ module core_tb;
     .disp_mask_data   (disp_mask_data),
     .disp_line_data   (disp_line_data),
     .disp_line_addr   (disp_line_addr),
-    .disp_line_domain (disp_line_domain)
+    .disp_line_domain (disp_line_domain),
+    .ev_line_out      (ev_line_out)
   );
 
   wcb_dispatch #(.ENGINES(ENGINES)) u_dispatch (
@@ -373,7 +375,8 @@ module core_tb;
     end
   endfunction
 
-  // Stub engines: take a line over two cycles and stay busy for a period
+  // Stub engines: take a line over two cycles, stay busy for a period, then
+  // hold the line until the stub egress has room, in dispatch order
   int busy_left [ENGINES] = '{default: 0};
   logic [ENGINES-1:0] stall = '0;
   logic [255:0] half0_data [ENGINES];
@@ -381,16 +384,64 @@ module core_tb;
   logic [45:0]  half0_addr [ENGINES];
   logic [7:0]   half0_domain [ENGINES];
   logic [ENGINES-1:0] expect_half1 = '0;
+  logic [ENGINES-1:0] holding = '0;
+  int           done_order [$];
 
   for (genvar e = 0; e < ENGINES; e++) begin : gen_stub
-    assign eng_free[e] = (busy_left[e] == 0) & ~stall[e] & ~expect_half1[e];
+    assign eng_free[e] = (busy_left[e] == 0) & ~stall[e] & ~expect_half1[e] & ~holding[e];
   end
+
+  // Stub egress: two lines, two beats a line, ev_line_out registered one
+  // cycle after the last beat; egress_hold models out_ready low and
+  // egress_delay keeps every line waiting that many cycles before its beats
+  logic [45:0]  egress_line [$];
+  int           egress_since [$];
+  int           egress_beat = 0;
+  logic         egress_hold = 1'b0;
+  int           egress_delay = 0;
+  int           lines_left = 0;
+  int           page_out_cycle [longint];
 
   int lines_out = 0;
   int full_lines_out = 0;
   int max_epoch_out = 0;
   int revoked_page_valid = 0;
   logic [39:0] revoked_page = '0;
+
+  always @(posedge clk) begin
+    logic last_beat;
+    last_beat = 1'b0;
+    if (rst_n) begin
+      if (egress_line.size() > 0 && !egress_hold && cycle - egress_since[0] >= egress_delay) begin
+        if (egress_beat == 1) begin
+          last_beat = 1'b1;
+          lines_left++;
+          page_out_cycle[longint'(egress_line[0][45:6])] = cycle;
+          if (revoked_page_valid != 0 && egress_line[0][45:6] == revoked_page) begin
+            fail($sformatf("line %h of a revoked page left egress after the revocation completed", egress_line[0]));
+          end
+          void'(egress_line.pop_front());
+          void'(egress_since.pop_front());
+          egress_beat = 0;
+        end else begin
+          egress_beat = 1;
+        end
+      end
+      if (done_order.size() > 0 && busy_left[done_order[0]] == 0 && egress_line.size() < 2) begin
+        egress_line.push_back(half0_addr[done_order[0]]);
+        egress_since.push_back(cycle);
+        holding[done_order[0]] <= 1'b0;
+        void'(done_order.pop_front());
+      end
+    end else begin
+      egress_line.delete();
+      egress_since.delete();
+      done_order.delete();
+      egress_beat = 0;
+      holding <= '0;
+    end
+    ev_line_out <= last_beat;
+  end
 
   always @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
@@ -416,6 +467,8 @@ module core_tb;
         end
         if (line_load[e] && line_half) begin
           expect_half1[e] <= 1'b0;
+          holding[e] <= 1'b1;
+          done_order.push_back(e);
           check_line(half0_addr[e], half0_domain[e], half0_mask[e], {line_data, half0_data[e]});
         end
       end
@@ -423,6 +476,37 @@ module core_tb;
       expect_half1 <= '0;
       for (int e = 0; e < ENGINES; e++) begin
         busy_left[e] <= 0;
+      end
+    end
+  end
+
+  // At the completion of a revocation no line of the page is in the buffer,
+  // an engine or egress
+  logic ack_seen = 1'b0;
+  int   ack_cycle = 0;
+
+  always @(posedge clk) begin
+    ack_seen <= cmd_ack;
+    if (rst_n && cmd_ack && !ack_seen) begin
+      ack_cycle = cycle;
+      if (u_owner.op_q == OP_REVOKE) begin
+        logic [39:0] page;
+        page = {u_owner.tag_q, u_owner.set_q};
+        for (int k = 0; k < 32; k++) begin
+          if (u_combine.allocated_q[k] && u_combine.entry_addr_q[k][45:6] == page) begin
+            fail($sformatf("revocation of %h completed with line %0d of the page in the buffer", page, k));
+          end
+        end
+        for (int e = 0; e < ENGINES; e++) begin
+          if ((expect_half1[e] || holding[e]) && half0_addr[e][45:6] == page) begin
+            fail($sformatf("revocation of %h completed with a line of the page in engine %0d", page, e));
+          end
+        end
+        foreach (egress_line[i]) begin
+          if (egress_line[i][45:6] == page) begin
+            fail($sformatf("revocation of %h completed with line %h in egress", page, egress_line[i]));
+          end
+        end
       end
     end
   end
@@ -440,7 +524,7 @@ module core_tb;
     line_max_epoch = -1;
     line_min_epoch = 1 << 30;
     if (revoked_page_valid != 0 && laddr[45:6] == revoked_page) begin
-      fail($sformatf("line %h of a revoked page left after the revocation completed", laddr));
+      fail($sformatf("line %h of a revoked page dispatched after the revocation completed", laddr));
     end
     for (int b = 0; b < 64; b++) begin
       if (lmask[b]) begin
@@ -548,7 +632,7 @@ module core_tb;
     n = 0;
     while (n < limit && (offers.size() != 0 || in_valid || s0_valid || s1_valid || s2_valid
            || u_combine.s3_valid_q || u_combine.s4_valid_q || u_combine.allocated_q != '0
-           || expect_half1 != '0)) begin
+           || expect_half1 != '0 || holding != '0 || egress_line.size() != 0 || ev_line_out)) begin
       @(posedge clk);
       n++;
     end
@@ -809,11 +893,50 @@ module core_tb;
     end
     repeat (offset) @(posedge clk);
     revoked_before = drops_by_reason[2];
+    egress_delay = 8 * (offset % 4);
     revoke(PAGE_A);
     revoked_page = PAGE_A;
     revoked_page_valid = 1;
     drain($sformatf("revoke %0d", offset));
     revoked_page_valid = 0;
+    egress_delay = 0;
+  endtask
+
+  // A partial line of the page left by timeout and waits in egress with
+  // out_ready low; the revocation must complete only after that line leaves
+  task automatic test_revoke_egress_wait(input int wait_cycles);
+    int guard;
+    int release_cycle;
+    timeout <= 16'd8;
+    table_write(PAGE_A, 1'b0, 8'h11);
+    egress_hold <= 1'b1;
+    offer(line_of(PAGE_A, 13), 16'h0ff0, 8'h11);
+    guard = 0;
+    while (!(egress_line.size() > 0 && egress_line[0][45:6] == PAGE_A) && guard < 500) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 500) begin
+      fail("timed-out line did not reach egress");
+    end
+    timeout <= 16'd0;
+    page_out_cycle.delete(longint'(PAGE_A));
+    fork
+      revoke(PAGE_A);
+      begin
+        repeat (wait_cycles) @(posedge clk);
+        release_cycle = cycle;
+        egress_hold <= 1'b0;
+      end
+    join
+    if (!page_out_cycle.exists(longint'(PAGE_A))) begin
+      fail("revocation completed before the held line left egress");
+    end else if (ack_cycle <= page_out_cycle[longint'(PAGE_A)] || page_out_cycle[longint'(PAGE_A)] < release_cycle) begin
+      fail($sformatf("revocation completed at cycle %0d, held line left egress at %0d, out_ready rose at %0d",
+                     ack_cycle, page_out_cycle[longint'(PAGE_A)], release_cycle));
+    end
+    egress_hold <= 1'b0;
+    drain($sformatf("revoke after egress wait %0d", wait_cycles));
   endtask
 
   // The table entry of an open line is rewritten with another domain
@@ -972,6 +1095,10 @@ module core_tb;
     end
     if (drops_by_reason[2] == 0) begin
       fail("no beat was dropped as revoked");
+    end
+    $display("core_tb: revocation with a line of the page held in egress, 0 to 60 cycles");
+    for (int k = 0; k <= 60; k += 15) begin
+      test_revoke_egress_wait(k);
     end
     $display("core_tb: table write of an open line at offsets 0 to 12");
     for (int k = 0; k <= 12; k++) begin
