@@ -46,7 +46,7 @@
   "model": "model/combine.py",
   "macros": ["fakeram_256x64", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "line_bytes_per_engine_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": [
     "A Lightweight, Plug-and-Play and Autonomous JTAG Authentication IP for Secure Device Testing",

@@ -109,6 +109,7 @@ module wcb_combine (
   logic             key_select_q;
   logic [39:0]      flush_key_q;
   logic [Lines-1:0] flush_vec_q;
+  logic             flush_done;
   logic [5:0]       flush_mark_q;
   logic [5:0]       out_count_q;
 
@@ -152,9 +153,10 @@ module wcb_combine (
   logic [4:0]       oldest;
   logic [15:0]      oldest_age;
 
-  logic [Lines-1:0] pos_full;
+  logic [Lines-1:0] pos_s3;
   logic [Lines-1:0] pos_flush;
-  logic [Lines-1:0] above_full;
+  logic [Lines-1:0] above_s3;
+  logic [Lines-1:0] above_full_q;
   logic [Lines-1:0] above_flush;
   logic [Lines-1:0] append_at;
   logic [Lines-1:0] age_shift;
@@ -270,18 +272,20 @@ module wcb_combine (
   assign fence_retire = s2_valid & s2_fence & ~hold;
 
   // Hit vectors of S1 and S2
+  // The S1 vector takes the compare as it is, so that the match reaches the
+  // flip-flops through one gate. Every reader qualifies it with the S1 beat.
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      s1_hit_q <= match | (snoop_s0 ? alloc_onehot : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_hit_q <= '0;
       s2_hit_q <= '0;
       s2_hit_any_q <= 1'b0;
       s2_hit_line_q <= 5'd0;
     end else if (!hold) begin
-      if (s0_valid && !s0_fence) begin
-        s1_hit_q <= match | (snoop_s0 ? alloc_onehot : '0);
-      end else begin
-        s1_hit_q <= '0;
-      end
       if (s1_valid && !s1_fence) begin
         s2_hit_q <= s1_hit_q | (snoop_s1 ? alloc_onehot : '0);
         s2_hit_any_q <= (|s1_hit_q) | snoop_s1;
@@ -464,19 +468,32 @@ module wcb_combine (
   end
 
   // Remove the closed line from the age order and append the new one
-  // Each close source finds its line's position from registers, and the
-  // entries at and above it move down, which a prefix OR of the position
-  // marks.
+  // The entries at and above the closed line's position move down. Each
+  // close source marks them with a prefix OR of its line's position: the
+  // flush line is found in the age order directly, the line of a full close
+  // one cycle ahead from the S3 beat. That mark follows this cycle's shift,
+  // and it is used only when the line is still open, so never after its own
+  // removal.
   for (genvar p = 0; p < Lines; p++) begin : gen_age_position
-    assign pos_full[p] = (6'(p) < age_count_q) & (age_q[p] == s4_line_q);
+    assign pos_s3[p] = (6'(p) < age_count_q) & (age_q[p] == s3_line_q);
     assign pos_flush[p] = (6'(p) < age_count_q) & (age_q[p] == flush_line);
   end
 
-  assign above_full = prefix_or(pos_full);
+  assign above_s3 = prefix_or(pos_s3);
   assign above_flush = prefix_or(pos_flush);
 
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < Lines; p++) begin
+      if (age_shift[p]) begin
+        above_full_q[p] <= (p == Lines - 1) ? 1'b1 : above_s3[(p + 1) % Lines];
+      end else begin
+        above_full_q[p] <= above_s3[p];
+      end
+    end
+  end
+
   for (genvar p = 0; p < Lines; p++) begin : gen_age_shift
-    assign age_shift[p] = (full_close & above_full[p]) | (flush_close & above_flush[p]) | other_close;
+    assign age_shift[p] = (full_close & above_full_q[p]) | (flush_close & above_flush[p]) | other_close;
   end
 
   // Append position: the count, or one below it when a line closes, decoded
@@ -568,20 +585,29 @@ module wcb_combine (
 
   // Flush: snapshot the lines of a page, close them under hold, then wait for
   // every line closed up to then to leave egress
+  assign flush_done = (flush_state_q == FlushClose) & ~flush_compare_q & ~(|flush_open);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_vec_q <= '0;
+    end else if (flush_done) begin
+      flush_vec_q <= '0;
+    end else begin
+      flush_vec_q <= flush_vec_q | (flush_compare_q ? match : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_state_q <= FlushIdle;
-      flush_vec_q <= '0;
       flush_mark_q <= 6'd0;
     end else if (flush_compare_q) begin
       flush_state_q <= FlushClose;
-      flush_vec_q <= flush_vec_q | match;
     end else begin
       case (flush_state_q)
         FlushClose: begin
-          if (!(|flush_open)) begin
+          if (flush_done) begin
             flush_state_q <= FlushDrain;
-            flush_vec_q <= '0;
             flush_mark_q <= rel_wr_q;
           end
         end
@@ -676,7 +702,7 @@ module wcb_combine (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((s1_hit_q & (s1_hit_q - 1'b1)) == '0)
+      assert (!(s1_valid && !s1_fence) || (s1_hit_q & (s1_hit_q - 1'b1)) == '0)
         else $error("S1 hit vector not one-hot");
       assert ((s2_hit_q & (s2_hit_q - 1'b1)) == '0)
         else $error("S2 hit vector not one-hot");

@@ -7,8 +7,10 @@ module norma_wcb_tb;
   localparam int SweepCycles = 256;
   localparam int TimeoutSlack = 80;
 
-  // Cycles from a beat's acceptance until its verdict is surely registered
-  localparam int VerdictCycles = 24;
+  // A beat's verdict is registered once this many younger beats have been taken, since the skid buffer, S0 and S1
+  // hold four beats at most. The cycles cover the edge after that and the lag of STATUS behind the core.
+  localparam int VerdictBeats = 8;
+  localparam int VerdictCycles = 8;
 
   // Clocks, resets and test
   logic core_clk = 1'b0;
@@ -856,7 +858,8 @@ module norma_wcb_tb;
       for (int i = window_beats.size() - 1; i >= 0; i--) begin
         index = window_beats[i].index;
         reason = window_beats[i].new_reason;
-        if (beats[index].accept_cycle + VerdictCycles >= read_cycle) continue;
+        if (index + VerdictBeats >= beats.size()) continue;
+        if (beats[index + VerdictBeats].accept_cycle + VerdictCycles >= read_cycle) continue;
         window_beats.delete(i);
         if (beats[index].epoch != epoch || beats[index].outcome >= 0 || !beats[index].allowed[reason]) continue;
         beats[index].allowed = beats[index].allowed & ~(1 << reason);
@@ -1614,6 +1617,9 @@ module norma_wcb_tb;
         if (beats[index].outcome < 0) begin
           if (beats[index].allowed[0] && (read_count < 8 || !allow_overflow)) begin
             resolve(index, 0);
+          end else if (!beats[index].allowed[0] && read_count < 8) begin
+            fail($sformatf("beat %s has no drop log entry, so it passed, expected %s", describe_beat(index),
+                           reasons_text(beats[index].allowed)));
           end else begin
             fail($sformatf("fate of beat %s cannot be told from the drop log", describe_beat(index)));
           end
@@ -2291,6 +2297,13 @@ module norma_wcb_tb;
       serial = started;
     endtask
 
+    // Queue beats to a page of another set, so that the beats ahead of them reach their verdict
+    static function void push_trailing(int page_index, int line_base);
+      for (int i = 0; i < VerdictBeats; i++) begin
+        send(data_beat(page_address(pages[page_index], line_base + i / 4, i % 4), partial_enable(), domains[page_index]));
+      end
+    endfunction
+
     static function int find_beat(int request);
       for (int i = beats.size() - 1; i >= 0; i--) begin
         if (beats[i].epoch == epoch && !beats[i].beat.fence && beats[i].beat.request == 16'(request)) return i;
@@ -2341,6 +2354,7 @@ module norma_wcb_tb;
         burst.delete();
         burst.push_back(data_beat(page_address(page_p, 0, 2), partial_enable(), domain_p));
         command_with_beats(OpRevoke, command_cycle, command_cycle + write_latency + offset, burst, 0, serial);
+        push_trailing(2, 50);
         cmd_wait_done(status);
         wait_cycles(60);
         send(data_beat(page_address(page_p, 2, 0), partial_enable(), domain_p));
@@ -2403,6 +2417,7 @@ module norma_wcb_tb;
         burst.delete();
         for (int i = 0; i < 6; i++) burst.push_back(data_beat(page_address(page_p, 3, 1 + i % 2), partial_enable(), domain_new));
         command_with_beats(OpTableWrite, command_cycle, command_cycle + write_latency + offsets[k], burst, 1, serial);
+        push_trailing(2, 50);
         cmd_wait_done(status);
         send(data_beat(page_address(page_p, 3, 2), partial_enable(), domain_new));
         wait_ingress_idle();
@@ -2591,6 +2606,7 @@ module norma_wcb_tb;
         wait_cycles(20);
         request_p = request_counter;
         send(data_beat(page_address(page_p, 20 + variant, 0), partial_enable(), domain_p));
+        push_trailing(2, 50);
         wait_ingress_idle();
         expect_cmd_waiting(6, $sformatf("the line %h released by timeout waits in egress with out_ready low", address));
         out_ready_mode = 0;
@@ -2637,6 +2653,7 @@ module norma_wcb_tb;
           burst.push_back(data_beat(page_address(page_d, k, 0), partial_enable(), domain_1));
           command_with_beats(OpTableWrite, command_cycle, command_cycle + write_latency + offsets[k] + 20 * round, burst, 2,
                              serial);
+          push_trailing(2, 50);
           if (round == 1) begin
             wait_cycles(60);
             out_ready_mode = 0;
@@ -2670,6 +2687,7 @@ module norma_wcb_tb;
           burst.push_back(data_beat(page_address(page_d, 2 * k + i % 2, i % 3), partial_enable(), (i % 2 == 0) ? domain_1 : domain_0));
         end
         command_with_beats(OpTableWrite, command_cycle, command_cycle + write_latency + offsets[k] - 6, burst, 2, serial);
+        push_trailing(2, 50);
         cmd_wait_done(status);
         send(data_beat(page_address(page_d, 2 * k, 3), partial_enable(), domain_0));
         wait_ingress_idle();
@@ -2811,6 +2829,7 @@ module norma_wcb_tb;
         burst.delete();
         for (int i = 0; i < 8; i++) burst.push_back(data_beat(page_address(pages[2], i, 0), partial_enable(), domains[2]));
         command_with_beats(OpRevoke, command_cycle, command_cycle - 2 + 4 * attempt, burst, 0, serial);
+        push_trailing(3, 50);
         cmd_wait_done(status);
         wait_ingress_idle();
         wait_cycles(70);

@@ -655,6 +655,7 @@ module core_tb;
 
   // Counters for the stream test and for the hazards the sweeps must reach
   int ready_low = 0;
+  int parity_seen = 0;
   int steals = 0;
   int holder_waits = 0;
   int snoops = 0;
@@ -882,6 +883,45 @@ module core_tb;
     check_all_out("drops");
   endtask
 
+  // A table write with inverted parity reaches a held S1 beat of another
+  // page of the set, since S1 reads its set again after the command step
+  localparam logic [39:0] PAGE_E = 40'h00_0000_0c01;
+  localparam logic [39:0] PAGE_F = 40'h00_0000_0d01;
+
+  int parity_watch [$];
+
+  always @(posedge clk) begin
+    // Record the S1 beat in the write step of a command (state 3)
+    if (rst_n && u_owner.state_q == 3 && u_owner.s1_valid_q && !u_owner.s1_fence_q) begin
+      parity_watch.push_back(int'(u_owner.s1_req_id_q));
+    end
+  end
+
+  task automatic test_parity_reread(input int offset);
+    int first;
+    table_write(PAGE_E, 1'b0, 8'h22);
+    table_write(PAGE_F, 1'b1, 8'h22, 16'hffff, 1'b0);
+    first = serial + 1;
+    for (int i = 0; i < 12; i++) begin
+      offer(line_of(PAGE_E, i), 16'h00ff, 8'h22);
+    end
+    repeat (offset) @(posedge clk);
+    parity_watch.delete();
+    parity_invert <= 1'b1;
+    table_write(PAGE_F, 1'b1, 8'h22);
+    parity_invert <= 1'b0;
+    wait_idle();
+    foreach (parity_watch[i]) begin
+      if (parity_watch[i] >= first && beats[parity_watch[i]].verdict != 3) begin
+        fail($sformatf("beat %0d held in S1 over a table write with bad parity got verdict %0d",
+                       parity_watch[i], beats[parity_watch[i]].verdict));
+      end
+    end
+    parity_seen += parity_watch.size();
+    table_write(PAGE_F, 1'b1, 8'h22, 16'hffff, 1'b0);
+    drain($sformatf("parity reread %0d", offset));
+  endtask
+
   // Revoke a page while both pages stream partial lines
   task automatic test_revoke(input int offset);
     int revoked_before;
@@ -990,6 +1030,20 @@ module core_tb;
     drain($sformatf("close sweep %0d", gap));
   endtask
 
+  // A timeout closes an older line in the cycle in which a younger line
+  // fills, so that the full close finds its line one place lower in the age
+  // order
+  task automatic test_close_while_full(input int gap);
+    timeout <= 16'd8;
+    table_write(PAGE_A, 1'b0, 8'h11);
+    offer(line_of(PAGE_A, 40), 16'h0001, 8'h11);
+    offer(line_of(PAGE_A, 41), 16'h0002, 8'h11);
+    offer_line(line_of(PAGE_A, 42), 8'h11, gap);
+    offer(line_of(PAGE_A, 43), 16'h0004, 8'h11);
+    offer_line(line_of(PAGE_A, 44), 8'h11);
+    drain($sformatf("close while full %0d", gap));
+  endtask
+
   // Allocation seen through a stall: a partial release steals the mask port
   // while a same-line beat follows an allocating one
   task automatic test_steal_sweep(input int gap);
@@ -1089,6 +1143,13 @@ module core_tb;
     test_capacity();
     test_fence();
     test_drops();
+    $display("core_tb: table write with bad parity over a held S1 beat, offsets 0 to 6");
+    for (int k = 0; k <= 6; k++) begin
+      test_parity_reread(k);
+    end
+    if (parity_seen == 0) begin
+      fail("no beat was held in S1 over a table write");
+    end
     $display("core_tb: revocation at offsets 0 to 12");
     for (int k = 0; k <= 12; k++) begin
       test_revoke(k);
@@ -1111,6 +1172,10 @@ module core_tb;
     $display("core_tb: closed-line sweep, gaps 0 to 16");
     for (int k = 0; k <= 16; k++) begin
       test_close_sweep(k);
+    end
+    $display("core_tb: timeout close in the cycle a younger line fills, gaps 0 to 16");
+    for (int k = 0; k <= 16; k++) begin
+      test_close_while_full(k);
     end
     $display("core_tb: allocation through a mask-port stall, gaps 0 to 8");
     for (int k = 0; k <= 8; k++) begin
