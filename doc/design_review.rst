@@ -26,7 +26,7 @@ First review
      - high
      - A release closes the line's CAM entry in the cycle it is decided, and
        dispatch waits while any beat in S1 to S3 still holds the line.
-     - Run ``test=partial`` (timeout expiry swept over every cycle of a
+     - Run ``test=timeout`` (timeout expiry swept over every cycle of a
        same-line beat, every accepted byte at egress exactly once), pipeline
        model ``model/murphi/pipeline.m``.
    * - 2
@@ -35,8 +35,10 @@ First review
      - high
      - As for 1. Only beats that already hold the line delay its dispatch,
        and later beats open a new line.
-     - Run ``test=partial`` (one line rewritten for ten TIMEOUT periods, one
-       egress line per four beats).
+     - Run ``test=timeout`` (one line rewritten for ten TIMEOUT periods).
+       Beats already in S0 to S3 when the line closes still join it, so such
+       a line leaves once per 4 to 8 beats, not once per 4 as first written,
+       and every line leaves full.
    * - 3
      - The allocation bypass was one beat deep while the CAM result was two
        cycles old, so a third beat could open a second line for the same
@@ -79,8 +81,11 @@ First review
      - high
      - Beats of the page in S1 and S2 when the entry is cleared are dropped as
        revoked. Done waits until the page's lines have been dispatched.
-     - Run ``test=revoke`` (offsets -4 to +4 around a beat, TIMEOUT at its
-       maximum), message model ``model/murphi/protocol.m``.
+     - Runs ``test=revoke`` and ``test=flush`` (offsets -4 to +4 around a
+       beat, TIMEOUT at its maximum), message model
+       ``model/murphi/protocol.m``. Both runs fail at present on a beat of a
+       page that a table write gives to another domain (listed in
+       ``signoff/pending``).
    * - 8
      - The reset sweep erased table writes accepted right after reset.
      - high
@@ -138,22 +143,23 @@ Second review
      - high
      - TABLE_WRITE flushes the old and the new page, as REVOKE does, before
        the new entry takes effect.
-     - Run ``test=revoke``, message model.
+     - Runs ``test=revoke`` and ``test=flush`` (failing at present, see 7),
+       message and pipeline models.
    * - 15
      - Matching younger beats against older in-flight beats by address steers
        them into a line that has already closed, and their bytes are lost.
      - high
      - There is no match against older beats. A beat that misses in the CAM
        after the close opens a new line.
-     - Run ``test=partial``, pipeline model.
+     - Run ``test=timeout``, pipeline model.
    * - 16
      - A one-cycle stall lets the allocating beat leave S4 before a younger
        beat of the same address reaches S2, so a second line is opened.
      - high
      - Allocations are stored into the hit vectors of the beats in S0 and S1,
        which survive any stall.
-     - Run ``test=partial`` (a partial release's mask read between the two
-       beats), pipeline model.
+     - Runs ``test=timeout`` and ``test=capacity`` (a partial release's mask
+       read between the two beats), pipeline model.
    * - 17
      - After a reset of one domain alone, the completion of an old revocation
        can be taken for a new one, or never come.
@@ -162,3 +168,42 @@ Second review
        outputs stay low until the core side is idle. After a core reset a
        pending command is executed again.
      - Run ``test=resets``, message model.
+
+Findings of the models
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - A revocation that completes when its page's open lines are dispatched
+       reports done while a line of the page, released earlier by timeout,
+       still waits in an engine or the egress queue.
+     - high
+     - A command completes when every line released up to the end of its
+       flush has left egress.
+     - Run ``test=flush`` (``out_ready`` held low), message model, unit bench
+       ``tests/unit/core_tb.sv``.
+   * - 19
+     - A table write that clears the old entry, drains and only then writes
+       the new one lets a beat pass on the other way's entry of the same page
+       and then share a line with the new owner's beats.
+     - high
+     - The new entry is written first, the beats that read the old one are
+       marked revoked, and the pages' lines are closed while ingress is
+       stopped.
+     - Pipeline model, unit bench, run ``test=revoke``.
+   * - 20
+     - With a capacity threshold of 31 of 32 lines, the head of the release
+       queue can be held by a beat in S1 while the S2 beat waits for a free
+       line, and nothing frees one.
+     - high
+     - The threshold stays at 30, two lines below the buffer size. This was
+       argued by counting and is not shown by the models.
+     - Run ``test=capacity``.

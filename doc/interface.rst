@@ -258,10 +258,11 @@ in bits (``0x80``), the rate in bytes (``0x20``), the rounds of each permutation
 (``0x0C``, ``0x0C``) and the tag length in bits (``0x0040``).
 
 The key register is loaded at the edge that ends a cycle in which ``key_load``
-is high. A line takes the key when its engine absorbs B1, which is 2 cycles
-after the line leaves the combine buffer. A key change therefore applies to
-every line that leaves the buffer after it, and the boundary for a line that
-leaves within 2 cycles of the change is free.
+is high. A line takes the key register when its first half reaches its
+engine, one cycle after the line is read out of the combine buffer. That
+moment is not visible at the ports, so a key change applies to every line
+released after it, and the boundary for a line released within a few cycles
+of the change is free.
 
 Registers
 ---------
@@ -319,15 +320,22 @@ Code  Command       Action
 
 REVOKE clears every valid way of the page's set whose tag is the page's. Beats
 of the page that have read the old entry but whose verdict is not yet
-registered are dropped as revoked. Every open line of the page is then released,
-and the command completes when each line so released has left the combine
-buffer for a MAC engine. After completion no byte of the page is accepted
-until the page is written into the table again.
+registered are dropped as revoked. Every open line of the page is then
+released while ingress is stopped, and the command completes when every line
+released up to that point, of any page, has left egress (its last beat taken).
+With ``out_ready`` held low the command therefore waits. While the command
+runs, a beat of the page that fails its check is logged as revoked. After
+completion no byte of the page is accepted until the page is written into the
+table again, and its beats are dropped as misses.
 
-TABLE_WRITE first clears the old entry and flushes, as REVOKE does, both the
-page of the old entry (if it was valid) and the page of the new entry (if it is
-valid). It then writes the new entry and completes. A page that changes owner
-therefore never has a line that holds bytes of two domains.
+TABLE_WRITE writes the new entry first, in the same table cycle that marks the
+beats of the old and the new page that read the table before it as revoked.
+It then releases the open lines of both pages while ingress is stopped, and
+completes, as REVOKE does, when every line released up to that point has left
+egress. Beats after the write are checked against the new entry, and a beat of
+either page that fails its check before completion is logged as revoked. A
+page that changes owner therefore never has a line that holds bytes of two
+domains.
 
 Each table access of a command stops ingress for one or two cycles.
 
@@ -344,8 +352,8 @@ Beat and a timeout, capacity or        As for a full release. Which line a beat 
 fence release                          release joins is free, and every byte leaves exactly once.
 Beat and REVOKE of its page            A beat whose verdict was registered before the entry was cleared
                                        is written, and its line is released by the command. A beat whose
-                                       verdict was not yet registered is dropped as revoked. Later
-                                       beats miss.
+                                       verdict was not yet registered is dropped as revoked, and so is
+                                       a later beat until the command completes. Later beats miss.
 Beat and TABLE_WRITE of its set        As for REVOKE of the old and the new page. A beat after the
                                        command is checked against the new entry.
 Release read and mask read             A partial line's mask read takes the mask memory for one cycle,

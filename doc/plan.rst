@@ -105,10 +105,12 @@ Commands and revocation
 The control side raises a request level with the command's operands, the core
 side executes it and raises an acknowledge level, and each side drops its level
 when it sees the other. A revocation clears the table entry, drops the beats of
-the page in S1 and S2 as revoked, closes every open line of the page and
-completes when the last of those lines has left the release queue. A table
-write flushes both the old and the new page in the same way before it writes
-the new entry.
+the page in S1 and S2 as revoked, closes every open line of the page while S0
+to S2 hold, and completes when every line released up to then has left
+egress. A release counter and an egress counter give that moment, because
+lines leave in release order. A table write writes the new entry first, marks
+the beats of the old and the new page that read the table before it, and then
+flushes both pages in the same way.
 
 MAC engines
 -----------
