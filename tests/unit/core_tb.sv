@@ -910,6 +910,7 @@ module core_tb;
     parity_invert <= 1'b1;
     table_write(PAGE_F, 1'b1, 8'h22);
     parity_invert <= 1'b0;
+    offer_fence();
     wait_idle();
     foreach (parity_watch[i]) begin
       if (parity_watch[i] >= first && beats[parity_watch[i]].verdict != 3) begin

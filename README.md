@@ -41,7 +41,7 @@ outline) are not written yet, and each has a row there.
 | Clock wires | trunks on M6 and M7 only | not built yet | |
 | Coverage | 90% of lines and branches | 99.4% lines, 99.4% branches on an earlier RTL (before commit 07ac0b7); not rerun since | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 on that earlier RTL; on the current RTL they cannot run while two bench runs fail | `signoff --only mutants` |
-| Bench | every run passes | 11 of 13 runs pass; `test=revoke` and `test=flush` fail (open) | `signoff --only bench` |
+| Bench | every run passes | 9 of 11 runs pass; `test=revoke` and `test=flush` fail (open) | `signoff --only bench` |
 
 The runs are listed in `runs/README.rst`.
 
