@@ -14,6 +14,7 @@ engine-alone  detailed placement        +318.4      0           --         --   
 place-1       global placement          -347.5      -9,089      +2.5       --          --     --
 place-2       global placement          -56.1       -217        +2.6       0           --     11,309
 place-4       global placement          -44.5       -792        +2.5       --          --     --
+place-5       global placement          -22.8       -75.7       +2.5       --          --     --
 cts-1         clock tree                +0.2        --          -326       --          --     --
 ============  ========================  ==========  ==========  =========  ==========  =====  ================
 
@@ -23,5 +24,9 @@ Records:
   rounds a cycle.
 - ``placement.rst``: the first placements of the whole block, which decided
   the engine count, the reset retiming and the position of the reset pin.
+- Run ``place-5`` is the CI flow on commit b7e446b from a clean checkout:
+  69,456 synthesized cells, 86,558 placed instances, 17.6% SLVT, 51.95%
+  utilization at floorplan. Its remaining misses are the port-reset paths of
+  ``place-4``, shortened by the dispatch and combine changes.
 - ``cts.rst``: the stock clock tree, whose skew and unbalanced ``cfg_clk``
   tree leave hold open.

@@ -28,14 +28,14 @@ outline) are not written yet, and each has a row there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 5% OCV and 5% aging | WNS -44.5 ps, TNS -792 ps at placement, ideal clocks (estimate, typical-only macro views) | `place-4` |
-| Hold | 8 ps uncertainty, FF and SS | +2.5 ps at placement, ideal clocks (estimate) | `place-4` |
+| Clock | 943 ps at SS, 5% OCV and 5% aging | WNS -22.8 ps, TNS -75.7 ps at placement, ideal clocks (estimate, typical-only macro views) | `place-5` |
+| Hold | 8 ps uncertainty, FF and SS | +2.5 ps at placement, ideal clocks (estimate); -326 ps after the stock clock tree | `place-5`, `cts-1` |
 | Throughput | 3.2 B/cycle per engine | 12.8 B/cycle with 4 engines, 3.2 per engine | bench `test=workload` |
-| Engines | 4 to 6, placed count nearest 50,000 | 4 (85,694 placed instances; 5 engines synthesize to 78,254 cells) | `synth-4`, `synth-5` |
-| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,079 | `synth-4` |
-| Starting utilization | 52% | 52.1% at floorplan | `place-4` |
+| Engines | 4 to 6, placed count nearest 50,000 | 4 (86,558 placed instances; 5 engines synthesize to 78,254 cells) | `place-5`, `synth-5` |
+| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,456 | `place-5` |
+| Starting utilization | 52% | 51.95% at floorplan | `place-5` |
 | Outline | 1.6:1, north and south long | 196.02 x 122.58 um (1.599:1) | `place-4` |
-| SLVT share | at most 28% of instances | 20.2% at placement | `place-4` |
+| SLVT share | at most 28% of instances | 17.6% at placement | `place-5` |
 | Max transition | 70 ps data, 45 ps clock | not measured yet (no clock tree) | |
 | Static IR drop | 2% per rail | not run yet | |
 | Clock wires | trunks on M6 and M7 only | not built yet | |
