@@ -75,6 +75,7 @@ module wcb_combine (
   logic             s2_hit_any_q;
   logic             s3_valid_q;
   logic [4:0]       s3_line_q;
+  logic [4:0]       s3_age_line_q;
   logic [1:0]       s3_quarter_q;
   logic             s3_alloc_q;
   logic [15:0]      s3_byte_en_q;
@@ -143,6 +144,7 @@ module wcb_combine (
   logic [4:0]       flush_line;
   logic             flush_pick_valid_q;
   logic [4:0]       flush_pick_q;
+  logic [4:0]       flush_age_line_q;
   logic             oldest_close;
   logic             timeout_close;
   logic             other_close;
@@ -318,8 +320,20 @@ module wcb_combine (
   end
 
   // Load the S3 fields in every cycle; a bubble leaves them unused
+  // The line is registered twice: s3_age_line_q only finds the line in the
+  // age order, s3_line_q drives the memories and the rest. Synthesis would
+  // merge the equal registers without the keep attribute.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    s3_age_line_q <= s2_line;
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     s3_line_q <= s2_line;
+  end
+
+  always_ff @(posedge clk) begin
     s3_quarter_q <= s2_addr[5:4];
     s3_alloc_q <= ~s2_hit_any_q;
     s3_byte_en_q <= s2_byte_en;
@@ -438,11 +452,20 @@ module wcb_combine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_pick_valid_q <= 1'b0;
-      flush_pick_q <= 5'd0;
     end else begin
       flush_pick_valid_q <= |flush_candidates;
-      flush_pick_q <= lowest_index(flush_candidates);
     end
+  end
+
+  // Register the pick twice, as the S3 line: one copy for the age order
+  (* keep *)
+  always_ff @(posedge clk) begin
+    flush_pick_q <= lowest_index(flush_candidates);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    flush_age_line_q <= lowest_index(flush_candidates);
   end
 
   // Timeout of the oldest line in two register stages: its stamp, then the
@@ -475,8 +498,8 @@ module wcb_combine (
   // and it is used only when the line is still open, so never after its own
   // removal.
   for (genvar p = 0; p < Lines; p++) begin : gen_age_position
-    assign pos_s3[p] = (6'(p) < age_count_q) & (age_q[p] == s3_line_q);
-    assign pos_flush[p] = (6'(p) < age_count_q) & (age_q[p] == flush_line);
+    assign pos_s3[p] = (6'(p) < age_count_q) & (age_q[p] == s3_age_line_q);
+    assign pos_flush[p] = (6'(p) < age_count_q) & (age_q[p] == flush_age_line_q);
   end
 
   assign above_s3 = prefix_or(pos_s3);

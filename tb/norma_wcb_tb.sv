@@ -213,14 +213,13 @@ module norma_wcb_tb;
   logic [31:0] revoke_lo_model = '0;
   logic [31:0] revoke_hi_model = '0;
 
-  // Table command windows: beats that may read the old, cleared or new entry
+  // Table command windows: beats that may read the old or the new entry
   bit window_open = 1'b0;
   int window_op = 0;
   int window_set = 0;
   int window_way = 0;
   logic [39:0] window_page = '0;
   logic [63:0] window_old [2];
-  logic [63:0] window_clear [2];
   logic [63:0] window_new [2];
   logic [39:0] window_cleared_page [2];
   bit window_cleared_valid [2];
@@ -255,6 +254,7 @@ module norma_wcb_tb;
   // Checks enabled by the running test
   bit full_order_check = 1'b0;
   bit allocation_order_check = 1'b0;
+  bit partial_order_check = 1'b0;
   bit timeout_check = 1'b0;
 
   // Egress monitor
@@ -718,17 +718,18 @@ module norma_wcb_tb;
       return 1'b0;
     endfunction
 
-    // Outcomes a beat can have besides its old verdict. A beat of a flushed page is revoked from the clear of the
-    // old entry until completion, so the cleared word alone decides only beats of other pages.
+    // Outcomes a beat can have besides its old verdict. The command writes the new word in one table cycle
+    // (REVOKE writes the cleared word), and a beat of a flushed page that fails its check before completion is
+    // logged as revoked.
     static function int window_extra(beat_t beat);
       int extra;
       extra = 1 << verdict_with(beat, window_new[0], window_new[1]);
       if (window_flushes(beat)) extra |= 1 << ReasonRevoked;
-      else extra |= 1 << verdict_with(beat, window_clear[0], window_clear[1]);
       return extra;
     endfunction
 
-    // Track a beat accepted while the command runs; its verdict is the old, the revoked or the new one
+    // Track a beat of a flushed page accepted while the command runs; a drop under the new word is logged as
+    // revoked until completion
     static function void window_track(int index);
       window_beat_t entry;
       int old_reason;
@@ -736,18 +737,16 @@ module norma_wcb_tb;
       old_reason = verdict_with(beats[index].beat, window_old[0], window_old[1]);
       entry.index = index;
       entry.new_reason = verdict_with(beats[index].beat, window_new[0], window_new[1]);
-      if (entry.new_reason != old_reason) window_beats.push_back(entry);
+      if (entry.new_reason != 0 && entry.new_reason != old_reason) window_beats.push_back(entry);
     endfunction
 
     static function void window_compute();
       window_old[0] = table_model[window_set][0];
       window_old[1] = table_model[window_set][1];
-      window_clear = window_old;
+      window_new = window_old;
       window_cleared_valid[0] = 1'b0;
       window_cleared_valid[1] = 1'b0;
       if (window_op == OpTableWrite) begin
-        window_clear[window_way] = '0;
-        window_new = window_old;
         window_new[window_way] = stored_word({wdata_hi_model, wdata_lo_model}, ctrl_model[0]);
         window_cleared_page[0] = {window_old[window_way][31:0], 8'(window_set)};
         window_cleared_valid[0] = window_old[window_way][56];
@@ -757,9 +756,8 @@ module norma_wcb_tb;
         window_cleared_page[0] = window_page;
         window_cleared_valid[0] = 1'b1;
         for (int w = 0; w < 2; w++) begin
-          if (window_old[w][56] && window_old[w][31:0] == window_page[39:8]) window_clear[w] = '0;
+          if (window_old[w][56] && window_old[w][31:0] == window_page[39:8]) window_new[w] = '0;
         end
-        window_new = window_clear;
       end
     endfunction
 
@@ -1162,7 +1160,7 @@ module norma_wcb_tb;
       line.beat_count = 0;
       line.fence_sequence = 0;
       line.full_order = full_order_check;
-      line.allocation_order = allocation_order_check;
+      line.allocation_order = allocation_order_check || (partial_order_check && line.mask != '1);
       line.timeout_check = timeout_check ? int'(timeout_model) : -1;
       lines.push_back(line);
       lines_out_count++;
@@ -1903,6 +1901,9 @@ module norma_wcb_tb;
       note($sformatf("lines %0d to %0d of the stream left in %0d cycles", window_first - first, window_last - first - 1, cycles));
       $display("FIGURE line_bytes_per_cycle %0.3f", rate);
       $display("FIGURE mac_engines %0d", Engines);
+      if (rate < 3.2 * real'(Engines) - 0.001) begin
+        fail($sformatf("full-line streams leave at %0.3f B/cycle, below 3.2 B/cycle for each of %0d engines", rate, Engines));
+      end
 
       // one, two and three streams with dropped beats in between
       for (int streams = 1; streams <= 3; streams++) begin
@@ -2007,6 +2008,35 @@ module norma_wcb_tb;
       if (splits[4:1] != 4'hF) fail($sformatf("the expiry sweep did not split beats A to D at every place (seen %b)", splits[4:1]));
       timeout_check = 1'b0;
       checkpoint("timeout sweep");
+
+      // expiry swept over one lone beat of the line, passing or dropped, with idle cycles behind it
+      note("timeout expiry swept over a lone beat of the same line");
+      page = pages[4];
+      domain = domains[4];
+      timeout_check = 1'b1;
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int delta = -6; delta <= 6; delta++) begin
+          line = 8 * kind + delta + 6;
+          address = page_address(page, line, 0) >> 6;
+          count = lines.size();
+          send(data_beat(page_address(page, line, 0), partial_enable(), domain));
+          wait_ingress_idle();
+          accept = last_accept_cycle;
+          wait_until_cycle(accept + 24 + delta);
+          case (kind)
+            0: send(data_beat(page_address(page, line, 1), partial_enable(), domain));
+            1: send(data_beat(page_address(page, line, 1), 16'h0, domain));
+            2: send(data_beat(page_address(page, line, 1), partial_enable(), domain ^ 8'h01));
+            default: send(data_beat(page_address(page, line, 1) | 52'h4, partial_enable(), domain));
+          endcase
+          wait_ingress_idle();
+          wait_cycles(24 + TimeoutSlack + 10);
+          if (!lines_of.exists(address) || lines_of[address].size() < 1) fail($sformatf("line %h did not leave", address));
+          if (kind >= 2) drain_log();
+        end
+      end
+      timeout_check = 1'b0;
+      checkpoint("lone beat sweep");
 
       // one line rewritten at one beat a cycle for ten TIMEOUT periods
       note("one line rewritten for ten TIMEOUT periods");
@@ -2155,6 +2185,35 @@ module norma_wcb_tb;
         count++;
       end
       checkpoint("capacity age order");
+
+      // capacity and timeout releases keep the age order while full lines leave from random places in it
+      note("age order of partial lines with full lines closing anywhere in it");
+      set_timeout(160);
+      out_ready_mode = 2;
+      out_ready_percent = 80;
+      partial_order_check = 1'b1;
+      count = 0;
+      for (int round = 0; round < 40; round++) begin
+        for (int i = 0; i < 1 + random_below(12); i++) begin
+          send(data_beat(page_address(pages[count % 8], 16 + (count / 8) % 40, random_below(4)), partial_enable(),
+                         domains[count % 8]), random_below(3));
+          count++;
+        end
+        for (int i = 0; i < random_below(4); i++) begin
+          first = count - 1 - random_below(count < 24 ? count : 24);
+          for (int q = 0; q < 4; q++) begin
+            send(data_beat(page_address(pages[first % 8], 16 + (first / 8) % 40, q), 16'hFFFF, domains[first % 8]));
+          end
+        end
+        wait_ingress_idle();
+        wait_cycles(random_below(40));
+      end
+      wait_cycles(160 + TimeoutSlack);
+      wait_egress_quiet(40);
+      partial_order_check = 1'b0;
+      set_timeout(0);
+      out_ready_mode = 0;
+      checkpoint("age order with full lines");
 
       // every slot holds a full line while egress is blocked
       note("all slots filled with full lines under back-pressure");
