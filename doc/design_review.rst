@@ -83,9 +83,7 @@ First review
        revoked. Done waits until the page's lines have been dispatched.
      - Runs ``test=revoke`` and ``test=flush`` (offsets -4 to +4 around a
        beat, TIMEOUT at its maximum), message model
-       ``model/murphi/protocol.m``. Both runs fail at present on a beat of a
-       page that a table write gives to another domain (listed in
-       ``signoff/pending``).
+       ``model/murphi/protocol.m``.
    * - 8
      - The reset sweep erased table writes accepted right after reset.
      - high
@@ -143,8 +141,7 @@ Second review
      - high
      - TABLE_WRITE flushes the old and the new page, as REVOKE does, before
        the new entry takes effect.
-     - Runs ``test=revoke`` and ``test=flush`` (failing at present, see 7),
-       message and pipeline models.
+     - Runs ``test=revoke`` and ``test=flush``, message and pipeline models.
    * - 15
      - Matching younger beats against older in-flight beats by address steers
        them into a line that has already closed, and their bytes are lost.

@@ -18,8 +18,7 @@ placement repair, no clock tree yet).
 The design is **not signed off**. It is placed on its floorplan with the
 worst setup slack within 5% of the period. A first stock clock tree leaves
 hold open (`runs/cts.rst`), and routing, GDS and the whole `signoff` run are
-still to come. Two bench runs fail on a table write that hands a page to
-another domain, and the cause is not yet decided. Every open item stands in
+still to come. Every open item stands in
 `signoff/pending`. The project's own sign-off scripts (scan shift, four-state
 simulation, clock slew, clock wire layers, Vt mix, aging derate, final
 outline) are not written yet, and each has a row there.
@@ -40,8 +39,8 @@ outline) are not written yet, and each has a row there.
 | Static IR drop | 2% per rail | not run yet | |
 | Clock wires | trunks on M6 and M7 only | not built yet | |
 | Coverage | 90% of lines and branches | 99.4% lines, 99.4% branches on an earlier RTL (before commit 07ac0b7); not rerun since | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 on that earlier RTL; on the current RTL they cannot run while two bench runs fail | `signoff --only mutants` |
-| Bench | every run passes | 9 of 11 runs pass; `test=revoke` and `test=flush` fail (open) | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 on that earlier RTL; 29 of 30 and 19 of 20 on commit a4fc4da; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) still need better tests | `signoff --only mutants` |
+| Bench | every run passes | 11 of 11 runs pass, 0.4 s of simulation | `signoff --only bench` |
 
 The runs are listed in `runs/README.rst`.
 
