@@ -38,6 +38,7 @@
       "+test=flush",
       "+test=backpressure",
       "+test=resets",
+      "+test=resets +seed=2",
       "+test=testmode",
       "+test=random +seed=7"
     ]

@@ -38,9 +38,9 @@ outline) are not written yet, and each has a row there.
 | Max transition | 70 ps data, 45 ps clock | not measured yet (no clock tree) | |
 | Static IR drop | 2% per rail | not run yet | |
 | Clock wires | trunks on M6 and M7 only | not built yet | |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.4% branches on an earlier RTL (before commit 07ac0b7); not rerun since | `signoff --only coverage` |
+| Coverage | 90% of lines and branches | 99.74% lines, 99.72% branches on the RTL of commit a4fc4da | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 on that earlier RTL; 29 of 30 and 19 of 20 on commit a4fc4da; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) still need better tests | `signoff --only mutants` |
-| Bench | every run passes | 11 of 11 runs pass, 0.4 s of simulation | `signoff --only bench` |
+| Bench | every run passes | 12 of 12 runs pass, 0.8 s of simulation | `signoff --only bench` |
 
 The runs are listed in `runs/README.rst`.
 
