@@ -518,6 +518,10 @@ foreach clock {core_clk cfg_clk} {
 read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
+# Order the scan chains by the tree's clock arrivals
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # Repair timing
 repair_timing_helper
 
@@ -531,22 +535,27 @@ foreach region [$block getRegions] {
 }
 puts "post_cts: [llength [$block getRegions]] fences made inclusive"
 
-# Legalize, and free the tree where the hold buffers leave no room
+# Legalize, and let the hold buffers move further where they leave no room
+# The hold buffers of the south inputs under the memory columns have only
+# the fence rows there, so they may move past the memories (up to 108 um
+# across and 108 um up) while the tree stays where it was balanced. The tree
+# is freed only if that fails too.
+set displacement {2000 400}
 if {[catch {detailed_placement} message]} {
-    puts "post_cts: legalization failed with the tree fixed ($message), so the tree may move"
-    foreach clock {core_clk cfg_clk} {
-        foreach inst [tree_cells_below [root_net $clock]] {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    # Let the hold buffers of the south inputs under the memory columns move
-    # past the memories, since the fence rows there are the only free rows.
-    set displacement {2000 400}
+    puts "post_cts: legalization failed with the default displacement ($message), so hold buffers may move further"
     if {[catch {detailed_placement -max_displacement $displacement} message]} {
-        write_db $::env(RESULTS_DIR)/4_1_cts_failed.odb
-        error "post_cts: legalization failed with the tree free ($message)"
+        puts "post_cts: legalization failed with the tree fixed ($message), so the tree may move"
+        foreach clock {core_clk cfg_clk} {
+            foreach inst [tree_cells_below [root_net $clock]] {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        if {[catch {detailed_placement -max_displacement $displacement} message]} {
+            write_db $::env(RESULTS_DIR)/4_1_cts_failed.odb
+            error "post_cts: legalization failed with the tree free ($message)"
+        }
+        estimate_parasitics -placement
+        repair_tree_slew
+        detailed_placement -max_displacement $displacement
     }
-    estimate_parasitics -placement
-    repair_tree_slew
-    detailed_placement -max_displacement $displacement
 }
