@@ -159,9 +159,16 @@ an ICG whose test enable is ``scan_enable``) gate each engine, each group of 8
 CAM entries, each egress queue entry and the control register bank. Synthesis
 adds clock gates for the remaining registers with enables.
 
-Every clock net above the leaf buffers is routed on M6 and M7 with double width
-and double spacing, and only leaf nets use lower layers. The macros hang on the
-register tree.
+Every clock net above the leaf buffers is routed on M6 and M7, and only leaf
+nets use lower layers, except at pin access. The macros hang on the register
+tree. The trunk nets carry a rule of double spacing (0.064 um) at the
+minimum width of 0.032 um. A double width cannot be drawn on these layers:
+their width table (LEF58_WIDTHTABLE) lists 0.032 um and then 0.16 um, and
+rules M6.W.3 and M7.W.3 of the flow's KLayout deck forbid an even multiple
+of the minimum width. The 0.16 um width kept global routing from converging
+(run flow-1). The global router keeps the trunk nets on M6 and M7 without
+the rule, because it counts a net with the rule at about 80 tracks of a
+routing cell; the detailed router is given the rule (``flow/clock_nets.tcl``).
 
 Timing budgets
 --------------
@@ -254,7 +261,12 @@ Test mode). The ``cfg_clk`` registers of the CSR lead one chain, which passes
 to ``core_clk`` through a DLLx1 lockup latch clocked by ``cfg_clk``.
 ``flow/scan_swap.tcl`` swaps the flip-flops at the floorplan, and
 ``flow/scan_stitch.tcl`` stitches the chains and writes their order to
-``scan_chains.json`` beside the flow's results.
+``scan_chains.json`` beside the flow's results. Once the clock tree is
+balanced, ``flow/scan_order.tcl`` orders each chain again within its runs
+(the ``cfg_clk`` part, the key-derived segment and the plain parts keep
+their places): the flip-flops of one leaf net stay together, and the leaf
+groups go in falling windows of 30 ps of clock arrival at SS, so that few
+shift paths see a later capture clock. It writes ``scan_chains.json`` again.
 
 Sizing
 ------

@@ -1,24 +1,18 @@
-# Clock net routing rules
-
-# Create the trunk rule
-# M6 and M7 allow only the widths of their width table (0.032, 0.16, 0.288
-# um and up), so the trunk takes 0.16 um, the first legal width of at least
-# twice the default. Its spacing of 0.072 um is what the spacing table asks
-# of a wire that wide, more than twice the default 0.032 um. The lower layers
-# keep their default width and spacing, because trunk nets use them only for
-# the via stacks down to the buffer pins.
-set block [ord::get_db_block]
-if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk \
-        -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.16 M7 0.16} \
-        -spacing {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.072 M7 0.072}
-}
+# Clock net layers and rule
+#
+# Sourced twice. Ahead of global routing (flow/pre_route.tcl) it keeps the
+# trunk nets on M6 and M7. Ahead of detailed routing (flow/pre_detail_route.tcl,
+# with clock_nets_rule set to 1) it also gives them the trunk rule. The
+# global router is not given the rule: with it, the router counted each
+# trunk net at about 80 tracks of a routing cell (cells with five trunk
+# nets read "capacity:17 usage:406" in run grt-i), and did not converge.
 
 # Restrict trunk nets to M6 and M7
 # The global router applies the clock layer range only to clock nets that
 # drive no register clock pin (GlobalRouter::isNonLeafClock), so leaf nets
 # keep the signal range of M2 to M7.
 set_routing_layers -clock M6-M7
+set block [ord::get_db_block]
 
 # Find the trunk nets
 # Every net of the clock network is walked from the clock ports through
@@ -59,7 +53,25 @@ proc drives_clock_sink {net} {
     return 0
 }
 
-# Assign the rule to the trunk nets
+# Create the trunk rule
+# The rule doubles the spacing of the trunk wires on M6 and M7 and keeps
+# their width at the minimum of 0.032 um. A double width cannot be drawn
+# there: the layers' width table (LEF58_WIDTHTABLE) lists 0.032 um and then
+# 0.16 um, and rules M6.W.3 and M7.W.3 of the flow's KLayout deck forbid
+# an even multiple of the minimum width. The next legal width,
+# 0.16 um with its 0.072 um spacing, takes about four tracks a wire, and in
+# run flow-1 global routing with it did not converge (6,844 overflowing
+# cells after 25 iterations). The lower layers keep their default width and
+# spacing, because trunk nets use them only for the via stacks down to the
+# buffer pins.
+if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk \
+        -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
+        -spacing {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.064 M7 0.064}
+}
+
+# Mark the clock nets, and assign the rule to the trunk nets
+set clock_nets_assign [expr {[info exists ::clock_nets_rule] && $::clock_nets_rule}]
 set trunk_count 0
 set leaf_count 0
 foreach clock [all_clocks] {
@@ -69,9 +81,11 @@ foreach clock [all_clocks] {
         if {[drives_clock_sink $net]} {
             incr leaf_count
         } else {
-            $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+            if {$clock_nets_assign} {
+                $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+            }
             incr trunk_count
         }
     }
 }
-puts "clock_nets: $trunk_count trunk nets on M6 and M7, $leaf_count leaf nets"
+puts "clock_nets: $trunk_count trunk nets on M6 and M7[expr {$clock_nets_assign ? { with the trunk rule} : {}}], $leaf_count leaf nets"

@@ -51,13 +51,13 @@ $(FLOW_STAMPS)/place.in: $(FLOW_STAMPS)/floorplan.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/floorplan.in flow/post_resize.tcl flow/scan_stitch.tcl
 
 $(FLOW_STAMPS)/cts.in: $(FLOW_STAMPS)/place.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/place.in flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/place.in flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl
 
 $(FLOW_STAMPS)/grt.in: $(FLOW_STAMPS)/cts.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/cts.in flow/route.mk flow/pre_route.tcl flow/clock_nets.tcl
 
 $(FLOW_STAMPS)/route.in: $(FLOW_STAMPS)/grt.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/grt.in
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/grt.in flow/pre_detail_route.tcl
 
 $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco.tcl
