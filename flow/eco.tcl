@@ -52,12 +52,22 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
 }
 
-# Repair setup and hold on the extracted wires
+# Repair slew, setup and hold on the extracted wires
+# Global routing runs without repair (flow/route.mk), so the slew and
+# capacitance misses of the routed wires are repaired here first.
 remove_fillers
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
-detailed_placement
+
+# Legalize the new cells
+# Where the fence rows under the memories are full, new cells may move up
+# to 108 um across and 108 um up, as in the tree step.
+if {[catch {detailed_placement} message]} {
+    puts "eco: legalization failed with the default displacement ($message), so new cells may move further"
+    detailed_placement -max_displacement {2000 400}
+}
 
 # Remove the wires of every net whose pins changed or moved
 set moved {}
