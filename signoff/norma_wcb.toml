@@ -42,3 +42,9 @@ reason = "scan flip-flops are swapped at the floorplan and stitched after global
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch, transparent while cfg_clk is low, where a scan chain passes from cfg_clk to core_clk registers"
+
+# Outputs that the specification fixes at zero
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]", "axil_rresp[1]", "out_addr[0]", "out_addr[1]", "out_addr[2]", "out_addr[3]", "out_addr[4]"]
+reason = "doc/interface.rst: a write is answered with OKAY or SLVERR, so bresp[0] is 0, and every read with OKAY; each egress beat starts at byte 0 or 32 of its line, so out_addr[4:0] is 0"
