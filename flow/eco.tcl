@@ -4,13 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_noeco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires for both corners
-# The final report of the flow reads one SPEF for every corner, which leaves
-# the fast corner's hold a few ps off, so each corner reads its own copy.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco.spef
-write_spef $spef
+# Read the routed wires of both corners
+# flow/eco_extract.tcl extracted them in a session of its own, because
+# extraction drops the router's patch wires from the database in memory.
+# The final report of the flow reads one SPEF for every corner, which left
+# the fast corner's hold a few ps off, so each corner reads it here.
+set spef $::env(RESULTS_DIR)/5_route_noeco.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
@@ -26,11 +25,15 @@ proc report_slack {label} {
 lassign [report_slack "before repair"] setup hold
 
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
-if {$setup >= 0 && $hold >= $hold_margin} {
-    puts "eco: nothing to repair"
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Keep the routed database as it is when nothing is repaired
+proc eco_keep {reason} {
+    puts "eco: $reason, the routed database is kept"
+    file copy -force $::env(RESULTS_DIR)/5_route_noeco.odb $::env(RESULTS_DIR)/5_route.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
     exit
+}
+if {$setup >= 0 && $hold >= $hold_margin} {
+    eco_keep "nothing to repair"
 }
 
 # Record each instance's place and each net's pins
@@ -54,12 +57,29 @@ foreach net [$block getNets] {
 
 # Repair slew, setup and hold on the extracted wires
 # Global routing runs without repair (flow/route.mk), so the slew and
-# capacitance misses of the routed wires are repaired here first.
+# capacitance misses of the routed wires are repaired here first. ECO_STEPS
+# (flow/flow.mk) names the repairs: design, setup and hold.
+set eco_steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : {design setup hold}}]
+foreach step $eco_steps {
+    if {$step ni {design setup hold}} {
+        error "eco: unknown step $step in ECO_STEPS"
+    }
+}
+puts "eco: repairs [expr {[llength $eco_steps] ? $eco_steps : {none}}]"
+if {![llength $eco_steps]} {
+    eco_keep "no repair named"
+}
 remove_fillers
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+if {"design" in $eco_steps} {
+    repair_design_helper
+}
+if {"setup" in $eco_steps} {
+    repair_timing_helper -setup
+}
+if {"hold" in $eco_steps} {
+    repair_timing_helper -hold
+}
 
 # Legalize the new cells
 # Where the fence rows under the memories are full, new cells may move up
@@ -115,12 +135,15 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# Write the database before extraction, which drops the router's patches
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # Report the slack after repair
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_eco.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_slack "after repair"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -35,6 +35,11 @@ route: $(FLOW_STAMPS)/route.done
 eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
 
+# Repairs of the ECO stage, in order (flow/eco.tcl)
+# A pass that is short of time may name fewer; the stamp then differs from
+# a full run's, so a later run repeats the stage.
+export ECO_STEPS ?= design setup hold
+
 # Stage inputs
 # Each .in stamp holds a hash of the stage's input files and is rewritten
 # only when that hash changes. Synthesis passes on a hash of its netlist, so
@@ -60,7 +65,7 @@ $(FLOW_STAMPS)/route.in: $(FLOW_STAMPS)/grt.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/grt.in flow/pre_detail_route.tcl
 
 $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco.tcl
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS)
 
 $(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/eco.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/final_rc.tcl
@@ -101,12 +106,14 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.in
 # The ECO reads the routed database and writes 5_route.odb for the final stage
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.in
 	rm -f $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.in
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
+	test -f $(FLOW_RESULTS)/6_final.gds
 	ln -sfn results/asap7/norma_wcb/base/6_final.odb $(FLOW_WORK)/final.odb
 	ln -sfn results/asap7/norma_wcb/base/6_final.gds $(FLOW_WORK)/final.gds
 	touch $@

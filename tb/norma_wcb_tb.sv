@@ -467,6 +467,12 @@ module norma_wcb_tb;
 
     static function void passthrough_check();
       logic [15:0] expected_ctrl;
+      // every flip-flop is a scan flip-flop in the netlist, the pass-through stages too, so a scan
+      // shift replaces their contents; the check starts again three cycles after the shift, one
+      // more than the two stages need
+      if (scan_enable || scan_enable_drive) begin
+        passthrough_count = -1;
+      end
       if (passthrough_count >= 2) begin
         expected_ctrl = (passthrough_reset_history[0] && passthrough_reset_history[1]) ? passthrough_ctrl_history[1] : 16'h0;
         if (noc_rr_out_data !== passthrough_data_history[1]) begin

@@ -1,0 +1,15 @@
+# Extraction of the routed database for the ECO
+#
+# Extraction drops the detailed router's patch wires from the database in
+# memory, so it runs in a session of its own, which writes the SPEF and
+# nothing else. flow/eco.tcl then reads the SPEF into the unchanged
+# database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_noeco.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_noeco.spef
+puts "eco_extract: wrote $::env(RESULTS_DIR)/5_route_noeco.spef"
