@@ -73,8 +73,11 @@ First review
      - Key-derived registers form their own scan segments, gated by a flag
        that is set only by a capture edge in test mode, which also clears
        them. The key register is not scanned.
-     - Run ``test=testmode`` at RTL. The scan shift simulation on the final
-       netlist is not built yet (listed in ``signoff/pending``).
+     - Run ``test=testmode`` at RTL and at gate level, and ``make
+       scan-shift`` on the final netlist. On run ``flow-2`` the shift
+       simulation traces every chain, and eight bits outside the
+       key-derived segments differ between the two keys, a listed miss
+       (``signoff/pending``).
    * - 7
      - A revocation did not wait for beats that had read the old entry, so a
        beat of the page could open a line after done.
@@ -133,8 +136,10 @@ Second review
      - high
      - The engine clock gates are held open while ``test_mode`` is high and
        the flag has not yet been set.
-     - Run ``test=testmode`` (engines idle at entry). The netlist scan
-       simulation is not built yet.
+     - Run ``test=testmode`` (engines idle at entry), at RTL and at gate
+       level. ``make scan-shift`` runs on the final netlist; on run
+       ``flow-2`` it fails on eight bits outside the key-derived segments
+       (``signoff/pending``).
    * - 14
      - A table write gives a page with an open partial line to another domain,
        and the new domain's beats join the old domain's line under one tag.

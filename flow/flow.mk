@@ -143,3 +143,8 @@ FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
 runs/placed.png: $(FLOW_STAMPS)/place.done scripts/layout_image.py
 	ODB=$(FLOW_WORK)/placed.odb DEF=$(FLOW_WORK)/placed.def openroad -no_splash -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/placed.def $@ $(FLOW_LEFS)
+
+# Picture of the final layout
+runs/final.png: $(FLOW_STAMPS)/final.done scripts/layout_image.py
+	ODB=$(FLOW_WORK)/final.odb DEF=$(FLOW_WORK)/final_picture.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_WORK)/final_picture.def $@ $(FLOW_LEFS)

@@ -21,6 +21,9 @@ route-0       detailed route, killed    --          --          --         0    
 flow-1 gp     global placement          diverged    --          --         --          --     --
 flow-1        clock tree                -71.3       -900        -96.5      --          --     --
 flow-1 grt    global route, stopped     --          --          --         6,844 cells --     --
+flow-2        clock tree                -56.6       -616        +10.9      --          --     --
+flow-2 grt    global route              --          --          --         0           --     --
+flow-2 drt    detailed route, 2 iter.   --          --          --         --          21,862 --
 ============  ========================  ==========  ==========  =========  ==========  =====  ================
 
 Records:
@@ -42,3 +45,11 @@ Records:
   the 0.16 um trunk rule did not converge. Its clock-tree figures are read
   with placement parasitics and so are estimates. Its slacks are those of the
   functional mode at SS with the sign-off SDC (hold at FF -41.9 ps).
+- ``flow-2.rst``: the second pass, from the placement of ``flow-1``. The
+  scan chains are ordered by the built tree, which halves the hold buffers
+  and meets hold after the tree; M6 gets its whole capacity and the trunk
+  rule moves to the detailed router, so global routing converges; the
+  detailed route is stopped after two iterations, and the final stage, the
+  GDS and the whole ``signoff`` run follow. Its clock-tree row is func at SS
+  (setup) and FF (hold) with the sign-off SDC and placement parasitics; its
+  detailed-route row is the router's own count.

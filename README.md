@@ -14,36 +14,39 @@ fakeregfile_64x64 macros and four MAC engines.
 
 The picture is the placed database of run `flow-1` (scan stitched, before
 the clock tree), with the pass-through register rows along the north and
-south edges and the table and line memories in the west.
+south edges and the table and line memories in the west. `runs/final.png`
+is the final layout of run `flow-2`, with its filler cells.
 
 The design is **not signed off**. The RTL is frozen at commit a6be5f9
-(`doc/plan.rst`, RTL freeze). The frozen RTL is placed with sixteen scan
-chains and has the project's own clock tree, but global routing with the
-clock-trunk rule did not converge in run `flow-1` (`runs/flow-1.rst`), so no
-routed database, GDS or whole `signoff` run exists yet. Every open item
-stands in `signoff/pending`, and the project's own checks (`make checks`,
-below) have been run only on placed databases.
+(`doc/plan.rst`, RTL freeze). Run `flow-2` (`runs/flow-2.rst`) took the
+frozen RTL with sixteen scan chains and the project's own clock tree through
+global routing with no overflow, a detailed route that was stopped after
+its second iteration with violations left, the final stage and the GDS, and
+then through a whole `signoff` run, whose verdict and failing items are in
+`runs/flow-2.rst` and `signoff/pending`.
 
 ## Targets and results
 
-Slacks and slews before routing are read with placement parasitics on the
-typical-only memory views, so they are estimates.
+Slacks and slews before routing are read with placement parasitics, and
+every slack rests on the typical-only memory views, so they are estimates.
+Sign-off figures are from the whole `signoff` run of `flow-2`, whose
+detailed route was stopped after two iterations and got no ECO repair.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 5% OCV and 5% aging | func WNS -71.3 ps, TNS -900 ps at SS after the clock tree (estimate); -0.4 ps on the unscanned database | `flow-1`, `cts-8` |
-| Hold | 8 ps uncertainty, FF and SS | func -96.5 ps at SS and -41.9 ps at FF, shift -11.2 and -2.3 ps, after the clock tree (estimates), 11,501 hold buffers; +10.0 and +9.2 ps on the unscanned database | `flow-1`, `cts-8` |
+| Clock | 943 ps at SS, 5% OCV and 5% aging | func setup WNS -868.1 ps, TNS -42.47 ns at SS at sign-off (unrepaired route); -56.6 ps after the clock tree (estimate) | `flow-2` |
+| Hold | 8 ps uncertainty, FF and SS | -87.4 ps at SS, -81.9 ps at FF at sign-off in func and shift (unrepaired route); +18.0 and +10.9 ps after the clock tree (estimates), 6,491 hold buffers | `flow-2` |
 | Throughput | 3.2 B/cycle per engine | 12.8 B/cycle with 4 engines, 3.2 per engine | bench `test=workload` |
 | Engines | 4 to 6, placed count nearest 50,000 | 4 (86,558 placed instances before scan; 5 engines synthesize to 78,254 cells) | `place-5`, `synth-5` |
 | Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,739 | `flow-1` |
-| Starting utilization | 52% | 51.62% at floorplan (51.76% by `check_floorplan.py`, scan flip-flops at their plain twin's area) | `flow-1` |
+| Starting utilization | 52% | 51.62% at floorplan (51.76% by `check_floorplan.py`, scan flip-flops at their plain twin's area); 68.53% on the final layout | `flow-1`, `flow-2` |
 | Outline | 1.6:1, north and south long | 197.478 x 123.390 um (1.6004:1), fixed at RTL freeze | `flow-1` |
-| SLVT share | at most 28% of instances | 14.86% of 109,003 after the clock tree | `flow-1` |
-| Max transition | 70 ps data, 45 ps clock | clock 49.4 ps worst at SS, 9 of 19,896 tree pins over (estimate); 39.9 ps on the unscanned database | `flow-1`, `cts-8` |
-| Static IR drop | 2% per rail | not run yet | |
-| Clock wires | trunks on M6 and M7 only | not routed yet; the 0.16 um trunk rule overflowed global routing | `flow-1` |
-| Scan | 16 balanced chains | 16 chains of 789 or 790 flip-flops, one lockup latch, 1,472 key-derived flip-flops in 12 gated segments; the shift simulation passed on the netlist of an earlier placed database | `flow-1` |
-| Coverage | 90% of lines and branches | 99.75% lines, 99.73% branches | `signoff --only coverage` |
+| SLVT share | at most 28% of instances | 15.93% of 100,851 on the final layout | `flow-2` |
+| Max transition | 70 ps data, 45 ps clock | data: 9,050 pins over at SS (no slew repair after routing); clock: 168.4 ps worst at SS, 254 of 20,309 tree pins over; 39.3 ps after the clock tree (estimate) | `flow-2` |
+| Static IR drop | 2% per rail | 3.36% on VDD, 3.12% on VSS at a line memory | `flow-2` |
+| Clock wires | trunks on M6 and M7 only | 80% of trunk wire on M6 and M7; 3,113 um elsewhere on 996 of 2,343 trunk nets | `flow-2` |
+| Scan | 16 balanced chains | 16 chains of 789 or 790 flip-flops, one lockup latch, 1,472 key-derived flip-flops in 12 gated segments, ordered by the built tree; on the final netlist the chains trace but eight bits differ between two keys | `flow-2` |
+| Coverage | 90% of lines and branches | 99.75% lines, 99.74% branches | `flow-2` sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 on the frozen RTL; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) change no behaviour that `doc/interface.rst` fixes | `signoff --only mutants` |
 | Bench | every run passes | 12 of 12 runs pass | `signoff --only bench` |
 
