@@ -183,7 +183,13 @@ its GDS and the synthesized netlist took 24 minutes and ended
 old ``signoff/pending`` under which nothing failed any more (gatesim, size,
 equiv, structure, crossings, placement, macros, grid, antenna, power,
 corners, parasitics, sdc, constrained, exceptions, record); the pending
-list now holds only what fails. It wrote ``runs/signoff.csv``. Passed:
+list now holds only what fails. It wrote ``runs/signoff.csv``. The same
+run repeated with that list (``signoff run signoff/norma_wcb.toml -j 10``,
+22 minutes) ended ``SIGNOFF OPEN``: 21 checks passed, record among them
+(17 figures within 2% of the first run), and rtl, routing, ir, drc, lvs,
+slack, clocks and electrical are open; frozen, antenna (the kit has no
+antenna rules), rebuilt, levels and faults had nothing to judge. Passed in
+both runs:
 lock, design, bench (16 of 16), coverage (99.75% of lines, 99.74% of
 branches), mutants (29 of 30, 19 of 20 in control logic) and goals. What
 fails, with the figures of that run:
@@ -242,9 +248,10 @@ clock-wire-report        fail    3,113 um of trunk wire off M6 and M7 outside pi
 four-state               fail    the synthesized netlist passes; on the final netlist scan_out of
                                  13 of 16 chains is unknown after reset, since those chains end on
                                  flip-flops without reset
-scan-shift               fail    the 16 chains trace as ``scan_chains.json`` says; eight bits, each
-                                 a ``u_ingress/skid_q[1]`` flip-flop outside the key-derived
-                                 segments, differ between the two keys after the same traffic
+scan-shift               fail    the 16 chains trace as ``scan_chains.json`` says, and the flush and
+                                 contents tests pass; eight bits, each a ``u_ingress/skid_q[1]``
+                                 flip-flop outside the key-derived segments, differ between the two
+                                 keys after the same traffic (27 min 27 s on one thread)
 =======================  ======  =================================================================
 
 Open items

@@ -22,8 +22,11 @@ The design is **not signed off**. The RTL is frozen at commit a6be5f9
 frozen RTL with sixteen scan chains and the project's own clock tree through
 global routing with no overflow, a detailed route that was stopped after
 its second iteration with violations left, the final stage and the GDS, and
-then through a whole `signoff` run, whose verdict and failing items are in
-`runs/flow-2.rst` and `signoff/pending`.
+then through a whole `signoff` run. Its verdict is SIGNOFF OPEN: 21 checks
+pass, and rtl, routing, ir, drc, lvs, slack, clocks and electrical fail and
+stand in `signoff/pending` with their figures (`runs/flow-2.rst`). Of the
+project's own checks, Vt mix, outline and aging derate pass on the final
+layout, and clock slew, clock wire layers, four-state and scan shift fail.
 
 ## Targets and results
 
