@@ -84,5 +84,7 @@ bad-outline:
 bad-aging-derate:
 	THREADS=$(CHECK_THREADS) tests/checks/aging_derate_bad.sh $(FINAL_ODB)
 
+# An unknown register output, and scan_out without its gate on scan_enable
 bad-four-state:
 	tests/checks/four_state_bad.sh $(SYNTH_NETLIST)
+	tests/scan/four_state_bad.sh $(FINAL_NETLIST) $(CHECKS_WORK)/bad/four_state_scan

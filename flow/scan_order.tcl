@@ -14,10 +14,11 @@
 # window a hop from one leaf group to the next can see a capture clock up
 # to 30 ps later; from one window to the next it is earlier.
 #
-# A run is a stretch of flip-flops with the same key flag and no latch, gate
-# or buffer port between them, so the cfg_clk part, its lockup latch, the
-# key-derived segment and its AND gate keep their places, and every chain
-# keeps its flip-flops and length. Buffers that repair put on the old chain
+# A run is a stretch of flip-flops with the same key flag and no latch or
+# gate between them, so the cfg_clk part, its lockup latch, the key-derived
+# segment and its AND gate keep their places, every chain keeps its
+# flip-flops and length, and its last flip-flop still feeds the AND gate on
+# scan_enable in front of scan_out. Buffers that repair put on the old chain
 # nets are removed when they drive nothing. scan_chains.json is written
 # again in the new order.
 
@@ -30,7 +31,7 @@ proc order_is_flop {inst} {
 
 # Find the chain pin that a net reaches through buffers
 # Returns a list of kind and iterm: flop (SI), lockup (D), gate (A) or
-# buffer (A of a scan_out buffer), with the buffers passed on the way.
+# output_gate (A of the scan_out gate), with the buffers passed on the way.
 proc order_next {net} {
     set frontier [list $net]
     set passed {}
@@ -49,8 +50,8 @@ proc order_next {net} {
                     lappend found [list lockup $iterm]
                 } elseif {[string match scan_gate_* $name] && $pin eq "A"} {
                     lappend found [list gate $iterm]
-                } elseif {[string match scan_out_buffer_* $name] && $pin eq "A"} {
-                    lappend found [list buffer $iterm]
+                } elseif {[string match scan_out_gate_* $name] && $pin eq "A"} {
+                    lappend found [list output_gate $iterm]
                 } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match clk* $name]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -104,7 +105,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
         lappend order_buffers {*}$passed
         set inst [$iterm getInst]
         lappend elements [list $kind $inst $iterm]
-        if {$kind eq "buffer"} break
+        if {$kind eq "output_gate"} break
         set net [order_output_net $inst]
         if {$net eq "NULL"} {
             error "scan_order: [$inst getName] drives no net"

@@ -7,7 +7,6 @@ set scan_chain_count 16
 set scan_stripes 3
 set scan_lockup_master [$scan_db findMaster DLLx1_ASAP7_75t_L]
 set scan_gate_master [$scan_db findMaster AND2x2_ASAP7_75t_L]
-set scan_buffer_master [$scan_db findMaster BUFx2_ASAP7_75t_L]
 
 # Find the root clock port of a clock pin's net
 # Buffers and clock gates are passed, and an inverter stops the trace because
@@ -126,6 +125,11 @@ puts "scan stitch: [dict size $scan_key_derived] key-derived flip-flops"
 set scan_unlock_net [$scan_block findNet scan_unlock]
 if { $scan_unlock_net == "NULL" } {
   utl::error FLW 915 "scan stitch: no scan_unlock net"
+}
+set scan_enable_port [$scan_block findBTerm scan_enable]
+set scan_enable_net [expr { $scan_enable_port == "NULL" ? "NULL" : [$scan_enable_port getNet] }]
+if { $scan_enable_net == "NULL" } {
+  utl::error FLW 920 "scan stitch: no net on the scan_enable port"
 }
 
 # Order a list of cells along stripes that run west to east and back
@@ -286,8 +290,10 @@ for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
     }
   }
 
-  # Drive scan_out from the end of the chain
-  # The RTL ties scan_out low, so the tie cell is removed first.
+  # Drive scan_out from the end of the chain through an AND gate on scan_enable
+  # The RTL ties scan_out low, so the tie cell is removed first. The gate
+  # keeps scan_out low outside shift, because the last flip-flop of a chain
+  # can be one without reset and would leave the port unknown.
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
     set inst [$iterm getInst]
@@ -297,16 +303,17 @@ for { set chain 0 } { $chain < $scan_chain_count } { incr chain } {
       utl::error FLW 918 "scan stitch: scan_out\[$chain\] is driven by [$inst getName]"
     }
   }
-  set name "scan_out_buffer_$chain"
-  set buffer [odb::dbInst_create $scan_block $scan_buffer_master $name]
-  [$buffer findITerm A] connect $previous_net
-  [$buffer findITerm Y] connect $out_net
+  set name "scan_out_gate_$chain"
+  set gate [odb::dbInst_create $scan_block $scan_gate_master $name]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $out_net
   set pin_y [[$scan_out getBBox] yMin]
-  $buffer setLocation [expr { [$scan_core_area xMax] - [$scan_buffer_master getWidth] }] \
-    [expr { max([$scan_core_area yMin], min($pin_y, [$scan_core_area yMax] - [$scan_buffer_master getHeight])) }]
-  $buffer setPlacementStatus PLACED
-  set scan_area_added [expr { $scan_area_added + [$scan_buffer_master getWidth] * [$scan_buffer_master getHeight] }]
-  lappend elements [list buffer $buffer core_clk 0]
+  $gate setLocation [expr { [$scan_core_area xMax] - [$scan_gate_master getWidth] }] \
+    [expr { max([$scan_core_area yMin], min($pin_y, [$scan_core_area yMax] - [$scan_gate_master getHeight])) }]
+  $gate setPlacementStatus PLACED
+  set scan_area_added [expr { $scan_area_added + [$scan_gate_master getWidth] * [$scan_gate_master getHeight] }]
+  lappend elements [list output_gate $gate core_clk 0]
   set x [[$scan_out getBBox] xMin]
   set y [[$scan_out getBBox] yMin]
   set scan_wire [expr { $scan_wire + abs($x - [lindex $previous_xy 0]) + abs($y - [lindex $previous_xy 1]) }]
@@ -344,7 +351,7 @@ close $stream
 # Connect supplies of the new cells and report
 global_connect
 set lengths [lmap entry $scan_description {lindex $entry 1}]
-puts [format "scan stitch: %d chains of %d to %d flip-flops, %d lockup latches, %d segment gates, %d scan_out buffers" \
+puts [format "scan stitch: %d chains of %d to %d flip-flops, %d lockup latches, %d segment gates, %d scan_out gates" \
   $scan_chain_count [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $scan_lockups $scan_gates $scan_chain_count]
 puts [format "scan stitch: %.2f um2 added, chain wire %.0f um by Manhattan distance, %.1f s, %s" \
   [expr { double($scan_area_added) / $scan_units / $scan_units }] [expr { double($scan_wire) / $scan_units }] \

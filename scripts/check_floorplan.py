@@ -310,9 +310,8 @@ def clock_root(net):
     return "too deep"
 
 
-def unlock_nets(block):
-    # scan_unlock and its buffered copies
-    start = block.findNet("scan_unlock")
+def buffered_nets(start):
+    # A net and its buffered copies
     if start is None:
         return set()
     found = {start.getName()}
@@ -327,6 +326,15 @@ def unlock_nets(block):
                     found.add(following.getName())
                     frontier.append(following)
     return found
+
+
+def unlock_nets(block):
+    return buffered_nets(block.findNet("scan_unlock"))
+
+
+def enable_nets(block):
+    port = block.findBTerm("scan_enable")
+    return buffered_nets(port.getNet() if port is not None else None)
 
 
 def key_derived_flops(block):
@@ -355,7 +363,7 @@ def key_derived_flops(block):
     return derived
 
 
-def next_elements(net, unlock):
+def next_elements(net, unlock, enable):
     # Scan elements reached from a chain net through buffers and inverters
     found = []
     frontier = [(net, 0)]
@@ -379,6 +387,8 @@ def next_elements(net, unlock):
                 other = pin_net(inst, "B" if pin == "A" else "A")
                 if other is not None and other.getName() in unlock:
                     found.append(("gate", inst.getName(), inst, flips))
+                elif other is not None and other.getName() in enable:
+                    found.append(("output_gate", inst.getName(), inst, flips))
             elif BUFFER_CELL.match(cell):
                 following = (output_net(inst), flips)
             elif cell.startswith("INV"):
@@ -389,7 +399,7 @@ def next_elements(net, unlock):
     return found
 
 
-def trace_chain(block, index, unlock):
+def trace_chain(block, index, unlock, enable):
     port = block.findBTerm(f"scan_in[{index}]")
     net = port.getNet() if port else None
     elements = []
@@ -397,13 +407,19 @@ def trace_chain(block, index, unlock):
     while True:
         if net is None:
             return elements, f"no net after {len(elements)} elements"
-        found = next_elements(net, unlock)
+        found = next_elements(net, unlock, enable)
         if len(found) != 1:
             names = ", ".join(item[1] for item in found[:3]) or "nothing"
             return elements, f"net {net.getName()} after {len(elements)} elements leads to {names}"
         kind, name, inst, _ = found[0]
         if kind == "port":
-            return elements, None if name == f"scan_out[{index}]" else f"ends on {name}"
+            if name != f"scan_out[{index}]":
+                return elements, f"ends on {name}"
+            if not elements or elements[-1][0] != "output_gate":
+                return elements, f"reaches {name} without an AND gate on scan_enable"
+            return elements, None
+        if elements and elements[-1][0] == "output_gate":
+            return elements, f"continues past the scan_enable gate {elements[-1][1]}"
         if name in visited:
             return elements, f"loops at {name}"
         visited.add(name)
@@ -423,15 +439,16 @@ def check_scan(block, expected):
 
     # Trace each chain from its scan_in port to its scan_out port
     unlock = unlock_nets(block)
+    enable = enable_nets(block)
     chains = []
     broken = []
     for index in range(SCAN_CHAINS):
-        elements, problem = trace_chain(block, index, unlock)
+        elements, problem = trace_chain(block, index, unlock, enable)
         chains.append(elements)
         if problem:
             broken.append(f"chain {index}: {problem}")
-    report("scan ends", not broken, f"every chain runs from scan_in[i] to scan_out[i] on the west and east ports"
-           if not broken else "; ".join(broken[:3]))
+    report("scan ends", not broken, "every chain runs from scan_in[i] to scan_out[i] on the west and east ports, "
+           "through an AND gate on scan_enable at the end" if not broken else "; ".join(broken[:3]))
     lengths = [sum(1 for kind, _, _ in elements if kind == "flop") for elements in chains]
     traced = {name for elements in chains for kind, name, _ in elements if kind == "flop"}
     balanced = max(lengths) - min(lengths) <= 1 and min(lengths) > 0

@@ -130,10 +130,10 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^INV")
 
 
-def unlock_nets(netlist):
-    # Collect scan_unlock and its buffered copies
-    found = {"scan_unlock"}
-    frontier = ["scan_unlock"]
+def buffered_nets(netlist, start):
+    # Collect a net and its buffered copies
+    found = {start}
+    frontier = [start]
     while frontier:
         net = frontier.pop()
         following = list(netlist.aliases.get(net, []))
@@ -148,7 +148,7 @@ def unlock_nets(netlist):
     return found
 
 
-def trace_chain(netlist, chain, unlock):
+def trace_chain(netlist, chain, unlock, enable):
     # Follow the chain from scan_in through buffers to the next scan element
     net = f"scan_in[{chain}]"
     elements = []
@@ -172,6 +172,8 @@ def trace_chain(netlist, chain, unlock):
                     found.append(("lockup", inst, pins.get("Q"), flips))
                 elif cell.startswith("AND2") and pin in ("A", "B") and pins.get("B" if pin == "A" else "A") in unlock:
                     found.append(("gate", inst, pins.get("Y"), flips))
+                elif cell.startswith("AND2") and pin in ("A", "B") and pins.get("B" if pin == "A" else "A") in enable:
+                    found.append(("output_gate", inst, pins.get("Y"), flips))
                 elif BUFFER.match(cell) and pin == "A" and "Y" in pins:
                     following.append((pins["Y"], flips))
                 elif INVERTER.match(cell) and pin == "A" and "Y" in pins:
@@ -188,7 +190,11 @@ def trace_chain(netlist, chain, unlock):
         if kind == "port":
             if name != end_port:
                 return elements, inversions, f"ends on {name}"
+            if not elements or elements[-1][0] != "output_gate":
+                return elements, inversions, f"reaches {name} without an AND gate on scan_enable"
             return elements, inversions, None
+        if elements and elements[-1][0] == "output_gate":
+            return elements, inversions, f"continues past the scan_enable gate {elements[-1][1]}"
         if name in visited:
             return elements, inversions, f"loops at {name}"
         visited.add(name)
@@ -199,16 +205,17 @@ def trace_chain(netlist, chain, unlock):
 
 
 def check_structure(netlist, description):
-    unlock = unlock_nets(netlist)
+    unlock = buffered_nets(netlist, "scan_unlock")
     if len(unlock) == 1 and not netlist.sinks.get("scan_unlock"):
         fail("no scan_unlock net in the netlist")
+    enable = buffered_nets(netlist, "scan_enable")
     chains = description["chains"]
     if len(chains) != CHAINS:
         fail(f"{len(chains)} chains in the chain file, expected {CHAINS}")
     for entry in chains:
         chain = entry["index"]
-        expected = [(element["kind"], element["name"]) for element in entry["elements"] if element["kind"] != "buffer"]
-        traced, inversions, problem = trace_chain(netlist, chain, unlock)
+        expected = [(element["kind"], element["name"]) for element in entry["elements"]]
+        traced, inversions, problem = trace_chain(netlist, chain, unlock, enable)
         flops = sum(1 for kind, _ in traced if kind == "flop")
         if problem:
             fail(f"chain {chain}: {problem}")
@@ -224,7 +231,7 @@ def check_structure(netlist, description):
             lockups = sum(1 for kind, _ in traced if kind == "lockup")
             gates = sum(1 for kind, _ in traced if kind == "gate")
             say(f"chain {chain:2d} traced: {flops} flip-flops, {lockups} lockup, {gates} gate, "
-                f"{'inverting' if inversions % 2 else 'non-inverting'}")
+                f"{'inverting' if inversions % 2 else 'non-inverting'}, scan_enable gate {traced[-1][1]}")
 
 
 def escaped(name):

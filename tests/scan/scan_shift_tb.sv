@@ -145,6 +145,12 @@ module scan_shift_tb;
     ticks(4);
   endtask
 
+  // Record the cycle of every beat taken, counted from the end of reset
+  localparam int BEATS = 24;
+  int taken [BEATS];
+  int taken_count = 0;
+  int traffic_start = 0;
+
   // Send one full line in four beats
   task automatic send_line(input logic [51:0] address, input int seed);
     for (int quarter = 0; quarter < 4; quarter++) begin
@@ -159,6 +165,10 @@ module scan_shift_tb;
       while (1) begin
         #1;
         if (in_ready) begin
+          if (taken_count < BEATS) begin
+            taken[taken_count] = cycle_count - traffic_start;
+          end
+          taken_count++;
           tick();
           break;
         end
@@ -203,12 +213,43 @@ module scan_shift_tb;
   // Lines are held in the block with out_ready low.
   localparam logic [51:0] PAGE = 52'h0_0000_0123_4000;
 
+  // Drive every input to its idle value
+  // A skid entry takes the ingress fields in every ready cycle, and ready_q
+  // can be high after the preload, so the first reset edge stores whatever
+  // the previous run left on the bus. Both runs must start from the same bus.
+  task automatic idle_inputs();
+    in_valid = 1'b0;
+    in_data = '0;
+    in_byte_en = '0;
+    in_addr = '0;
+    in_req_id = '0;
+    in_domain = '0;
+    in_fence = 1'b0;
+    out_ready = 1'b0;
+    noc_rr_in_data = '0;
+    noc_rr_in_ctrl = '0;
+    key_load = 1'b0;
+    key_value = '0;
+    axil_awvalid = 1'b0;
+    axil_awaddr = '0;
+    axil_wvalid = 1'b0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_bready = 1'b1;
+    axil_arvalid = 1'b0;
+    axil_araddr = '0;
+    axil_rready = 1'b1;
+    scan_in = '0;
+  endtask
+
   task automatic traffic(input logic [127:0] key);
+    idle_inputs();
     clear_macros();
     reset_block();
     preload_zeros();
     reset_block();
-    out_ready = 1'b0;
+    traffic_start = cycle_count;
+    taken_count = 0;
     ticks(300);
     key_value = key;
     key_load = 1'b1;
@@ -224,6 +265,9 @@ module scan_shift_tb;
       send_line(PAGE + 52'(64 * line), line + 1);
     end
     ticks(120);
+    if (taken_count != BEATS) begin
+      fail($sformatf("%0d beats taken, expected %0d", taken_count, BEATS));
+    end
     if (out_valid !== 1'b1) begin
       fail("no line reached egress, so the traffic holds no key-derived state");
     end
@@ -234,6 +278,7 @@ module scan_shift_tb;
   logic [MAX_LENGTH-1:0] stream_b [CHAINS];
   logic [KEY_FLOPS-1:0] key_state_a;
   logic [KEY_FLOPS-1:0] key_state_b;
+  int taken_a [BEATS];
 
   logic [MAX_LENGTH-1:0] stream [CHAINS];
 
@@ -309,6 +354,7 @@ module scan_shift_tb;
     note("traffic with key A");
     traffic(128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210);
     key_state_a = key_state;
+    for (int beat = 0; beat < BEATS; beat++) taken_a[beat] = taken[beat];
     unload();
     for (int chain = 0; chain < CHAINS; chain++) stream_a[chain] = stream[chain];
     note("traffic with key B");
@@ -321,6 +367,14 @@ module scan_shift_tb;
       if (key_state_a[index] !== key_state_b[index]) differing++;
     end
     note($sformatf("%0d of %0d key-derived flip-flops differ between the keys before the shift", differing, KEY_FLOPS));
+
+    // Check that the key leaves the ingress timing alone
+    for (int beat = 0; beat < BEATS; beat++) begin
+      if (taken_a[beat] != taken[beat]) begin
+        fail($sformatf("beat %0d taken in cycle %0d with key A and %0d with key B", beat, taken_a[beat], taken[beat]));
+        break;
+      end
+    end
     if (differing == 0) begin
       fail("the keys leave no difference in the key-derived flip-flops, so the key test proves nothing");
     end
