@@ -9,11 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M9 straps
 # Power stays on M1, M2, M8 and M9. The M9 pitch plus a strap's width is
 # less than a line memory's width, so every macro lies under a VDD and a VSS
-# strap.
+# strap. The straps are 1.2 um wide, because a line memory draws about
+# 8 mW through the stacks under a single crossing of each net, and with
+# 0.4 um straps and two cuts a level its drop was 3.4% (run flow-2).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.4 -pitch 6.48 -offset 1.62 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width 1.2 -pitch 6.48 -offset 1.22 -extend_to_core_ring
 
 # M8 straps between rails
 # M8 runs parallel to the rails, so a strap over a rail would block the via
@@ -31,6 +33,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -max_rows 1 -cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the memories' M4 pins from the M9 straps that cross them
+# Each stack takes as many cuts a level as the crossing holds.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
     -cells {fakeram_256x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid memories -layers {M4 M9} -max_columns 2 -max_rows 2 -cut_pitch 0.114
+add_pdn_connect -grid memories -layers {M4 M9} -max_columns 10 -max_rows 2 -cut_pitch 0.114
