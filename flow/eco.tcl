@@ -3,23 +3,32 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_noeco.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Read the routed wires of both corners
 # flow/eco_extract.tcl extracted them in a session of its own, because
 # extraction drops the router's patch wires from the database in memory.
 # The final report of the flow reads one SPEF for every corner, which left
 # the fast corner's hold a few ps off, so each corner reads it here.
+# The placement estimate comes first and the SPEF replaces it on every
+# routed net, so that the repairs see the extracted wires and estimate only
+# the nets that they change. read_spef alone sets no estimate source, and the
+# resizer then gives new and changed nets no wire at all (EST-0027).
+estimate_parasitics -placement
 set spef $::env(RESULTS_DIR)/5_route_noeco.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-# Report the slack before repair
+# Report slack and slew
 proc report_slack {label} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
     set tns [sta::total_negative_slack_cmd max]
-    puts [format "eco: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
-        [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow
+    set slew_misses [regexp -all {VIOLATED} [sta::redirect_string_end]]
+    puts [format "eco: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew misses at SS" \
+        $label [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}] $slew_misses]
     return [list $setup $hold]
 }
 lassign [report_slack "before repair"] setup hold
@@ -73,30 +82,65 @@ remove_fillers
 global_route -start_incremental
 if {"design" in $eco_steps} {
     repair_design_helper
+    report_slack "after repair_design"
 }
+# Setup repair removes no buffer. Removing one merges two routed nets, and
+# the incremental global router then stops with GRT-0703, because the merged
+# guides do not reach the removed buffer's pin.
 if {"setup" in $eco_steps} {
-    repair_timing_helper -setup
+    repair_timing_helper -setup -skip_buffer_removal
+    report_slack "after setup repair"
 }
 if {"hold" in $eco_steps} {
     repair_timing_helper -hold
+    report_slack "after hold repair"
 }
 
-# Legalize the new cells
-# Where the fence rows under the memories are full, new cells may move up
-# to 108 um across and 108 um up, as in the tree step.
-if {[catch {detailed_placement} message]} {
+# Legalize the new and resized cells
+# Every other cell is locked, so that legalization moves no routed cell.
+# Where the fence rows under the memories are full, the new cells may move
+# up to 108 um across and 108 um up, and only if that fails the routed
+# cells may move too. The displacement is in microns.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists place_before($name)] && [$inst getPlacementStatus] eq "PLACED" &&
+        $place_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: [llength $locked] routed cells locked for legalization"
+if {[catch {log_cmd detailed_placement} message]} {
     puts "eco: legalization failed with the default displacement ($message), so new cells may move further"
-    detailed_placement -max_displacement {2000 400}
+    if {[catch {log_cmd detailed_placement -max_displacement {108 108}} message]} {
+        puts "eco: legalization failed with the routed cells locked ($message), so they may move"
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set locked {}
+        log_cmd detailed_placement -max_displacement {108 108}
+    }
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 # Remove the wires of every net whose pins changed or moved
 set moved {}
+array set changes {new 0 resized 0 moved 0}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists place_before($name)] ||
-        $place_before($name) ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        lappend moved $inst
+    if {![info exists place_before($name)]} {
+        incr changes(new)
+    } elseif {[lindex $place_before($name) 1] ne [[$inst getMaster] getName]} {
+        incr changes(resized)
+    } elseif {[lindex $place_before($name) 0] ne [$inst getLocation]} {
+        incr changes(moved)
+    } else {
+        continue
     }
+    lappend moved $inst
 }
 set touched {}
 foreach inst $moved {
@@ -122,14 +166,35 @@ dict for {name net} $touched {
     }
     incr rewired
 }
-puts "eco: [llength $moved] instances new, moved or resized, $rewired nets to route again"
+puts "eco: $changes(new) instances new, $changes(resized) resized, $changes(moved) moved, $rewired nets to route again"
 
 # Route the touched nets
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+log_cmd global_route -end_incremental
+
+# Stop before the detailed route when asked
+# ECO_SKIP_DETAILED_ROUTE=1 is for trying the repairs on a database whose
+# detailed route is unfinished. The slack then reads the SPEF on untouched
+# nets and placement estimates on touched ones, and the repaired database
+# is written as 5_4_eco_grt.odb, never as 5_route.odb.
+if {[env_var_equals ECO_SKIP_DETAILED_ROUTE 1]} {
+    set estimated 0
+    dict for {name net} $touched {
+        set sta_net [sta::find_net $name]
+        if {$sta_net ne "NULL" && $sta_net ne ""} {
+            est::estimate_parasitic_net $sta_net
+            incr estimated
+        }
+    }
+    puts "eco: $estimated touched nets estimated again"
+    report_slack "after legalization and global route"
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+    exit
+}
+
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 30 -verbose 1
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # Fill the rows again and connect the new cells
 filler_placement $::env(FILL_CELLS)
