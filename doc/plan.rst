@@ -169,6 +169,10 @@ of the minimum width. The 0.16 um width kept global routing from converging
 (run flow-1). The global router keeps the trunk nets on M6 and M7 without
 the rule, because it counts a net with the rule at about 80 tracks of a
 routing cell; the detailed router is given the rule (``flow/clock_nets.tcl``).
+The tree is built and balanced with trunk wires estimated at the minimum
+width's resistance of M6 and M7 (12.2 ohm/um). In run flow-2 an estimate of
+half that gave routed ``core_clk`` latencies from 420 to 745 ps at SS
+against 395 to 516 ps estimated.
 
 Timing budgets
 --------------
@@ -246,6 +250,12 @@ reaches the macros through M9 crossings. Signals are routed on M1 to M7. The
 static IR drop budget is 2% of the supply on each rail at the typical corner,
 with 3 mW for each fakeram_256x64 and 2 mW for each fakeregfile_64x64.
 
+The M9 straps are 1.2 um wide at a pitch of 6.48 um, so every line memory
+lies under one VDD and one VSS strap, and each crossing of a memory's M4
+supply pins takes as many cuts a level as it holds. On the workload each
+line memory draws about 8 mW from its Liberty view, and with 0.4 um straps
+and two cuts a level its drop reached 3.4% (run flow-2).
+
 Test
 ----
 
@@ -261,7 +271,10 @@ Test mode). The ``cfg_clk`` registers of the CSR lead one chain, which passes
 to ``core_clk`` through a DLLx1 lockup latch clocked by ``cfg_clk``.
 ``flow/scan_swap.tcl`` swaps the flip-flops at the floorplan, and
 ``flow/scan_stitch.tcl`` stitches the chains and writes their order to
-``scan_chains.json`` beside the flow's results. Once the clock tree is
+``scan_chains.json`` beside the flow's results. Each chain reaches its
+``scan_out`` port through an AND gate on ``scan_enable``, so the port is 0
+outside shift, as the RTL ties it, even where the chain ends on a flip-flop
+without reset. Once the clock tree is
 balanced, ``flow/scan_order.tcl`` orders each chain again within its runs
 (the ``cfg_clk`` part, the key-derived segment and the plain parts keep
 their places): the flip-flops of one leaf net stay together, and the leaf

@@ -1,13 +1,14 @@
 # Clock tree preparation
 
 # Estimate trunk wires on M6 and M7
-# Trunk nets are routed on M6 and M7 at 0.16 um (clock_nets.tcl), so their
-# resistance is at most half that of the two layers in the platform's
-# setRC.tcl (11.9 and 12.5 ohm/um), which this estimate takes. The
-# platform's clock estimate of 51 ohm/um would build a tree for wires four
-# times as resistive. The timer applies this estimate to nets that clock no
-# register, and leaf nets keep the signal estimate of M2 to M5.
-set_wire_rc -clock -resistance 6.1e-3 -capacitance 0.165
+# Trunk nets are routed on M6 and M7 at their minimum width of 0.032 um
+# (clock_nets.tcl), so the estimate takes the mean resistance of the two
+# layers in the platform's setRC.tcl (11.9 and 12.5 ohm/um). The earlier
+# estimate of half that, for a 0.16 um rule, built a tree whose routed
+# latency spread from 420 to 745 ps at SS in run flow-2, against 395 to
+# 516 ps estimated. The platform's clock estimate of 51 ohm/um would build
+# a tree for wires four times as resistive.
+set_wire_rc -clock -resistance 12.2e-3 -capacitance 0.16
 
 # Detach the memory clock pins
 # The tree builder puts macros and clock gates on one macro tree and balances
