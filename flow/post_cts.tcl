@@ -281,11 +281,16 @@ repair_tree_slew
 # number of delay cells low. A pass follows each legalization, because moved
 # pad cells come out slower than planned.
 #
-# A pad is a chain of BUFx2_ASAP7_75t_L, about 17 ps each, late at SS.
+# A pad is a chain of BUFx2_ASAP7_75t_L, planned at 25 ps a cell, late at
+# SS. A cell gives about 17 ps where it is inserted, but legalization spreads
+# the chain, and at the trunk wire estimate each spread cell costs more. At
+# 17 ps the padded branches overshot, and the latest path below the port
+# buffer rose from its target of 420 ps to 542 ps over four passes (run
+# flow-3); at 25 ps it settled at 441 ps after three (run cts-25).
 # HB4xp67_ASAP7_75t_L gives 60 ps a cell but drives so weakly that its delay
 # rose to 99 ps and its slew to 58 ps when legalization moved the next cell
 # 10 um away, so it is not used.
-set ::buffer_step 17.0
+set ::buffer_step 25.0
 
 proc arrival {iterm} {
     return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
