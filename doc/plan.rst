@@ -252,7 +252,8 @@ with 3 mW for each fakeram_256x64 and 2 mW for each fakeregfile_64x64.
 
 The M9 straps are 1.2 um wide at a pitch of 6.48 um, so every line memory
 lies under one VDD and one VSS strap, and each crossing of a memory's M4
-supply pins takes as many cuts a level as it holds. On the workload each
+supply pins takes up to five cuts a level, which keeps the M7 landings
+under that layer's 640 nm width limit. On the workload each
 line memory draws about 8 mW from its Liberty view, and with 0.4 um straps
 and two cuts a level its drop reached 3.4% (run flow-2).
 

@@ -33,7 +33,8 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -max_rows 1 -cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the memories' M4 pins from the M9 straps that cross them
-# Each stack takes as many cuts a level as the crossing holds.
+# Each stack takes up to five cuts a level. With ten, the landings on M5 to
+# M7 grew to 1.1 um, over the 640 nm width limit of M7 (M7.W.2, run flow-3).
 define_pdn_grid -name memories -voltage_domains CORE -macro \
     -cells {fakeram_256x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid memories -layers {M4 M9} -max_columns 10 -max_rows 2 -cut_pitch 0.114
+add_pdn_connect -grid memories -layers {M4 M9} -max_columns 5 -max_rows 2 -cut_pitch 0.114
