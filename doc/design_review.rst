@@ -74,10 +74,12 @@ First review
        that is set only by a capture edge in test mode, which also clears
        them. The key register is not scanned.
      - Run ``test=testmode`` at RTL and at gate level, and ``make
-       scan-shift`` on the final netlist. On run ``flow-2`` the shift
-       simulation traces every chain, and eight bits outside the
-       key-derived segments differ between the two keys, a listed miss
-       (``signoff/pending``).
+       scan-shift`` on the final netlist, which also fails when the key
+       changes the cycle in which a beat is taken. The eight bits that
+       differed on run ``flow-2`` came from the testbench, which left the
+       last beat of the first run on the ingress bus; with both runs started
+       from idle inputs the shift passes on that netlist, and on the final
+       netlist of run ``flow-3``.
    * - 7
      - A revocation did not wait for beats that had read the old entry, so a
        beat of the page could open a line after done.
@@ -137,9 +139,7 @@ Second review
      - The engine clock gates are held open while ``test_mode`` is high and
        the flag has not yet been set.
      - Run ``test=testmode`` (engines idle at entry), at RTL and at gate
-       level. ``make scan-shift`` runs on the final netlist; on run
-       ``flow-2`` it fails on eight bits outside the key-derived segments
-       (``signoff/pending``).
+       level, and ``make scan-shift`` on the final netlist (finding 6).
    * - 14
      - A table write gives a page with an open partial line to another domain,
        and the new domain's beats join the old domain's line under one tag.

@@ -24,6 +24,14 @@ flow-1 grt    global route, stopped     --          --          --         6,844
 flow-2        clock tree                -56.6       -616        +10.9      --          --     --
 flow-2 grt    global route              --          --          --         0           --     --
 flow-2 drt    detailed route, 2 iter.   --          --          --         --          21,862 --
+flow-3 scr    placement, screens        --          --          --         --          --     --
+flow-3        clock tree                -64.5       -238        +10.5      --          --     --
+flow-3 grt    global route              --          --          --         0           --     --
+flow-3 drt    detailed route, 3 iter.   --          --          --         --          16,827 --
+flow-3 so     sign-off                  -224.8      -6,990      -41.7      --          388    13,751
+flow-4 grt    global route              --          --          --         0           --     --
+flow-4 drt    detailed route, stopped   --          --          --         --          51,963 --
+cts-25        clock tree                -6.4        -55         +10.0      --          --     --
 ============  ========================  ==========  ==========  =========  ==========  =====  ================
 
 Records:
@@ -53,3 +61,14 @@ Records:
   GDS and the whole ``signoff`` run follow. Its clock-tree row is func at SS
   (setup) and FF (hold) with the sign-off SDC and placement parasitics; its
   detailed-route row is the router's own count.
+- ``flow-3.rst``: the third pass from synthesis, with register names kept,
+  1.2 um M9 straps, the trunk wire estimate at the rule's width and the
+  scan_out gates. Placement screens in the channel west of the line-memory
+  column (``flow-3 scr``) pushed the design east and were dropped. The
+  detailed route is stopped after three iterations and the whole ``signoff``
+  run follows; its ``so`` row is the sign-off's own figures (setup at SS,
+  hold at SS, the deck's markers beyond the stock blocks'). ``flow-4`` moved
+  the line-memory band east and was stopped after its first routing
+  iteration; ``cts-25`` is the tree step with 25 ps pads on the placement
+  of ``flow-3``. The clock-tree rows are func at SS with the sign-off SDC
+  and placement parasitics; the detailed-route rows are the router's count.

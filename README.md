@@ -15,41 +15,43 @@ fakeregfile_64x64 macros and four MAC engines.
 The picture is the placed database of run `flow-1` (scan stitched, before
 the clock tree), with the pass-through register rows along the north and
 south edges and the table and line memories in the west. `runs/final.png`
-is the final layout of run `flow-2`, with its filler cells.
+is the final layout of run `flow-3`, with its filler cells.
 
 The design is **not signed off**. The RTL is frozen at commit a6be5f9
-(`doc/plan.rst`, RTL freeze). Run `flow-2` (`runs/flow-2.rst`) took the
-frozen RTL with sixteen scan chains and the project's own clock tree through
-global routing with no overflow, a detailed route that was stopped after
-its second iteration with violations left, the final stage and the GDS, and
-then through a whole `signoff` run. Its verdict is SIGNOFF OPEN: 21 checks
-pass, and rtl, routing, ir, drc, lvs, slack, clocks and electrical fail and
-stand in `signoff/pending` with their figures (`runs/flow-2.rst`). Of the
-project's own checks, Vt mix, outline and aging derate pass on the final
-layout, and clock slew, clock wire layers, four-state and scan shift fail.
+(`doc/plan.rst`, RTL freeze). Run `flow-3` (`runs/flow-3.rst`) took the
+frozen RTL from synthesis, with register names kept, the wider supply grid,
+the trunk wire estimate at the rule's width and scan_out gated by
+scan_enable, through global routing with no overflow, a detailed route
+stopped after its third iteration with violations left, the final stage and
+the GDS, and then through a whole `signoff` run. Its verdict is SIGNOFF
+OPEN: 23 checks pass, rtl and ir among them, and routing, drc, lvs, slack,
+clocks and electrical fail and stand in `signoff/pending` with their
+figures. Of the project's own checks, Vt mix,
+outline, aging derate, four-state and scan shift pass on the final layout,
+and clock slew and clock wire layers fail.
 
 ## Targets and results
 
 Slacks and slews before routing are read with placement parasitics, and
 every slack rests on the typical-only memory views, so they are estimates.
-Sign-off figures are from the whole `signoff` run of `flow-2`, whose
-detailed route was stopped after two iterations and got no ECO repair.
+Sign-off figures are from the whole `signoff` run of `flow-3`, whose
+detailed route was stopped after three iterations and got no ECO repair.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 5% OCV and 5% aging | func setup WNS -868.1 ps, TNS -42.47 ns at SS at sign-off (unrepaired route); -56.6 ps after the clock tree (estimate) | `flow-2` |
-| Hold | 8 ps uncertainty, FF and SS | -87.4 ps at SS, -81.9 ps at FF at sign-off in func and shift (unrepaired route); +18.0 and +10.9 ps after the clock tree (estimates), 6,491 hold buffers | `flow-2` |
+| Clock | 943 ps at SS, 5% OCV and 5% aging | func setup WNS -224.8 ps, TNS -6.99 ns at SS at sign-off (unrepaired route); -64.5 ps after the clock tree (estimate) | `flow-3` |
+| Hold | 8 ps uncertainty, FF and SS | -41.7 ps at SS, -35.8 ps at FF at sign-off in func and shift (unrepaired route); +10.5 and +11.1 ps after the clock tree (estimates), 6,833 hold buffers | `flow-3` |
 | Throughput | 3.2 B/cycle per engine | 12.8 B/cycle with 4 engines, 3.2 per engine | bench `test=workload` |
 | Engines | 4 to 6, placed count nearest 50,000 | 4 (86,558 placed instances before scan; 5 engines synthesize to 78,254 cells) | `place-5`, `synth-5` |
-| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,739 | `flow-1` |
-| Starting utilization | 52% | 51.62% at floorplan (51.76% by `check_floorplan.py`, scan flip-flops at their plain twin's area); 68.53% on the final layout | `flow-1`, `flow-2` |
+| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,806 | `flow-3` |
+| Starting utilization | 52% | 51.62% at floorplan (51.76% by `check_floorplan.py`, scan flip-flops at their plain twin's area); 68.95% on the final layout | `flow-1`, `flow-3` |
 | Outline | 1.6:1, north and south long | 197.478 x 123.390 um (1.6004:1), fixed at RTL freeze | `flow-1` |
-| SLVT share | at most 28% of instances | 15.93% of 100,851 on the final layout | `flow-2` |
-| Max transition | 70 ps data, 45 ps clock | data: 9,050 pins over at SS (no slew repair after routing); clock: 168.4 ps worst at SS, 254 of 20,309 tree pins over; 39.3 ps after the clock tree (estimate) | `flow-2` |
-| Static IR drop | 2% per rail | 3.36% on VDD, 3.12% on VSS at a line memory | `flow-2` |
-| Clock wires | trunks on M6 and M7 only | 80% of trunk wire on M6 and M7; 3,113 um elsewhere on 996 of 2,343 trunk nets | `flow-2` |
-| Scan | 16 balanced chains | 16 chains of 789 or 790 flip-flops, one lockup latch, 1,472 key-derived flip-flops in 12 gated segments, ordered by the built tree; on the final netlist the chains trace but eight bits differ between two keys | `flow-2` |
-| Coverage | 90% of lines and branches | 99.75% lines, 99.74% branches | `flow-2` sign-off |
+| SLVT share | at most 28% of instances | 15.59% of 102,082 on the final layout | `flow-3` |
+| Max transition | 70 ps data, 45 ps clock | data: 7,411 pins over at SS (no slew repair after routing); clock: 97.9 ps worst at SS, 177 of 20,673 tree pins over | `flow-3` |
+| Static IR drop | 2% per rail | 1.73% (12.1 mV) | `flow-3` |
+| Clock wires | trunks on M6 and M7 only | 2,779.7 um of trunk wire off M6 and M7 on 1,052 of 2,486 trunk nets | `flow-3` |
+| Scan | 16 balanced chains | 16 chains of 787 or 788 flip-flops, one lockup latch, 1,472 key-derived flip-flops in 12 gated segments, ordered by the built tree, each ending in an AND gate on scan_enable; the shift simulation passes on the final netlist | `flow-3` |
+| Coverage | 90% of lines and branches | 99.75% lines, 99.74% branches | `flow-3` sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 on the frozen RTL; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) change no behaviour that `doc/interface.rst` fixes | `signoff --only mutants` |
 | Bench | every run passes | 12 of 12 runs pass | `signoff --only bench` |
 
