@@ -48,7 +48,7 @@ detailed route was stopped after three iterations and got no ECO repair.
 | Outline | 1.6:1, north and south long | 197.478 x 123.390 um (1.6004:1), fixed at RTL freeze | `flow-1` |
 | SLVT share | at most 28% of instances | 15.59% of 102,082 on the final layout | `flow-3` |
 | Max transition | 70 ps data, 45 ps clock | data: 7,411 pins over at SS (no slew repair after routing); clock: 97.9 ps worst at SS, 177 of 20,673 tree pins over | `flow-3` |
-| Static IR drop | 2% per rail | 1.73% (12.1 mV) | `flow-3` |
+| Static IR drop | 2% per rail | 1.73% (12.1 mV) with ten cuts a level in the memory stacks; 2.03% on VSS at a line memory with the five cuts that the flow now builds (`flow-3` layout, grid built again) | `flow-3` |
 | Clock wires | trunks on M6 and M7 only | 2,779.7 um of trunk wire off M6 and M7 on 1,052 of 2,486 trunk nets | `flow-3` |
 | Scan | 16 balanced chains | 16 chains of 787 or 788 flip-flops, one lockup latch, 1,472 key-derived flip-flops in 12 gated segments, ordered by the built tree, each ending in an AND gate on scan_enable; the shift simulation passes on the final netlist | `flow-3` |
 | Coverage | 90% of lines and branches | 99.75% lines, 99.74% branches | `flow-3` sign-off |
