@@ -52,15 +52,17 @@ check-placed: place
 	DB=$(FLOW_WORK)/placed.odb SDC=constraints/func.sdc OUT=build/check_placed \
 		openroad -no_init -no_splash -exit -threads 4 scripts/check_placed.tcl
 
-# Whole sign-off on the final layout, then the project's own checks and the views
+# Whole sign-off on the final layout, with the project's own checks and the
+# views built beside it (three jobs at most), since all read only the final
+# database and its parasitics
 # RECORD=1 adds the run to runs/signoff.csv and marks the folder as a run of
 # record, which the stage rules then refuse to rebuild.
 SIGNOFF_FLOW = $(patsubst build/%,%,$(FLOW_WORK))
 SIGNOFF_ARGS = -D flow=$(SIGNOFF_FLOW) -j $(SIGNOFF_CORES) $(if $(RECORD),--record)
 
 signoff: final
-	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory -k -j 3 checks views || status=1; \
+	wait $$signoff_pid || status=1; \
 	if [ -n "$(RECORD)" ]; then git rev-parse HEAD >$(FLOW_WORK)/recorded; fi; \
 	exit $$status

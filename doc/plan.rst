@@ -206,6 +206,21 @@ early gets balance pads of BUFx2_ASAP7_75t_L, planned at 25 ps a cell. The
 BUFx2_ASAP7_75t_L behind its port buffer brings its mean arrival to that of
 ``core_clk``.
 
+Each tree cell is sized against a slew target at SS that falls with the
+span of its net, since routed clock wires came out slower than the
+placement estimate the longer the net. On run flow-5 the routed slew was
+at most 1.19 times the estimate on nets under 25 um of wire, but 2.37
+times on the one H-tree net of 175 um, which read 90.8 ps against the
+45 ps limit. The targets are 37 ps for a net whose pins span under 25 um,
+33 ps under 75 um and 26 ps beyond. A BUFx24_ASAP7_75t_L or a gate copy
+still over its target is split by location.
+
+The gate copies share the enable and test-enable nets of their original,
+which then reach every leaf cluster of the gate. Once the tree is held in
+place, a design repair buffers those nets, aiming 15% under the slew limit
+and 10% under the capacitance limit, before timing repair; unbuffered, they
+gave flow-5's 7,424 slew misses and its worst setup path.
+
 The memories hang on the register tree. Their clock pins are taken off the
 clock before the tree is built, and each gets its own BUFx16f_ASAP7_75t_L
 on the leaf region's net of the nearest cluster buffer, so a memory is

@@ -138,7 +138,10 @@ if {"design" in $eco_steps} {
 # Setup repair removes no buffer. Removing one merges two routed nets, and
 # the incremental global router then stops with GRT-0703, because the merged
 # guides do not reach the removed buffer's pin.
+# Setup is repaired to 5 ps, since the detailed route that follows moves
+# slack by a few picoseconds either way.
 if {"setup" in $eco_steps} {
+    set ::env(SETUP_SLACK_MARGIN) 5
     repair_timing_helper -setup -skip_buffer_removal
     report_slack "after setup repair"
 }
@@ -280,17 +283,39 @@ set line "eco: trunk rule restored on [dict size $trunk_rules] nets, $unrouted o
 puts $line
 puts $report $line
 
-# Keep the wires of every untouched net
-# The routed database still holds the global route's guides of every net,
-# and the detailed router routes each net that has guides from scratch. The
-# guides of nets whose wires stay are therefore removed.
-set kept 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
-    $net clearGuides
-    incr kept
+# Choose what the detailed router routes again
+# ECO_ROUTE=full (the default) removes the wires of every net and keeps the
+# guides, so the detailed router routes the whole block from its guides as
+# the route stage did. On run flow-5 the incremental route of 7,522 touched
+# nets stalled at about 5,163 violations after a DRT-1231 stop, while the
+# same router had routed the block from its guides to 0 violations.
+# ECO_ROUTE=incremental keeps the wires of every untouched net: the routed
+# database still holds the global route's guides of every net, and the
+# detailed router routes each net that has guides from scratch, so the
+# guides of nets whose wires stay are removed.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne "" ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route eq "full"} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    set line "eco: full route, wires of $cleared nets removed, guides kept"
+} elseif {$eco_route eq "incremental"} {
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+        $net clearGuides
+        incr kept
+    }
+    set line "eco: incremental route, guides removed from $kept routed nets, whose wires stay"
+} else {
+    error "eco: unknown ECO_ROUTE $eco_route (full or incremental)"
 }
-set line "eco: guides removed from $kept routed nets, whose wires stay"
 puts $line
 puts $report $line
 

@@ -21,6 +21,7 @@ endif
 
 FLOW_WORK ?= build/norma_wcb
 FLOW_STAMPS = $(FLOW_WORK)/stamps
+export STAMP_WORK = $(FLOW_WORK)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/norma_wcb/base
 VERILOG_FILES ?= $(FLOW_RTL_FILES)
 FLOW_SDC = constraints/flow.sdc constraints/func.sdc constraints/environment.sdc
@@ -59,6 +60,11 @@ export ECO_STEPS ?= design setup hold
 # Unset, flow/eco.tcl takes DETAILED_ROUTE_END_ITERATION, as the route does.
 export ECO_DETAILED_ROUTE_END_ITERATION ?=
 
+# What the ECO's detailed route routes again (flow/eco.tcl): full removes
+# every wire and routes the block from its guides, incremental only the
+# nets that the repairs touched.
+export ECO_ROUTE ?= full
+
 # Settings given on the command line
 # These reach the stages without passing through a committed file, so each
 # stamp holds them as words and a changed value redoes the stage.
@@ -95,7 +101,7 @@ $(FLOW_STAMPS)/route.in: $(FLOW_STAMPS)/grt.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/grt.in flow/pre_detail_route.tcl -- $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_route=$(ECO_ROUTE) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/eco.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/final_rc.tcl -- $(FLOW_KNOBS)

@@ -439,13 +439,38 @@ estimate_parasitics -placement
 
 # Repair slew on the tree
 # The tree builder sizes for the Liberty slew limits, far above the 45 ps that
-# the SDC sets on clock pins. Each buffer whose loads see more than 40 ps at
-# SS moves up one drive strength. A BUFx24_ASAP7_75t_L still over the limit
+# the SDC sets on clock pins. Each buffer whose loads see more than its
+# net's target at SS moves up one drive strength. The target falls with the
+# span of the net, because routed wires came out slower than this estimate
+# the longer the net: on run flow-5, routed over estimated slew was at most
+# 1.19 on nets under 25 um of wire, 1.44 from 25 to 50 um, 1.77 from 50 to
+# 75 um, and 2.37 on the one H-tree net of 175 um, which failed the 45 ps
+# limit at 90.8 ps. The targets are 37 ps for a pin box under 25 um across,
+# 33 ps under 75 um, and 26 ps above. A BUFx24_ASAP7_75t_L still over the limit
 # is cloned, and the clone takes the half of the loads on its side of the
 # load centroid. A clock gate copy over the limit is split in the same way,
 # since no larger ICG cell exists.
 set ::slew_ladder {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ::clone_index 0
+
+proc slew_target {net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span < 25.0} {
+        return 37.0
+    } elseif {$span < 75.0} {
+        return 33.0
+    }
+    return 26.0
+}
 
 proc worst_load_slew {net} {
     set worst 0.0
@@ -496,7 +521,7 @@ proc split_driver {inst} {
 }
 
 proc repair_tree_slew {} {
-    for {set round 0} {$round < 6} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         set changed 0
         set stuck {}
         foreach clock {core_clk cfg_clk} {
@@ -506,7 +531,7 @@ proc repair_tree_slew {} {
                     continue
                 }
                 set worst [worst_load_slew $output_net]
-                if {$worst <= 40.0} {
+                if {$worst <= [slew_target $output_net]} {
                     continue
                 }
                 set rung [lsearch $::slew_ladder [[$inst getMaster] getName]]
@@ -527,7 +552,7 @@ proc repair_tree_slew {} {
         }
     }
     foreach line $stuck {
-        puts "post_cts: slew over 40 ps below $line"
+        puts "post_cts: slew over its target below $line"
     }
 }
 
@@ -816,6 +841,21 @@ estimate_parasitics -placement
 # Order the scan chains by the tree's clock arrivals
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
+
+# Repair slew and capacitance
+# The gate copies share their original's enable and test-enable nets, so
+# those nets now reach every leaf cluster of the gate. Unbuffered, they
+# gave 7,424 slew misses at sign-off (worst 1.232 ns on copy SE pins) and
+# the worst setup path, into a copy's ENA (run flow-5). repair_design
+# buffers them here, ahead of timing repair; the tree is FIRM and its nets
+# are clock nets, which repair_design leaves alone. Routed wires came out
+# slower than this estimate, so the repair aims 15% under the slew limit
+# and 10% under the capacitance limit; the placement stage's repair keeps
+# the platform's margins.
+set ::env(SLEW_MARGIN) 15
+set ::env(CAP_MARGIN) 10
+repair_design_helper
+unset ::env(SLEW_MARGIN) ::env(CAP_MARGIN)
 
 # Repair timing
 repair_timing_helper

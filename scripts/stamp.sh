@@ -18,9 +18,16 @@ for name in "$@"; do
 done
 
 # Hash names, contents and words
+# A file inside the run folder (STAMP_WORK, set by flow/flow.mk) is named
+# by its path within that folder, so that a copy of a run folder keeps its
+# stamps.
 contents() {
     while [ $# -gt 0 ] && [ "$1" != "--" ]; do
-        printf '%s\n' "$1"
+        if [ -n "${STAMP_WORK:-}" ]; then
+            printf '%s\n' "${1#"$STAMP_WORK"/}"
+        else
+            printf '%s\n' "$1"
+        fi
         cat "$1"
         shift
     done
