@@ -107,6 +107,22 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $clock_nets] clock nets held, [dict size $trunk_rules] of them with the trunk rule"
 
+# Choose how the repaired design is routed
+# ECO_ROUTE=full (the default) routes the whole block again: every wire is
+# removed, the global router routes every net from scratch with the route
+# stage's capacities, and the detailed router routes from those guides as
+# the route stage did. On run flow-5 the incremental route of 7,522 touched
+# nets stalled at about 5,163 violations after a DRT-1231 stop, and a
+# detailed route of every net on guides from the incremental global route
+# without a capacity limit fell only from 39,573 to 6,503 violations in
+# three iterations, where the route stage had fallen to 3,050. ECO_ROUTE=
+# incremental routes only the nets that the repairs touched.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne "" ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route ni {full incremental}} {
+    error "eco: unknown ECO_ROUTE $eco_route (full or incremental)"
+}
+puts "eco: route after the repairs: $eco_route"
+
 # Take out the fillers
 remove_fillers
 
@@ -125,7 +141,9 @@ dict for {name rule} $trunk_rules {
 # overflow and had not ended after 19 minutes. Without the limit the
 # changed nets take their shortest paths, and the detailed router resolves
 # the crowding.
-global_route -start_incremental -infinite_cap
+if {$eco_route eq "incremental"} {
+    global_route -start_incremental -infinite_cap
+}
 
 # Repair slew, capacitance, setup and hold on the extracted wires
 # Global routing runs without repair (flow/route.mk), so the slew and
@@ -138,11 +156,17 @@ if {"design" in $eco_steps} {
 # Setup repair removes no buffer. Removing one merges two routed nets, and
 # the incremental global router then stops with GRT-0703, because the merged
 # guides do not reach the removed buffer's pin.
-# Setup is repaired to 5 ps, since the detailed route that follows moves
-# slack by a few picoseconds either way.
+# Setup is repaired in functional mode as sign-off reads it, with
+# test_mode and scan_enable held low, and to 5 ps, since the detailed route
+# that follows moves slack by a few picoseconds either way. Hold repair
+# follows with the pins free again, so that it also sees the shift paths.
 if {"setup" in $eco_steps} {
+    set_case_analysis 0 [get_ports {test_mode scan_enable}]
+    report_slack "functional mode"
     set ::env(SETUP_SLACK_MARGIN) 5
     repair_timing_helper -setup -skip_buffer_removal
+    report_slack "after setup repair, func"
+    unset_case_analysis [get_ports {test_mode scan_enable}]
     report_slack "after setup repair"
 }
 
@@ -268,33 +292,11 @@ set line "eco: $changes(new) instances new ($delay_cells delay cells), $changes(
 puts $line
 puts $report $line
 
-# Route the touched nets
-log_cmd global_route -end_incremental -infinite_cap -allow_congestion -verbose
-dict for {name rule} $trunk_rules {
-    [$block findNet $name] setNonDefaultRule $rule
-}
-set unrouted 0
-foreach net $clock_nets {
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-set line "eco: trunk rule restored on [dict size $trunk_rules] nets, $unrouted of [llength $clock_nets] clock nets without wires"
-puts $line
-puts $report $line
-
-# Choose what the detailed router routes again
-# ECO_ROUTE=full (the default) removes the wires of every net and keeps the
-# guides, so the detailed router routes the whole block from its guides as
-# the route stage did. On run flow-5 the incremental route of 7,522 touched
-# nets stalled at about 5,163 violations after a DRT-1231 stop, while the
-# same router had routed the block from its guides to 0 violations.
-# ECO_ROUTE=incremental keeps the wires of every untouched net: the routed
-# database still holds the global route's guides of every net, and the
-# detailed router routes each net that has guides from scratch, so the
-# guides of nets whose wires stay are removed.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne "" ? $::env(ECO_ROUTE) : "full"}]
+# Route the repaired design globally
 if {$eco_route eq "full"} {
+    # Every wire goes, and the global router routes every net as the route
+    # stage did: with flow/pre_route.tcl's capacities and clock layers, and
+    # without the trunk rule, which the detailed router gets back.
     set cleared 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -303,9 +305,36 @@ if {$eco_route eq "full"} {
             odb::dbWire_destroy $wire
             incr cleared
         }
+        $net clearGuides
     }
-    set line "eco: full route, wires of $cleared nets removed, guides kept"
-} elseif {$eco_route eq "incremental"} {
+    set line "eco: full route, wires and guides of $cleared routed nets removed"
+    puts $line
+    puts $report $line
+    source [file join [file dirname [info script]] pre_route.tcl]
+    log_cmd pin_access
+    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+        -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+} else {
+    log_cmd global_route -end_incremental -infinite_cap -allow_congestion -verbose
+}
+dict for {name rule} $trunk_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+}
+set unrouted 0
+foreach net $clock_nets {
+    if {$eco_route eq "incremental" && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+set line "eco: trunk rule restored on [dict size $trunk_rules] nets, $unrouted of [llength $clock_nets] clock nets without wires"
+puts $line
+puts $report $line
+
+# Keep the wires of every untouched net in an incremental route
+# The routed database still holds the global route's guides of every net,
+# and the detailed router routes each net that has guides from scratch, so
+# the guides of nets whose wires stay are removed.
+if {$eco_route eq "incremental"} {
     set kept 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
@@ -313,11 +342,9 @@ if {$eco_route eq "full"} {
         incr kept
     }
     set line "eco: incremental route, guides removed from $kept routed nets, whose wires stay"
-} else {
-    error "eco: unknown ECO_ROUTE $eco_route (full or incremental)"
+    puts $line
+    puts $report $line
 }
-puts $line
-puts $report $line
 
 # Route the touched nets in detail
 # A pin that the router finds no access to (DRT-1231) can sit on a net that
