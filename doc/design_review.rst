@@ -250,7 +250,8 @@ These findings come from the sign-off run and the layout of run ``flow-3``.
        repeated every 60 um.
      - Run ``tree-5`` (tree step on the placement of ``flow-3``), sign-off's
        clocks check, ``make check-clock-slew`` and the review below, on
-       run ``flow-5``.
+       run ``flow-5``; sign-off's clocks check of run ``flow-6`` (port skew
+       43.6 ps at SS, clock-pin slew 44.7 ps at TT).
    * - 23
      - No repair runs on the routed wires, and the ECO stage's incremental
        global route stalls on the trunk rule (GRT-0273).
@@ -259,7 +260,10 @@ These findings come from the sign-off run and the layout of run ``flow-3``.
        extracted parasitics at aged SS and fresh FF, keeps the trunk nets
        as routed, and routes only the changed nets again.
      - Run ``eco-5`` (on a copy of the route of ``flow-3``), sign-off's
-       slack and electrical checks of run ``flow-5``.
+       slack and electrical checks of runs ``flow-5`` and ``flow-6``. On
+       ``flow-6`` the stage ran and routed clean (finding 41), and setup
+       at SS went from -67.2 to -20.6 ps and slew misses from 1,268 to 468;
+       the trunk nets are routed again with the rest in its full route.
    * - 24
      - The line memories drop 2.03% on VSS with five cuts a level, and ten
        cuts break M7.W.2.
@@ -296,9 +300,11 @@ These findings come from the sign-off run and the layout of run ``flow-3``.
 On run ``flow-5`` the detailed route ends with no violation and sign-off's
 routing, drc, lvs, ir (1.46%), clocks (port skew 36.9 ps) and port-buffer
 item pass, which closes findings 21, 24 and 25 and the sign-off part of 22.
-Finding 23 stays open: the ECO stage's detailed route did not converge on
-``flow-5`` (``runs/flow-5.rst``), so no repair ran on its routed wires.
-The project's clock slew and clock wire checks still fail.
+Finding 23 stayed open on ``flow-5``: the ECO stage's detailed route did
+not converge (``runs/flow-5.rst``), so no repair ran on its routed wires.
+On ``flow-6`` the stage repairs and routes clean, but its full route moves
+the wires after the repairs (``runs/flow-6.rst``), so slack and electrical
+stay open. The project's clock slew and clock wire checks still fail.
 
 Review of the clock tree
 ------------------------
@@ -339,7 +345,9 @@ full run of the new tree.
        ``make scan-shift`` on the final netlist of run ``flow-5``. The rtl
        and equiv checks pass there, but electrical and slack fail on the
        copies' unbuffered enable and test-enable nets (7,424 slew misses,
-       setup -130.1 ps at SS), which stays open.
+       setup -130.1 ps at SS). The tree step of run ``flow-6`` buffers
+       those nets (5,211 buffers); its sign-off still misses setup by
+       20.6 ps on 15 copy enables.
    * - 30
      - The test enable of the gates that synthesis adds is not stated; if it
        stayed tied, their registers would shift only when enabled.
@@ -377,7 +385,8 @@ full run of the new tree.
      - Not changed. Every tree pin is held to the limit at each corner and
        mode by the project's own check.
      - ``make check-clock-slew`` and sign-off's clocks check at SS, TT and FF
-       on run ``flow-5``.
+       on runs ``flow-5`` and ``flow-6``. On ``flow-6`` the worst tree pin is
+       the ``core_clk`` port net (finding 40), not a pad.
    * - 35
      - A memory's clock buffer on a leaf-region net changes the arrival of
        the registers beside it after the pads are planned.
@@ -409,3 +418,42 @@ full run of the new tree.
      - low
      - The plan gives the region count and the cells.
      - ``doc/plan.rst``, Clocks.
+
+Findings of run flow-6
+----------------------
+
+These findings come from the tree-step and routed databases of run
+``flow-6``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - The tree step's slew repair splits a driver and places the clone at
+       the centre of the loads that it takes, which lengthens the net above
+       it. With the lower slew targets of long nets, the splits climbed the
+       trunk until the ``core_clk`` port buffer had a clone 160 um east of
+       the port, on the port's own net (228.1 ps at sign-off, SS), with 120
+       clones of BUFx24_ASAP7_75t_L above the leaf drivers.
+     - high
+     - A trunk net's clone is placed beside its driver, and the port
+       buffers and trunk repeaters are left to their own sizing
+       (``flow/post_cts.tcl``, after release 1.0).
+     - Trial ``tree-6b`` (tree step on the placement of ``flow-6``);
+       ``make check-clock-slew`` and sign-off's electrical check on the
+       next full run. ``flow-6`` itself carries the fault.
+   * - 41
+     - The ECO's detailed route does not converge when it routes between
+       finished wires (flow-5) or on the guides of an incremental global
+       route without a capacity limit (trial ``eco-6a``).
+     - high
+     - The ECO stage removes every wire and guide and routes the repaired
+       block again, globally with the route stage's capacities and then
+       in detail (``ECO_ROUTE=full``).
+     - Trial ``eco-6b`` and the ECO stage of run ``flow-6``.

@@ -10,9 +10,10 @@ test it, and time it. Ports and behaviour are specified in
 ``doc/interface.rst``, and the implementation in ``doc/plan.rst``.
 
 The block is **not signed off**. Every layout and timing figure on this page
-comes from run ``flow-5`` (``runs/flow-5.rst``), whose route is clean but
-carries no repair of the routed wires, and from the views that ``make views``
-wrote from its final database. The methods of the views are described with
+comes from run ``flow-6`` (``runs/flow-6.rst``), release 1.0, whose route is
+clean and repaired by the ECO stage but which misses setup by 20.6 ps and
+the data slew limit on 468 pins at SS, and from the views that ``make
+views`` wrote from its final database. The methods of the views are described with
 run ``flow-3`` in ``runs/views-flow-3.rst``. The figures that will change
 with the next database are collected under `Run figures`_.
 
@@ -90,22 +91,23 @@ The clock reaches the block's registers well after the pin, so you must
 deliver ``core_clk`` and ``cfg_clk`` to the block early by the insertion
 delay below. The Liberty models carry these delays in their arcs, so a top
 timed with them sees the right figures, but its own tree must be balanced
-to them. The insertion delay is the mean clock arrival over the block's
-registers, as sign-off measures it (func mode, propagated clocks, extracted
-wires):
+to them.
 
-======  =================  ==================  ================================  ================================
-Corner  ``core_clk`` mean  ``cfg_clk`` mean    Port registers, ``core_clk``      Port registers, ``cfg_clk``
-======  =================  ==================  ================================  ================================
-SS      |ins_core_ss|      |ins_cfg_ss|        |port_core_ss|                    |port_cfg_ss|
-TT      |ins_core_tt|      |ins_cfg_tt|        |port_core_tt|                    |port_cfg_tt|
-FF      |ins_core_ff|      |ins_cfg_ff|        |port_core_ff|                    |port_cfg_ff|
-======  =================  ==================  ================================  ================================
+======  ==================  ==================  ================================  ================================
+Corner  ``core_clk``        ``cfg_clk``         Every register, ``core_clk``      Every register, ``cfg_clk``
+======  ==================  ==================  ================================  ================================
+SS      |ins_core_ss|       |ins_cfg_ss|        |port_core_ss|                    |port_cfg_ss|
+TT      |ins_core_tt|       |ins_cfg_tt|        |port_core_tt|                    |port_cfg_tt|
+FF      |ins_core_ff|       |ins_cfg_ff|        |port_core_ff|                    |port_cfg_ff|
+======  ==================  ==================  ================================  ================================
 
-The port-register columns give the range of clock arrival at the registers
-that capture an input port, from the earliest (the capture clock of setup)
-to the latest (that of hold). At SS the port registers lie up to
-|port_skew_ss| from their mean, within the sign-off limit of 47.15 ps.
+The first two columns are the insertion delay as sign-off measures it: the
+mean clock arrival at the registers on port paths (func mode, propagated
+clocks, extracted wires), from which the port budgets count. At SS those
+registers lie within |port_skew_ss| of their mean, inside the sign-off
+limit of 47.15 ps. The last two columns give the range and mean of the
+late clock arrival at every register clock pin, with the aged derate at
+SS, read in an OpenSTA session on the final database and its SPEF.
 
 Port budgets
 ------------
@@ -223,7 +225,7 @@ M8     horizontal  0.12        6.48        VDD from y = 2.775 um, VSS from y = 6
 You must join every M9 strap of each net, for example with M9 straps of the
 top at the same x or with bumps over them, and run no other metal on M8 or
 M9 over the block. The block was closed to a static drop of 2% of the supply
-on each rail, fed at its own M9 pins, and flow-5 measured |ir_drop| at
+on each rail, fed at its own M9 pins, and flow-6 measured |ir_drop| at
 |power| of workload power. The drops of the two levels add, so the block's
 share of the chip's drop budget is 2%, and the top's grid up to the block's
 M9 pins must fit in what remains. The memory macros are counted at 3 mW for
@@ -278,15 +280,15 @@ copies of the corner's libraries with the late factor folded into the max
 view and the early factor into the min view, and the parasitics with the
 net factors folded into their resistance. What the models rest on:
 
-- the final database of run flow-5, whose route is clean but which is not
+- the final database of run flow-6, whose route is clean but which is not
   signed off (setup, hold and data slew are open);
 - the fakeram_256x64 and fakeregfile_64x64 Liberty views, which have one
   typical corner, so every arc through a memory is an estimate at SS and FF;
 - func mode only, with ``test_mode`` and ``scan_enable`` held low, so no
   model covers scan shift;
 - one clock-to-output arc per output, which is the latest. The earliest
-  clock-to-output is up to |earliest_gap_ss| smaller at SS (``in_ready``) and
-  117 to 173 ps smaller on the other outputs, so a hold check at the top
+  clock-to-output is up to |earliest_gap_ss| smaller at SS (``in_ready``),
+  216.1 ps on ``out_valid`` and 76 to 96 ps on the other outputs, so a hold check at the top
   against a block output must allow for that or use flat timing.
 
 Each model was compared with flat timing of the block from the netlist and
@@ -302,24 +304,24 @@ TT      |arcs|  |diff_tt|                               |earliest_gap_tt| under 
 FF      |arcs|  |diff_ff|                               |earliest_gap_ff| under the model
 ======  ======  ======================================  ===================================
 
-Setup and hold arcs are within 0.3 ps of flat timing or larger, which is
+Setup and hold arcs are within 0.1 ps of flat timing or larger, which is
 pessimistic, at every corner. The model's clock-to-output arcs are early
-by more than 0.5 ps on 3 outputs at SS, 18 at TT and 35 at FF, by up to
-3.0 ps (``out_data``), because the model looks up its output delay at the
-load outside the pin only. The wire between the block's output buffer and
-the pin, up to 7.2 fF, stands in the model as the pin's capacitance, which
-the timer does not add to the load. The combinational arcs are early by at
-most 0.4 ps. Each view is read back:
+by more than 0.5 ps on 1 output port at SS, 4 at TT and 5 at FF, by up to
+2.6 ps (``out_data`` at FF), because the model looks up its output delay at
+the load outside the pin only. The wire between the block's output buffer
+and the pin stands in the model as the pin's capacitance, which the timer
+does not add to the load. The combinational arcs are early by at most
+0.5 ps. Each view is read back:
 
 ==================================  =========  ========================================================
-View                                Tool       Read-back on run flow-5
+View                                Tool       Read-back on run flow-6
 ==================================  =========  ========================================================
 LEF abstract                        OpenROAD   links in a top that holds one copy, every pin connected
 Physical netlist                    OpenROAD   links with |instances| instances, as the database
 Netlist, SPEF, each corner          OpenSTA    flat timing of every port, |unannotated| drivers without
                                                wire, all of them dummy loads of the clock tree
 Liberty, each corner                OpenSTA    links in the same top and times every arc
-``func.sdc`` at SS                  OpenSTA    setup |func_setup_ss|, hold |func_hold_ss|, as sign-off
+``func.sdc`` at SS                  OpenSTA    setup |func_setup_ss|, hold |func_hold_ss| (sign-off +13.3)
 ``shift.sdc`` at FF                 OpenSTA    setup |shift_setup_ff|, hold |shift_hold_ff|, as sign-off
 ==================================  =========  ========================================================
 
@@ -332,58 +334,62 @@ installed ``signoff`` command present, set ``TIMING_ROLE`` to ``slow``,
 Open items
 ----------
 
-- The block is not signed off. On flow-5 func setup is |func_setup_ss| at SS,
-  on the enables of clock-gate copies, hold misses by up to |shift_hold_ff|
-  at FF on scan inputs, and 7,424 pins miss the data slew limit at SS, because
-  no repair ran on the routed wires (``signoff/pending``). Every view must
-  be written again from the next database, and the figures under
+- The block is not signed off. On flow-6 func setup is |func_setup_ss| at SS,
+  on the enables of clock-gate copies, hold misses by |shift_hold_ff| at FF
+  on one memory address pin, and 468 pins miss the data slew limit at SS,
+  the worst on the ``core_clk`` port net, since the ECO's full route moved
+  the wires after the repairs (``signoff/pending``). Every view must be
+  written again from the next database, and the figures under
   `Run figures`_ updated.
 - The clock wire report fails: |clock_wire| of trunk wire lies off M6 and M7
   outside pin access.
-- 35 clock-tree pins are over the 45 ps slew limit at SS (the project's own
-  check), all on one H-tree net.
+- 20 clock-tree pins are over the 45 ps slew limit at SS (the project's own
+  check), the worst 228.1 ps on the ``core_clk`` port net, where the tree
+  step cloned the port buffer 160 um east of the port. The top sees this
+  net behind the ``core_clk`` pin: its load at the pin is two
+  BUFx24_ASAP7_75t_L inputs and that wire.
 - The models rest on typical-only memory views and have no earliest
   clock-to-output arc and no shift mode.
 
 Run figures
 -----------
 
-Every figure below is from run flow-5 and its views, and each one appears
+Every figure below is from run flow-6 and its views, and each one appears
 in the text above through its name in this list. For a new database, rerun
 ``make views`` and the sign-off, and replace these figures from the new
 ``liberty/comparison.rst``, the sign-off report and the run's record. The
 pin spans and the supply straps above stay as long as the floorplan does.
 
 .. |die| replace:: 197.478 x 123.390 um
-.. |ins_core_ss| replace:: 314.5 ps
-.. |ins_core_tt| replace:: 234.7 ps
-.. |ins_core_ff| replace:: 193.5 ps
-.. |ins_cfg_ss| replace:: 290.8 ps
-.. |ins_cfg_tt| replace:: 207.2 ps
-.. |ins_cfg_ff| replace:: 163.1 ps
-.. |port_core_ss| replace:: 262.8 to 381.1 ps
-.. |port_core_tt| replace:: 200.2 to 286.1 ps
-.. |port_core_ff| replace:: 164.7 to 240.2 ps
-.. |port_cfg_ss| replace:: 251.0 to 324.3 ps
-.. |port_cfg_tt| replace:: 182.8 to 226.4 ps
-.. |port_cfg_ff| replace:: 143.5 to 177.9 ps
-.. |port_skew_ss| replace:: 36.9 ps
-.. |reset_ready_ss| replace:: 58.5 ps
-.. |cfg_ready_ss| replace:: 123.7 ps
+.. |ins_core_ss| replace:: 384.3 ps
+.. |ins_core_tt| replace:: 279.5 ps
+.. |ins_core_ff| replace:: 227.3 ps
+.. |ins_cfg_ss| replace:: 287.1 ps
+.. |ins_cfg_tt| replace:: 205.0 ps
+.. |ins_cfg_ff| replace:: 161.5 ps
+.. |port_core_ss| replace:: 370.0 to 465.0 ps, mean 417.9 ps
+.. |port_core_tt| replace:: 254.3 to 338.9 ps, mean 298.9 ps
+.. |port_core_ff| replace:: 200.5 to 278.9 ps, mean 242.9 ps
+.. |port_cfg_ss| replace:: 304.0 to 332.8 ps, mean 315.0 ps
+.. |port_cfg_tt| replace:: 211.4 to 232.8 ps, mean 219.9 ps
+.. |port_cfg_ff| replace:: 165.7 to 183.4 ps, mean 173.0 ps
+.. |port_skew_ss| replace:: 43.6 ps
+.. |reset_ready_ss| replace:: 58.6 ps
+.. |cfg_ready_ss| replace:: 148.2 ps
 .. |chain_length| replace:: 787 or 788
 .. |ir_drop| replace:: 1.46% (10.2 mV)
-.. |power| replace:: 94.6 mW
-.. |earliest_gap_ss| replace:: 316.7 ps
-.. |earliest_gap_tt| replace:: 201.7 ps
-.. |earliest_gap_ff| replace:: 153.8 ps
+.. |power| replace:: 96.3 mW
+.. |earliest_gap_ss| replace:: 347.4 ps
+.. |earliest_gap_tt| replace:: 242.9 ps
+.. |earliest_gap_ff| replace:: 201.2 ps
 .. |arcs| replace:: 2,904
-.. |diff_ss| replace:: +3.0 ps (setup of ``axil_araddr[2]``)
-.. |diff_tt| replace:: -2.3 ps (``axil_rdata[11]``)
-.. |diff_ff| replace:: -2.6 ps (``axil_rdata[11]``)
-.. |instances| replace:: 184,713
+.. |diff_ss| replace:: +2.2 ps (``in_ready``)
+.. |diff_tt| replace:: -2.1 ps (``out_data[15]``)
+.. |diff_ff| replace:: -2.6 ps (``out_data[15]``)
+.. |instances| replace:: 187,154
 .. |unannotated| replace:: 47
-.. |func_setup_ss| replace:: -130.1 ps
-.. |func_hold_ss| replace:: -2.1 ps
-.. |shift_setup_ff| replace:: +4,873.6 ps
-.. |shift_hold_ff| replace:: -19.7 ps
-.. |clock_wire| replace:: 996.5 um on 383 of 1,356 trunk nets
+.. |func_setup_ss| replace:: -20.6 ps
+.. |func_hold_ss| replace:: +13.2 ps
+.. |shift_setup_ff| replace:: +4,851.4 ps
+.. |shift_hold_ff| replace:: -0.6 ps
+.. |clock_wire| replace:: 1,025.1 um on 404 of 1,125 trunk nets

@@ -7,39 +7,48 @@ rests on the typical-only macro views, so every slack here is an estimate.
 Global-route overflow is from a global route of the placed database, which is
 not kept.
 
-============  ========================  ==========  ==========  =========  ==========  =====  ================
-Run           Stage reached             WNS (ps)    TNS (ps)    Hold (ps)  Overflow    DRC    Cell area (um2)
-============  ========================  ==========  ==========  =========  ==========  =====  ================
-engine-alone  detailed placement        +318.4      0           --         --          --     1,418
-place-1       global placement          -347.5      -9,089      +2.5       --          --     --
-place-2       global placement          -56.1       -217        +2.6       0           --     11,309
-place-4       global placement          -44.5       -792        +2.5       --          --     --
-place-5       global placement          -22.8       -75.7       +2.5       --          --     --
-cts-1         clock tree                +0.2        --          -326       --          --     --
-cts-8         clock tree                -0.4        -0.4        +10.0      --          --     --
-route-0       detailed route, killed    --          --          --         0           29,161 --
-flow-1 gp     global placement          diverged    --          --         --          --     --
-flow-1        clock tree                -71.3       -900        -96.5      --          --     --
-flow-1 grt    global route, stopped     --          --          --         6,844 cells --     --
-flow-2        clock tree                -56.6       -616        +10.9      --          --     --
-flow-2 grt    global route              --          --          --         0           --     --
-flow-2 drt    detailed route, 2 iter.   --          --          --         --          21,862 --
-flow-3 scr    placement, screens        --          --          --         --          --     --
-flow-3        clock tree                -64.5       -238        +10.5      --          --     --
-flow-3 grt    global route              --          --          --         0           --     --
-flow-3 drt    detailed route, 3 iter.   --          --          --         --          16,827 --
-flow-3 so     sign-off                  -224.8      -6,990      -41.7      --          388    13,751
-flow-4 grt    global route              --          --          --         0           --     --
-flow-4 drt    detailed route, stopped   --          --          --         --          51,963 --
-cts-25        clock tree                -6.4        -55         +10.0      --          --     --
-fp-5a grt     global route, calibrated  +1.5        --          +10.0      0           --     --
-fp-5b grt     global route, calibrated  +0.9        --          +10.0      0           --     --
-tree-5        clock tree                +0.6        0           +16.1      --          --     13,342
-flow-5        clock tree                +1.4        0           +21.0      --          --     --
-flow-5 grt    global route, calibrated  --          --          --         0           --     --
-flow-5 drt    detailed route, 7 iter.   --          --          --         --          0      --
-flow-5 so     sign-off, no ECO repair   -130.1      -9,310      -19.7      --          0      13,209
-============  ========================  ==========  ==========  =========  ==========  =====  ================
+============  ========================  ==========  ==========  =========  ===========  ======  ================
+Run           Stage reached             WNS (ps)    TNS (ps)    Hold (ps)  Overflow     DRC     Cell area (um2)
+============  ========================  ==========  ==========  =========  ===========  ======  ================
+engine-alone  detailed placement        +318.4      0           --         --           --      1,418
+place-1       global placement          -347.5      -9,089      +2.5       --           --      --
+place-2       global placement          -56.1       -217        +2.6       0            --      11,309
+place-4       global placement          -44.5       -792        +2.5       --           --      --
+place-5       global placement          -22.8       -75.7       +2.5       --           --      --
+cts-1         clock tree                +0.2        --          -326       --           --      --
+cts-8         clock tree                -0.4        -0.4        +10.0      --           --      --
+route-0       detailed route, killed    --          --          --         0            29,161  --
+flow-1 gp     global placement          diverged    --          --         --           --      --
+flow-1        clock tree                -71.3       -900        -96.5      --           --      --
+flow-1 grt    global route, stopped     --          --          --         6,844 cells  --      --
+flow-2        clock tree                -56.6       -616        +10.9      --           --      --
+flow-2 grt    global route              --          --          --         0            --      --
+flow-2 drt    detailed route, 2 iter.   --          --          --         --           21,862  --
+flow-3 scr    placement, screens        --          --          --         --           --      --
+flow-3        clock tree                -64.5       -238        +10.5      --           --      --
+flow-3 grt    global route              --          --          --         0            --      --
+flow-3 drt    detailed route, 3 iter.   --          --          --         --           16,827  --
+flow-3 so     sign-off                  -224.8      -6,990      -41.7      --           388     13,751
+flow-4 grt    global route              --          --          --         0            --      --
+flow-4 drt    detailed route, stopped   --          --          --         --           51,963  --
+cts-25        clock tree                -6.4        -55         +10.0      --           --      --
+fp-5a grt     global route, calibrated  +1.5        --          +10.0      0            --      --
+fp-5b grt     global route, calibrated  +0.9        --          +10.0      0            --      --
+tree-5        clock tree                +0.6        0           +16.1      --           --      13,342
+flow-5        clock tree                +1.4        0           +21.0      --           --      --
+flow-5 grt    global route, calibrated  --          --          --         0            --      --
+flow-5 drt    detailed route, 7 iter.   --          --          --         --           0       --
+flow-5 so     sign-off, no ECO repair   -130.1      -9,310      -19.7      --           0       13,209
+tree-6        clock tree                -8.0        -24.4       +10.4      --           --      --
+flow-6        clock tree                -8.0        -24.4       +10.4      --           --      --
+flow-6 grt    global route, calibrated  --          --          --         0            --      --
+flow-6 drt    detailed route, 10 iter.  --          --          --         --           0       --
+eco-6a        ECO route, stopped        --          --          --         --           6,503   --
+eco-6b        ECO route, stopped        --          --          --         0            24,561  --
+flow-6 eco    ECO route, 9 iter.        --          --          --         0            0       --
+flow-6 so     sign-off                  -20.6       -200        -0.6       --           0       13,781
+tree-6b       clock tree                -5.9        -61.6       +23.6      --           --      --
+============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
 (``make cell-classes``, ``scripts/cell_classes.py``). A cell counts in the
@@ -48,17 +57,21 @@ scan swap keeps the flip-flops' names, so its 919 um2 lies in the
 synthesized row. The tree-step database of ``flow-3`` was overwritten by a
 later tree step, so only its totals and hold buffers are given:
 
-==================  ========================  ========================
-Class               flow-3                    flow-5
-==================  ========================  ========================
-Synthesized         --                        65,440, 10,329.3 um2
-Scan                --                        46, 4.1 um2
-Placement repair    --                        19,687, 1,789.2 um2
-Tree                --                        2,722, 605.5 um2
-Hold                6,833                     6,549, 481.2 um2
-ECO                 0                         0
-Total               102,082, 13,750.7 um2     94,444, 13,209.2 um2
-==================  ========================  ========================
+==================  ========================  ========================  ========================
+Class               flow-3                    flow-5                    flow-6
+==================  ========================  ========================  ========================
+Synthesized         --                        65,440, 10,329.3 um2      65,440, 10,336.3 um2
+Scan                --                        46, 4.1 um2               46, 4.5 um2
+Placement repair    --                        19,687, 1,789.2 um2       19,677, 1,795.4 um2
+Tree                --                        2,722, 605.5 um2          7,755, 1,095.2 um2
+Hold                6,833                     6,549, 481.2 um2          6,367, 469.1 um2
+ECO                 0                         0                         910, 80.2 um2
+Total               102,082, 13,750.7 um2     94,444, 13,209.2 um2      100,195, 13,780.7 um2
+==================  ========================  ========================  ========================
+
+The tree class of ``flow-6`` includes the 5,211 buffers that the tree
+step's design repair puts on the clock-gate copies' enable nets and
+elsewhere.
 
 Records:
 
@@ -121,3 +134,15 @@ Records:
   it was finished with no ECO repair, and its whole ``signoff`` run is
   SIGNOFF OPEN with slack and electrical open; the ``so`` row gives setup
   at SS and the worst hold, at FF.
+- ``flow-6.rst``: the sixth pass from synthesis, one ``make signoff
+  RECORD=1`` on a clean checkout, with the tree step's design repair of the
+  gate copies' enable nets, slew targets by span, and an ECO stage that
+  routes the repaired block again in full; the trials ``tree-6`` (its tree
+  step on the placement of ``flow-5``, the same figures), ``eco-6a`` and
+  ``eco-6b`` (ECO routes on the route of ``flow-5``; the DRC column gives
+  the last count read, and ``eco-6b``'s overflow is that of its global
+  route) and ``tree-6b`` (trunk clones beside their drivers). Its whole
+  ``signoff`` run is SIGNOFF OPEN with slack and electrical open; the
+  ``so`` row gives setup at SS and the worst hold, at FF.
+- ``release-1.0.rst``: release 1.0, made from ``flow-6``, with the verdict
+  of ``signoff --release``.

@@ -12,7 +12,7 @@ fakeregfile_64x64 macros and four MAC engines.
 
 <img src="runs/final.png" width="480" alt="Final layout of norma_wcb by unit">
 
-The picture is the final layout of run `flow-5` (`runs/flow-5.rst`), drawn
+The picture is the final layout of run `flow-6` (`runs/flow-6.rst`), drawn
 by `scripts/layout_picture.py`: the table ways and the five line memories
 (dark blue) in the west, the owner (purple), combine (green), the four MAC
 engines (blue), egress (orange) and the pass-through rows along the north
@@ -20,52 +20,86 @@ and south edges, with the clock trunks on M6 and M7 in red and trunk wire
 below M6 in orange.
 
 The design is **not signed off**. The RTL is frozen at commit a6be5f9
-(`doc/plan.rst`, RTL freeze). Run `flow-5` took the frozen RTL from
-synthesis with the line memories facing east, the clock tree built by
-structure, the fixed-via memory stacks and the buffered scan outputs,
-through a detailed route that ends with no violation after seven
-iterations, to the GDS. Its whole `signoff` run (stages to the route at
-commit 0f4ecad, the ECO and final stages at af94fea, recorded in
-`runs/signoff.csv` at d07db56) gives SIGNOFF OPEN: 26 checks pass,
-routing, drc, lvs, ir, clocks, equiv and rtl among them, and slack and
-electrical stand in `signoff/pending`. The ECO stage that repairs the
-routed wires did not converge in its detailed route, so the run carries no
-repair after the tree step; its setup and slew misses come from the
-unbuffered enable nets of the clock-gate copies. Of the project's own
-checks, Vt mix, outline, aging derate, four-state and scan shift pass on
-the final layout, and clock slew and clock wire layers fail. The release
-bars (`signoff --release`) fail on slack and electrical, so no release has
-been made.
+(`doc/plan.rst`, RTL freeze). Run `flow-6` is one `make signoff RECORD=1`
+on a clean checkout: it took the frozen RTL from synthesis through the
+tree step, whose design repair now buffers the clock-gate copies' enable
+nets, a detailed route with no violation, and an ECO stage that repairs the
+routed wires and routes the block again, to the GDS, the sign-off, the
+project's checks and the views. The run started at commit 2c5bfb8; its ECO
+stage read `flow/eco.tcl` of commit 58c585a, which changes no earlier
+stage's input, so every stage's stamp matches 58c585a. `signoff` gives
+SIGNOFF OPEN: 26 checks pass, routing, drc, lvs, ir, clocks, equiv and rtl
+among them, and slack (setup -20.6 ps at SS on 15 clock-gate enables, hold
+-0.6 ps at FF on one memory address pin) and electrical (468 slew misses at
+SS, the worst 228.1 ps on the `core_clk` port net) stand in
+`signoff/pending`. Of the project's own checks, Vt mix, outline, aging
+derate, four-state and scan shift pass, and clock slew (228.1 ps, the same
+port net) and clock wire layers fail. The port net's slew comes from a
+fault of the tree step's slew repair, which cloned its way up the trunk to
+the port buffer (`doc/design_review.rst`, finding 40); the tree step after
+release 1.0 carries the fix, which has been tried on the placed database
+but not yet routed. Release 1.0 (below) is made from this run and is not
+signed off.
 
 ## Targets and results
 
-Sign-off figures are from the whole `signoff` run of `flow-5`. Every slack
-rests on the typical-only memory views, so slacks through the memories are
-estimates.
+Figures are from the whole `signoff` run of `flow-6` and the project's
+checks on its final layout. Every slack rests on the typical-only memory
+views, so slacks through the memories are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 5% OCV and 5% aging | func setup WNS -130.1 ps, TNS -9.31 ns at SS (268 endpoints, on clock-gate enables); +21.2 ps at TT, +30.1 ps at FF; shift +4,719.5 ps at SS | `flow-5` |
-| Hold | 8 ps uncertainty, FF and SS | -2.1 ps at SS, -10.1 ps at TT, -19.7 ps at FF (164 endpoints) in func and shift | `flow-5` |
-| Detailed route | no violation | 0 violations after 7 iterations; routing, drc (0 markers) and lvs pass | `flow-5` |
-| Port-register skew | 5% of the period (47.15 ps) | 36.9 ps at SS, 33.6 at TT, 31.8 at FF | `flow-5` |
-| Clock-pin slew | sign-off's figure at TT | 35.2 ps at TT | `flow-5` |
+| Clock | 943 ps at SS, 5% OCV and 5% aging | func setup WNS -20.6 ps, TNS -0.20 ns at SS (15 endpoints, clock-gate enables); +20.8 ps at TT, +29.8 ps at FF; shift +4,742.3 ps at SS | `flow-6` |
+| Hold | 8 ps uncertainty, FF and SS | +13.3 ps at SS, +13.2 ps at TT, -0.6 ps at FF (1 endpoint, a memory address pin) in func and shift | `flow-6` |
+| Detailed route | no violation | 0 violations after 10 iterations, and after 9 in the ECO's route; routing, drc (no marker) and lvs pass | `flow-6` |
+| Port-register skew | 5% of the period (47.15 ps) | 43.6 ps at SS, 40.1 at TT, 37.3 at FF | `flow-6` |
+| Clock-pin slew | sign-off's figure at TT | 44.7 ps at TT (limit 45) | `flow-6` |
 | Throughput | 3.2 B/cycle per engine | 12.8 B/cycle with 4 engines, 3.2 per engine | bench `test=workload` |
 | Engines | 4 to 6, placed count nearest 50,000 | 4 (86,558 placed instances before scan; 5 engines synthesize to 78,254 cells) | `place-5`, `synth-5` |
-| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,806 | `flow-5` |
-| Starting utilization | 52% | 51.62% at floorplan; 67.15% on the final layout | `flow-1`, `flow-5` |
+| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,806 | `flow-6` |
+| Starting utilization | 52% | 51.62% at floorplan; 69.56% on the final layout | `flow-1`, `flow-6` |
 | Outline | 1.6:1, north and south long, at most 24,370 um2 | 197.478 x 123.390 um (1.6004:1, 24,366.8 um2), fixed at RTL freeze | `flow-1` |
-| SLVT share | at most 28% of instances | 16.43% of 94,444 | `flow-5` |
-| Max transition | 70 ps data, 45 ps clock | data: 7,424 pins over at SS (worst 1.232 ns on clock-gate copy SE pins); clock: 90.8 ps worst at SS, 35 of 18,353 tree pins over | `flow-5` |
-| Static IR drop | 2% per rail | 1.46% (10.2 mV) on VSS, 1.23% (8.58 mV) on VDD | `flow-5` |
-| Clock wires | trunks on M6 and M7 only | 996.5 um of trunk wire off M6 and M7 on 383 of 1,356 trunk nets | `flow-5` |
-| Scan | 16 balanced chains | 16 chains of 787 or 788 flip-flops, one lockup latch, 1,472 key-derived flip-flops in gated segments, each ending in an AND gate on scan_enable and a buffer; the shift simulation passes on the final netlist | `flow-5` |
-| Coverage | 90% of lines and branches | 99.75% lines, 99.74% branches | `flow-5` sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 on the frozen RTL; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) change no behaviour that `doc/interface.rst` fixes | `flow-5` sign-off |
-| Bench | every run passes | 16 of 16 items pass | `flow-5` sign-off |
-| Power | reported | 94.6 mW on the workload (macros 51.3 mW) | `flow-5` sign-off |
+| SLVT share | at most 28% of instances | 16.75% of 100,195 | `flow-6` |
+| Max transition | 70 ps data, 45 ps clock | 468 pins over at SS, 76 at TT, 62 at FF (7,424 at SS on `flow-5`); clock tree: 228.1 ps worst at SS on the `core_clk` port net, 20 of 18,087 tree pins over | `flow-6` |
+| Static IR drop | 2% per rail | 1.46% (10.2 mV) on VSS, 1.15% (8.07 mV) on VDD | `flow-6` |
+| Clock wires | trunks on M6 and M7 only | 1,025.1 um of trunk wire off M6 and M7 on 404 of 1,125 trunk nets | `flow-6` |
+| Scan | 16 balanced chains | 16 chains of 787 or 788 flip-flops, one lockup latch, 1,472 key-derived flip-flops in gated segments, each ending in an AND gate on scan_enable and a buffer; the shift simulation passes on the final netlist | `flow-6` |
+| Coverage | 90% of lines and branches | 99.75% lines, 99.74% branches | `flow-6` sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 on the frozen RTL; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) change no behaviour that `doc/interface.rst` fixes | `flow-6` sign-off |
+| Bench | every run passes | 16 of 16 items pass | `flow-6` sign-off |
+| Power | reported | 96.3 mW on the workload (macros 51.3 mW) | `flow-6` sign-off |
 
 The runs are listed in `runs/README.rst`.
+
+## Release 1.0
+
+Release 1.0 is the final database of run `flow-6` and the views that
+`make views` wrote from it, and it is **not signed off**. Its figures were
+built from commit 58c585a, by one `make signoff RECORD=1` on a clean
+checkout (started at 2c5bfb8, whose stages up to the route have the same
+inputs); this README, `runs/README.rst` and `runs/signoff.csv` come from
+that run. The sign-off run gives SIGNOFF OPEN (26 checks pass; slack and
+electrical open), and `signoff run signoff/norma_wcb.toml --release` on
+the same database gives SIGNOFF FAIL: 27 checks pass, the record among
+them, and slack and electrical fail, since the release bars allow nothing
+open. `runs/release-1.0.rst` gives the
+timing of each mode at each corner, the views with their sizes and
+corners, and what stays open with its figure; `doc/integration.rst` tells
+the top level how to use the views.
+
+Open in release 1.0, each in `signoff/pending`:
+
+- setup -20.6 ps at SS on 15 clock-gate copy enables, and hold -0.6 ps at
+  FF on one memory address pin (a typical-only memory view);
+- 468 slew misses at SS, the worst 228.1 ps on the `core_clk` port net;
+- the project's clock slew check (228.1 ps, the same net) and clock wire
+  check (1,025.1 um of trunk wire off M6 and M7 on 404 nets; three
+  attempts, so it stands with its best figure).
+
+After release 1.0 the tree step places a trunk net's clone beside its
+driver and leaves the port buffers and trunk repeaters alone (trial
+`tree-6b` in `runs/flow-6.rst`), so `make signoff` at a later commit
+rebuilds from the tree step and does not repeat `flow-6`.
 
 ## Using the repository
 
@@ -83,15 +117,20 @@ runs `signoff --early` on it. It takes about 15 minutes on eight threads.
 `make signoff` runs outside CI. It rebuilds every stage from the checkout
 (synthesis, floorplan, placement, clock tree, global and detailed routing,
 the ECO stage and the final stage with the GDS) in `build/norma_wcb`, then
-runs `signoff` in full, the project's own checks, which `signoff` does not
-make, and `make views`. A pass to the GDS takes about three hours on eight
-threads, an hour of it in detailed routing. `FLOW_WORK=build/NAME` builds in
+runs `signoff` in full and, beside it, the project's own checks, which
+`signoff` does not make, and `make views`. On eight threads run `flow-6`
+took 3 h 27 min: 44 min to global routing, 1 h 34 min of detailed routing
+(shared with other runs), 45 min of ECO, 4 min for the final stage and
+23 min for `signoff`, with the checks and views in its shadow. `FLOW_WORK=build/NAME` builds in
 another folder, and `VARIANT=NAME` reads the settings in which a run differs
 from `flow/variants/NAME.mk`. `RECORD=1` writes the figures to
 `runs/signoff.csv` and marks the folder as a run of record, whose stages are
 then never rebuilt. The stages are redone when the content of their inputs
-changes, and the thread count (8) is part of every stage's stamp, since
-runs repeat exactly only at a fixed count.
+changes (a copied run folder keeps its stamps), and the committed thread
+count (8) and any count given on the command line are part of every
+stage's stamp, since runs repeat exactly only at a fixed count.
+`ECO_ROUTE=incremental` makes the ECO stage route only the nets that its
+repairs touched, instead of the whole block.
 
 | Target | Check |
 |---|---|
