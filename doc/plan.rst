@@ -213,7 +213,12 @@ at most 1.19 times the estimate on nets under 25 um of wire, but 2.37
 times on the one H-tree net of 175 um, which read 90.8 ps against the
 45 ps limit. The targets are 37 ps for a net whose pins span under 25 um,
 33 ps under 75 um and 26 ps beyond. A BUFx24_ASAP7_75t_L or a gate copy
-still over its target is split by location.
+still over its target is split by location: on a leaf net the clone takes
+the loads on one side and stands at their centre, and on a trunk net it
+stands beside its driver, so that the net above gains a load but no wire.
+The port buffers and trunk repeaters keep the sizes and spacing given
+above. Clones placed at their loads' centre on trunk nets climbed the trunk
+in run flow-6, up to a clone of the port buffer 160 um from the port.
 
 The gate copies share the enable and test-enable nets of their original,
 which then reach every leaf cluster of the gate. Once the tree is held in

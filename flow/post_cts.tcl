@@ -509,6 +509,23 @@ proc split_driver {inst} {
     set x [expr {double($sum_x) / $count / $dbu}]
     set y [expr {double($sum_y) / $count / $dbu}]
     set loads [lmap entry $half {lindex $entry 0}]
+    # A trunk net's clone stands beside its driver, so that the net above
+    # it gains a load but no wire. Placed at the centroid of its loads, the
+    # clones of run flow-6 pulled each parent net further out, until the
+    # port buffer itself was cloned 160 um east of the port and the port
+    # net read 183 ps of routed slew.
+    set leaf 0
+    foreach load [loads_of $net] {
+        if {[is_sink $load]} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf} {
+        lassign [$inst getLocation] driver_x driver_y
+        set x [expr {double($driver_x) / $dbu}]
+        set y [expr {double($driver_y) / $dbu + 0.27}]
+    }
     if {[is_clock_gate $inst]} {
         set copy [new_gate_copy [dict get $::gate_of_copy [$inst getName]] [[$inst findITerm CLK] getNet] $x $y]
         move_loads $loads [[$copy findITerm GCLK] getNet]
@@ -532,6 +549,12 @@ proc repair_tree_slew {} {
                 }
                 set worst [worst_load_slew $output_net]
                 if {$worst <= [slew_target $output_net]} {
+                    continue
+                }
+                # The port buffers and trunk repeaters are sized and spaced
+                # above, and a change to them would change every branch.
+                if {[string match clkbuf_port_* [$inst getName]] || [string match clkbuf_trunk_* [$inst getName]]} {
+                    lappend stuck [format "%s %.1f" [$inst getName] $worst]
                     continue
                 }
                 set rung [lsearch $::slew_ladder [[$inst getMaster] getName]]
