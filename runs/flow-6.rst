@@ -175,8 +175,11 @@ repaired database and its extraction with ``ECO_ROUTE=incremental``. It
 stopped at once in ``repair_design`` with ``[ERROR EST-0104] inconsistent
 parasitics state``, after ``global_route -start_incremental`` on a database
 whose guides came from the ECO's own global route; the same sequence had
-run on the route stage's database of ``flow-5``. The cause was not found
-in this session, so no second round exists.
+run on the route stage's database of ``flow-5``. It stopped the same way
+three times: with the SPEF that the ECO stage wrote, with a fresh
+extraction by ``flow/eco_extract.tcl``, and with the incremental start
+moved ahead of the parasitics. The cause was not found, so no second round
+exists.
 
 Sign-off
 --------
