@@ -1,12 +1,36 @@
 # Timing ECO on the routed database
+#
+# One round of repairs and routing. flow/flow.mk runs the rounds that
+# ECO_ROUNDS names, each from the database that the one before wrote:
+#   ECO_IN    stem of the database read, with its SPEF ECO_IN.spef
+#   ECO_OUT   stem of the database written, with its SPEF ECO_OUT.spef
+#   ECO_ROUTE full or incremental (see below)
+#   ECO_LOG   stem of this round's log, which the DRT-1231 retry reads
+
+proc eco_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set eco_in [eco_env ECO_IN 5_route_noeco]
+set eco_out [eco_env ECO_OUT 5_route]
+set eco_log [eco_env ECO_LOG 5_4_eco]
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_noeco.odb 5_route.sdc
+load_design $eco_in.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
+set report_file $::env(REPORTS_DIR)/$eco_log.rpt
 set report [open $report_file w]
+
+# Take out the fillers
+# This comes before the parasitics are read. A database that the ECO wrote
+# has its fillers joined to the supply nets, and removing them afterwards
+# leaves those nets' parasitics marked invalid, so that repair_design stops
+# with EST-0104 (inconsistent parasitics state) on the second round.
+remove_fillers
 
 # Read the routed wires of both corners
 # flow/eco_extract.tcl extracted them in a session of its own, because
@@ -19,7 +43,7 @@ set report [open $report_file w]
 # corners, because this OpenROAD keeps one SDC mode a session. Hold at FF is
 # therefore repaired about 12 ps more pessimistically than sign-off reads it.
 estimate_parasitics -placement
-set spef $::env(RESULTS_DIR)/5_route_noeco.spef
+set spef $::env(RESULTS_DIR)/$eco_in.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
@@ -54,7 +78,8 @@ proc eco_keep {reason} {
     puts "eco: $reason, the routed database is kept"
     puts $report "eco: $reason, the routed database is kept"
     close $report
-    file copy -force $::env(RESULTS_DIR)/5_route_noeco.odb $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(RESULTS_DIR)/$eco_in.odb $::env(RESULTS_DIR)/$eco_out.odb
+    file copy -force $::env(RESULTS_DIR)/$eco_in.spef $::env(RESULTS_DIR)/$eco_out.spef
     orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
     exit
 }
@@ -115,16 +140,23 @@ puts "eco: [llength $clock_nets] clock nets held, [dict size $trunk_rules] of th
 # nets stalled at about 5,163 violations after a DRT-1231 stop, and a
 # detailed route of every net on guides from the incremental global route
 # without a capacity limit fell only from 39,573 to 6,503 violations in
-# three iterations, where the route stage had fallen to 3,050. ECO_ROUTE=
-# incremental routes only the nets that the repairs touched.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne "" ? $::env(ECO_ROUTE) : "full"}]
-if {$eco_route ni {full incremental}} {
-    error "eco: unknown ECO_ROUTE $eco_route (full or incremental)"
+# three iterations, where the route stage had fallen to 3,050.
+# ECO_ROUTE=incremental routes only the nets that the repairs touched, in
+# both routers. ECO_ROUTE=guides routes the touched nets' guides again in
+# an incremental global route and keeps every other net's guides, then
+# removes every wire and routes the block in detail from those guides. It
+# serves a second round on a block that a full round has routed: there the
+# guides are the fresh global route's, and the detailed router redraws
+# each untouched net within its old guide. On trial eco-6d (flow-6's ECO
+# output) the incremental detailed route of 1,569 touched nets left 2,739
+# violations after two iterations (about 2,000 of them M6 spacing) and then
+# stopped with DRT-1231, where the full round's detailed route had reached
+# 0 in 28 minutes.
+set eco_route [eco_env ECO_ROUTE full]
+if {$eco_route ni {full incremental guides}} {
+    error "eco: unknown ECO_ROUTE $eco_route (full, incremental or guides)"
 }
 puts "eco: route after the repairs: $eco_route"
-
-# Take out the fillers
-remove_fillers
 
 # Take the trunk rule off for the incremental global route
 # The global router counts a net with the rule at about 80 tracks of a
@@ -141,7 +173,7 @@ dict for {name rule} $trunk_rules {
 # overflow and had not ended after 19 minutes. Without the limit the
 # changed nets take their shortest paths, and the detailed router resolves
 # the crowding.
-if {$eco_route eq "incremental"} {
+if {$eco_route in {incremental guides}} {
     global_route -start_incremental -infinite_cap
 }
 
@@ -334,6 +366,20 @@ puts $report $line
 # The routed database still holds the global route's guides of every net,
 # and the detailed router routes each net that has guides from scratch, so
 # the guides of nets whose wires stay are removed.
+if {$eco_route eq "guides"} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    set line "eco: route from the guides, wires of $cleared more nets removed, every guide kept"
+    puts $line
+    puts $report $line
+}
 if {$eco_route eq "incremental"} {
     set kept 0
     foreach net [$block getNets] {
@@ -350,7 +396,7 @@ if {$eco_route eq "incremental"} {
 # A pin that the router finds no access to (DRT-1231) can sit on a net that
 # was not touched. The wires of that pin's net are then removed too and the
 # route is run again.
-set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${eco_log}_drc.rpt
 set route_end [expr {[info exists ::env(ECO_DETAILED_ROUTE_END_ITERATION)] && $::env(ECO_DETAILED_ROUTE_END_ITERATION) ne "" ?
     $::env(ECO_DETAILED_ROUTE_END_ITERATION) : $::env(DETAILED_ROUTE_END_ITERATION)}]
 puts "eco: detailed route up to iteration $route_end"
@@ -363,7 +409,7 @@ for {set attempt 1} {1} {incr attempt} {
         error $message
     }
     # The pins are named only in the log, not in the error that the router returns
-    set log_file [file join $::env(LOG_DIR) 5_4_eco.log]
+    set log_file [file join $::env(LOG_DIR) $eco_log.log]
     set channel [open $log_file]
     set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
@@ -397,13 +443,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Write the database before extraction, which drops the router's patches
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_out.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # Extract the repaired wires and report again
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco.spef
+set spef $::env(RESULTS_DIR)/$eco_out.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef

@@ -60,10 +60,15 @@ export ECO_STEPS ?= design setup hold
 # Unset, flow/eco.tcl takes DETAILED_ROUTE_END_ITERATION, as the route does.
 export ECO_DETAILED_ROUTE_END_ITERATION ?=
 
-# What the ECO's detailed route routes again (flow/eco.tcl): full removes
-# every wire and routes the block from its guides, incremental only the
-# nets that the repairs touched.
-export ECO_ROUTE ?= full
+# Rounds of the ECO stage and how each routes (flow/eco.tcl): full removes
+# every wire and routes the block again from a fresh global route;
+# incremental routes only the nets that the round's repairs touched; guides
+# routes the touched nets globally and then the whole block in detail from
+# the kept guides. The first round's full route moves the wires of every
+# net, and on run flow-6 it took setup from +1.3 to -26.5 ps and left 468
+# slew misses, so a second round repairs on that route's extraction and
+# routes again within the first round's guides.
+ECO_ROUNDS ?= full guides
 
 # Settings given on the command line
 # These reach the stages without passing through a committed file, so each
@@ -101,7 +106,7 @@ $(FLOW_STAMPS)/route.in: $(FLOW_STAMPS)/grt.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/grt.in flow/pre_detail_route.tcl -- $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_route=$(ECO_ROUTE) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/eco.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/final_rc.tcl -- $(FLOW_KNOBS)
@@ -146,11 +151,22 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.in
 	touch $@
 
 # The ECO reads the routed database and writes 5_route.odb for the final stage
+# Round N reads the database that round N-1 wrote (the routed one first),
+# extracts it in a session of its own and writes 5_4_eco_N.odb; the last
+# round's database becomes 5_route.odb.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.in
 	$(FLOW_GUARD)
-	rm -f $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco_*.odb
+	in=5_route_noeco; n=0; \
+	for route in $(ECO_ROUNDS); do \
+		n=$$((n + 1)); out=5_4_eco_$$n; rm -f $(FLOW_RESULTS)/$$in.spef; \
+		ECO_IN=$$in $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$n || exit 1; \
+		ECO_IN=$$in ECO_OUT=$$out ECO_ROUTE=$$route ECO_LOG=5_4_eco_$$n \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$n || exit 1; \
+		test -f $(FLOW_RESULTS)/$$out.odb || exit 1; \
+		in=$$out; \
+	done; \
+	test $$n -gt 0 && cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_route.odb
 	test -f $(FLOW_RESULTS)/5_route.odb
 	touch $@
 

@@ -509,11 +509,16 @@ proc split_driver {inst} {
     set x [expr {double($sum_x) / $count / $dbu}]
     set y [expr {double($sum_y) / $count / $dbu}]
     set loads [lmap entry $half {lindex $entry 0}]
-    # A trunk net's clone stands beside its driver, so that the net above
-    # it gains a load but no wire. Placed at the centroid of its loads, the
+    # A trunk net's clone stands near its driver, so that the net above it
+    # gains a load and little wire. Placed at the centroid of its loads, the
     # clones of run flow-6 pulled each parent net further out, until the
     # port buffer itself was cloned 160 um east of the port and the port
-    # net read 183 ps of routed slew.
+    # net read 183 ps of routed slew. Placed one row above the driver, the
+    # 95 clones of the stopped run flow-7a put two trunk-rule via stacks
+    # 0.27 um apart, and the detailed route stalled at about 215
+    # violations, most of them M6 spacing and shorts, where flow-6 had
+    # fallen to 27. The clone now stands 5 um from its driver towards its
+    # loads, or at their centroid if that is nearer.
     set leaf 0
     foreach load [loads_of $net] {
         if {[is_sink $load]} {
@@ -523,8 +528,13 @@ proc split_driver {inst} {
     }
     if {!$leaf} {
         lassign [$inst getLocation] driver_x driver_y
-        set x [expr {double($driver_x) / $dbu}]
-        set y [expr {double($driver_y) / $dbu + 0.27}]
+        set driver_x [expr {double($driver_x) / $dbu}]
+        set driver_y [expr {double($driver_y) / $dbu}]
+        set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$reach > 5.0} {
+            set x [expr {$driver_x + ($x - $driver_x) * 5.0 / $reach}]
+            set y [expr {$driver_y + ($y - $driver_y) * 5.0 / $reach}]
+        }
     }
     if {[is_clock_gate $inst]} {
         set copy [new_gate_copy [dict get $::gate_of_copy [$inst getName]] [[$inst findITerm CLK] getNet] $x $y]
