@@ -58,6 +58,25 @@ proc pin_name {iterm} {
 # Add a clock buffer ahead of some loads of a net
 # Plain odb edits, because insert_buffer stops with EST-0104 once the
 # parasitics have been estimated and a pin has been moved by odb.
+# Whether a trunk cell (port buffer, repeater, level buffer or clone)
+# stands within a Manhattan distance of a point, in microns
+proc upper_tree_cell_near {x y distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_balance_* $name] ||
+            [string match clkbuf_leaf_* $name] || [string match clkbuf_cfg_delay* $name]} {
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        if {abs($inst_x / double($dbu) - $x) + abs($inst_y / double($dbu) - $y) < $distance} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc add_clock_buffer {name master_name x y driver_net loads} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -517,8 +536,8 @@ proc split_driver {inst} {
     # 95 clones of the stopped run flow-7a put two trunk-rule via stacks
     # 0.27 um apart, and the detailed route stalled at about 215
     # violations, most of them M6 spacing and shorts, where flow-6 had
-    # fallen to 27. The clone now stands 5 um from its driver towards its
-    # loads, or at their centroid if that is nearer.
+    # fallen to 27. The clone now stands at least 5 um from its driver
+    # towards its loads, or at their centroid if that is nearer.
     set leaf 0
     foreach load [loads_of $net] {
         if {[is_sink $load]} {
@@ -531,9 +550,19 @@ proc split_driver {inst} {
         set driver_x [expr {double($driver_x) / $dbu}]
         set driver_y [expr {double($driver_y) / $dbu}]
         set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$reach > 5.0} {
-            set x [expr {$driver_x + ($x - $driver_x) * 5.0 / $reach}]
-            set y [expr {$driver_y + ($y - $driver_y) * 5.0 / $reach}]
+        # Further along, by 3 um at a time, while another upper-tree cell
+        # stands within 2 um, since a clone of a clone would otherwise
+        # land beside the first clone.
+        for {set step 5.0} {$step < $reach} {set step [expr {$step + 3.0}]} {
+            set try_x [expr {$driver_x + ($x - $driver_x) * $step / $reach}]
+            set try_y [expr {$driver_y + ($y - $driver_y) * $step / $reach}]
+            if {![upper_tree_cell_near $try_x $try_y 2.0]} {
+                break
+            }
+        }
+        if {$step < $reach} {
+            set x $try_x
+            set y $try_y
         }
     }
     if {[is_clock_gate $inst]} {
