@@ -150,8 +150,10 @@ puts "eco: [llength $clock_nets] clock nets held, [dict size $trunk_rules] of th
 # each untouched net within its old guide. On trial eco-6d (flow-6's ECO
 # output) the incremental detailed route of 1,569 touched nets left 2,739
 # violations after two iterations (about 2,000 of them M6 spacing) and then
-# stopped with DRT-1231, where the full round's detailed route had reached
-# 0 in 28 minutes.
+# stopped with DRT-1231. On trial eco-6e (the same repairs, ECO_ROUTE=
+# guides) the detailed route reached 0 violations; OpenSTA on its
+# extraction with the func SDC read -3.4 ps of setup at SS and 173 slew
+# misses, where sign-off had read -20.6 ps and 468 on the database before.
 set eco_route [eco_env ECO_ROUTE full]
 if {$eco_route ni {full incremental guides}} {
     error "eco: unknown ECO_ROUTE $eco_route (full, incremental or guides)"
@@ -180,8 +182,14 @@ if {$eco_route in {incremental guides}} {
 # Repair slew, capacitance, setup and hold on the extracted wires
 # Global routing runs without repair (flow/route.mk), so the slew and
 # capacitance misses of the routed wires are repaired here first.
+# The slew target is 15% below the limit: routing again moved each pin's
+# slew by a ratio whose 99th percentile was 1.096 on trial eco-6e (flow-6's
+# ECO output routed again from its guides), and 111 of the 150 signal pins
+# over 70 ps after that route had been repaired to between 63 and 70 ps.
 if {"design" in $eco_steps} {
+    set ::env(SLEW_MARGIN) 15
     repair_design_helper
+    unset ::env(SLEW_MARGIN)
     report_slack "after repair_design"
 }
 
