@@ -457,3 +457,59 @@ These findings come from the tree-step and routed databases of run
        block again, globally with the route stage's capacities and then
        in detail (``ECO_ROUTE=full``).
      - Trial ``eco-6b`` and the ECO stage of run ``flow-6``.
+
+Findings of run flow-7
+----------------------
+
+These findings come from the stopped run ``flow-7a``, the ECO trials on
+the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
+``flow-7``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - The ECO's full route draws every net anew, so the repairs meet new
+       wires: on ``flow-6`` setup at SS went from +1.3 ps after the repairs
+       to -26.5 ps after the route, and slew misses from 23 to 468.
+     - high
+     - The ECO stage runs in rounds (``ECO_ROUNDS``, ``flow/flow.mk``): a
+       full round, then a round that repairs on the full round's
+       extraction and routes in detail from the kept guides
+       (``ECO_ROUTE=guides``). Slew is repaired 15% below the limit, since
+       a route from the same guides moved slews by up to 9.6% (99th
+       percentile).
+     - Trials ``eco-6d`` (incremental detailed route: stopped with
+       DRT-1231 at 2,739 violations) and ``eco-6e`` (guides: 0
+       violations, setup -3.4 ps and 173 slew misses at SS in OpenSTA on
+       its extraction); the ECO stage of run ``flow-7``.
+   * - 43
+     - A second ECO round stopped in ``repair_design`` with EST-0104
+       (inconsistent parasitics state): removing fillers that the first
+       round had joined to the supply nets marked those nets' parasitics
+       invalid after they were read.
+     - medium
+     - ``flow/eco.tcl`` removes the fillers before it reads the
+       parasitics.
+     - Trials ``eco-6d`` and ``eco-6e``, whose repairs ran on the first
+       round's database; the second ECO round of run ``flow-7``.
+   * - 44
+     - With each trunk clone one row above its driver, two trunk-rule via
+       stacks stood 0.27 to 0.54 um apart (all 95 clones had another tree
+       buffer within 3 um), and the detailed route of ``flow-7a`` stalled
+       at about 215 violations from iteration 7 on, three quarters of them
+       M6 spacing and shorts (``flow-6``: 27). The route was stopped before
+       it wrote its markers, so their places were not read; the clones are
+       the only change from ``flow-6`` before the route.
+     - high
+     - A trunk clone stands at least 5 um from its driver towards its
+       loads, and further while another trunk cell stands within 2 um
+       (``flow/post_cts.tcl``). Upper-tree cell pairs within 1.5 um: 20 on
+       ``flow-6``, 57 with the 5 um step alone, 42 with the further step.
+     - The detailed route of run ``flow-7``.
