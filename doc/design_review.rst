@@ -512,4 +512,9 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        loads, and further while another trunk cell stands within 2 um
        (``flow/post_cts.tcl``). Upper-tree cell pairs within 1.5 um: 20 on
        ``flow-6``, 57 with the 5 um step alone, 42 with the further step.
-     - The detailed route of run ``flow-7``.
+     - The detailed route of run ``flow-7``, which fell more slowly than
+       ``flow-6``'s and still had 25 violations, on M6, after 20
+       iterations when it was stopped; trial ``drt-7d`` (the trunk rule
+       off the clone nets) had 76 M6 violations after iteration 3 against
+       164. Open: neither placement of the clones gives ``flow-6``'s route
+       and a clean port net together.

@@ -215,10 +215,15 @@ times on the one H-tree net of 175 um, which read 90.8 ps against the
 33 ps under 75 um and 26 ps beyond. A BUFx24_ASAP7_75t_L or a gate copy
 still over its target is split by location: on a leaf net the clone takes
 the loads on one side and stands at their centre, and on a trunk net it
-stands beside its driver, so that the net above gains a load but no wire.
+stands at least 5 um from its driver towards those loads, further by 3 um
+steps while another trunk cell stands within 2 um, or at the loads' centre
+if that is nearer, so that the net above gains a load and little wire.
 The port buffers and trunk repeaters keep the sizes and spacing given
 above. Clones placed at their loads' centre on trunk nets climbed the trunk
-in run flow-6, up to a clone of the port buffer 160 um from the port.
+in run flow-6, up to a clone of the port buffer 160 um from the port;
+clones one row above their drivers put two trunk-rule via stacks 0.27 um
+apart and stalled the detailed route of run flow-7a on M6. The spacing
+above has not yet been routed to the end (run flow-7).
 
 The gate copies share the enable and test-enable nets of their original,
 which then reach every leaf cluster of the gate. Once the tree is held in

@@ -48,6 +48,15 @@ eco-6b        ECO route, stopped        --          --          --         0    
 flow-6 eco    ECO route, 9 iter.        --          --          --         0            0       --
 flow-6 so     sign-off                  -20.6       -200        -0.6       --           0       13,781
 tree-6b       clock tree                -5.9        -61.6       +23.6      --           --      --
+flow-7a grt   global route, calibrated  --          --          --         0            --      --
+flow-7a drt   detailed route, stopped   --          --          --         --           215     --
+eco-6d        ECO round 2, stopped      --          --          --         --           2,739   --
+eco-6e        ECO round 2, guides       -3.4        -3.4        +10.5      --           0       --
+eco-6e so     sign-off, not recorded    -3.4        -3.4        +6.0       --           0       13,841
+flow-7        clock tree                -4.3        -8.5        +18.2      --           --      --
+flow-7 grt    global route, calibrated  --          --          --         0            --      --
+flow-7 drt    detailed route, stopped   --          --          --         --           25      --
+tree-7c       clock tree                --          --          --         --           --      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -146,3 +155,16 @@ Records:
   ``so`` row gives setup at SS and the worst hold, at FF.
 - ``release-1.0.rst``: release 1.0, made from ``flow-6``, with the verdict
   of ``signoff --release``.
+- ``flow-7.rst``: the seventh pass, with trunk clones placed apart from
+  their drivers and an ECO stage in two rounds; the stopped run
+  ``flow-7a`` (clones one row above their drivers, whose detailed route
+  stalled), the trials ``eco-6d`` and ``eco-6e`` (a second ECO round on
+  ``flow-6``'s repaired database, routed incrementally and from the kept
+  guides; their timing rows are OpenSTA on the extraction with the func
+  SDC, setup at SS and hold at FF), the sign-off of ``eco-6e`` (not
+  recorded; its hold is the worst, at FF), and ``tree-7c`` (clones at
+  their loads' centre with the port buffers left alone, judged by its
+  stuck trunk slew only). ``flow-7`` was stopped in its detailed route (25 violations after
+  iteration 19); trial ``drt-7d`` (its detailed route with the trunk rule
+  off the clone nets, 172 violations after iteration 3 against 287) is in
+  the record.

@@ -20,26 +20,42 @@ and south edges, with the clock trunks on M6 and M7 in red and trunk wire
 below M6 in orange.
 
 The design is **not signed off**. The RTL is frozen at commit a6be5f9
-(`doc/plan.rst`, RTL freeze). Run `flow-6` is one `make signoff RECORD=1`
-on a clean checkout: it took the frozen RTL from synthesis through the
-tree step, whose design repair now buffers the clock-gate copies' enable
-nets, a detailed route with no violation, and an ECO stage that repairs the
-routed wires and routes the block again, to the GDS, the sign-off, the
-project's checks and the views. The run started at commit 2c5bfb8; its ECO
-stage read `flow/eco.tcl` of commit 58c585a, which changes no earlier
-stage's input, so every stage's stamp matches 58c585a. `signoff` gives
-SIGNOFF OPEN: 26 checks pass, routing, drc, lvs, ir, clocks, equiv and rtl
-among them, and slack (setup -20.6 ps at SS on 15 clock-gate enables, hold
--0.6 ps at FF on one memory address pin) and electrical (468 slew misses at
-SS, the worst 228.1 ps on the `core_clk` port net) stand in
-`signoff/pending`. Of the project's own checks, Vt mix, outline, aging
-derate, four-state and scan shift pass, and clock slew (228.1 ps, the same
-port net) and clock wire layers fail. The port net's slew comes from a
-fault of the tree step's slew repair, which cloned its way up the trunk to
-the port buffer (`doc/design_review.rst`, finding 40); the tree step after
-release 1.0 carries the fix, which has been tried on the placed database
-but not yet routed. Release 1.0 (below) is made from this run and is not
-signed off.
+(`doc/plan.rst`, RTL freeze). Run `flow-6` is the run of record: one
+`make signoff RECORD=1` on a clean checkout, from synthesis through the
+tree step, a detailed route with no violation and an ECO stage that
+repairs the routed wires and routes the block again, to the GDS, the
+sign-off, the project's checks and the views. The run started at commit
+2c5bfb8; its ECO stage read `flow/eco.tcl` of commit 58c585a, which
+changes no earlier stage's input, so every stage's stamp matches 58c585a.
+`signoff` gives SIGNOFF OPEN: 26 checks pass, routing, drc, lvs, ir,
+clocks, equiv and rtl among them, and slack (setup -20.6 ps at SS on 15
+clock-gate enables, hold -0.6 ps at FF on one memory address pin) and
+electrical (468 slew misses at SS, the worst 228.1 ps on the `core_clk`
+port net) stand in `signoff/pending`. Of the project's own checks, Vt mix,
+outline, aging derate, four-state and scan shift pass, and clock slew
+(228.1 ps, the same port net) and clock wire layers fail. Release 1.0
+(below) is made from this run and is not signed off.
+
+Since release 1.0 the ECO stage runs in two rounds, and the tree step
+places trunk clones apart from their drivers (`runs/flow-7.rst`):
+
+- The ECO's full route drew every net anew, so its repairs met new wires.
+  A second round now repairs on the first round's extraction and routes
+  the block in detail from the kept guides. Trial `eco-6e`, that round on
+  `flow-6`'s repaired database, routed with no violation, and `signoff`
+  on it (not recorded) reads setup -3.4 ps at SS on one endpoint, no hold
+  miss at any corner, and 173 slew misses at SS, 9 at TT and 5 at FF,
+  the worst still on `flow-6`'s `core_clk` port net. The stage now also
+  repairs slew 15% below the limit, which that trial did not.
+- The tree step's fault on the port net (`doc/design_review.rst`, finding
+  40) is fixed by leaving the port buffers and trunk repeaters alone and
+  placing a trunk net's clone near its driver. With the clones close to
+  their drivers, the detailed route falls far more slowly than
+  `flow-6`'s, on M6: `flow-7a` stalled at 215 violations and was
+  stopped, and `flow-7`, with the clones at least 5 um away, still had
+  25 after 20 iterations when it was stopped (finding 44). Taking the
+  trunk rule off the clone nets halved the M6 violations of iteration 3
+  (trial `drt-7d`). No full run has yet been built with both changes.
 
 ## Targets and results
 
@@ -96,10 +112,9 @@ Open in release 1.0, each in `signoff/pending`:
   check (1,025.1 um of trunk wire off M6 and M7 on 404 nets; three
   attempts, so it stands with its best figure).
 
-After release 1.0 the tree step places a trunk net's clone beside its
-driver and leaves the port buffers and trunk repeaters alone (trial
-`tree-6b` in `runs/flow-6.rst`), so `make signoff` at a later commit
-rebuilds from the tree step and does not repeat `flow-6`.
+After release 1.0 the tree step and the ECO stage changed (above), so
+`make signoff` at a later commit rebuilds from the tree step and does not
+repeat `flow-6`.
 
 ## Using the repository
 
@@ -129,8 +144,8 @@ then never rebuilt. The stages are redone when the content of their inputs
 changes (a copied run folder keeps its stamps), and the committed thread
 count (8) and any count given on the command line are part of every
 stage's stamp, since runs repeat exactly only at a fixed count.
-`ECO_ROUTE=incremental` makes the ECO stage route only the nets that its
-repairs touched, instead of the whole block.
+`ECO_ROUNDS` names the ECO stage's rounds and how each routes (`full`,
+`guides` or `incremental`, `flow/flow.mk`); the default is `full guides`.
 
 | Target | Check |
 |---|---|
