@@ -60,6 +60,41 @@ proc pin_name {iterm} {
 # parasitics have been estimated and a pin has been moved by odb.
 # Whether a trunk cell (port buffer, repeater, level buffer or clone)
 # stands within a Manhattan distance of a point, in microns
+# Whether a point lies over a macro or its 2 um halo, where no cell can
+# stand. The legalizer moves a cell placed there to the first free site
+# beside the macro, so tests of crowding at such a point see nothing.
+proc over_macro {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x > [$box xMin] / double($dbu) - 2.5 && $x < [$box xMax] / double($dbu) + 2.5 &&
+            $y > [$box yMin] / double($dbu) - 2.5 && $y < [$box yMax] / double($dbu) + 2.5} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The location of the load nearest a point, in microns
+proc nearest_load {loads x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] load_x load_y
+        set load_x [expr {$load_x / double($dbu)}]
+        set load_y [expr {$load_y / double($dbu)}]
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $load_x $load_y]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
 proc upper_tree_cell_near {x y distance} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -553,10 +588,16 @@ proc split_driver {inst} {
         # Further along, by 3 um at a time, while another upper-tree cell
         # stands within 2 um, since a clone of a clone would otherwise
         # land beside the first clone.
+        # Points over a macro are passed over: on run flow-7 the clones
+        # aimed 5 um west of the level buffers east of u_owner/u_table_way0
+        # all stood over the memory, the legalizer stacked seven BUFx24
+        # clones and the level buffers in one column of sites at its east
+        # halo, and the tail of the detailed route was on M6 over that
+        # memory beside the column (22 of 34 violations after iteration 15).
         for {set step 5.0} {$step < $reach} {set step [expr {$step + 3.0}]} {
             set try_x [expr {$driver_x + ($x - $driver_x) * $step / $reach}]
             set try_y [expr {$driver_y + ($y - $driver_y) * $step / $reach}]
-            if {![upper_tree_cell_near $try_x $try_y 2.0]} {
+            if {![over_macro $try_x $try_y] && ![upper_tree_cell_near $try_x $try_y 2.0]} {
                 break
             }
         }
@@ -564,6 +605,11 @@ proc split_driver {inst} {
             set x $try_x
             set y $try_y
         }
+    }
+    # A centroid over a macro gives way to the load nearest it, so that the
+    # new cell stands among its loads rather than in the macro's halo.
+    if {[over_macro $x $y]} {
+        lassign [nearest_load $loads $x $y] x y
     }
     if {[is_clock_gate $inst]} {
         set copy [new_gate_copy [dict get $::gate_of_copy [$inst getName]] [[$inst findITerm CLK] getNet] $x $y]
