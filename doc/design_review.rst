@@ -518,3 +518,37 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        off the clone nets) had 76 M6 violations after iteration 3 against
        164. Open: neither placement of the clones gives ``flow-6``'s route
        and a clean port net together.
+   * - 45
+     - The markers that the detailed route of ``flow-7`` wrote after
+       iterations 5, 10 and 15 (162, 119 and 34 violations) lie in one
+       place: 121, 105 and 33 of them in x 20 to 40 um, y 20 to 30 um, on
+       M6 over ``u_owner/u_table_way0`` and its east halo, between signal,
+       clock and supply nets. The clones there had been aimed 5 um west of
+       the level buffers beside the memory, over the memory itself, where
+       the test for a nearby trunk cell finds none; the legalizer then
+       stacked them in the first site column east of the halo. That box
+       held 15 clock buffers (7 clones) and 19 clock-gate copies on
+       ``flow-7``, against 7 (1 clone) and 5 on ``flow-6``, whose route
+       had 6 violations there after iteration 5.
+     - high
+     - A trunk clone's trial points over a macro or within 2.5 um of one
+       are passed over, and a split whose point lies over a macro takes the
+       place of its load nearest that point (``flow/post_cts.tcl``). On the
+       tree step of run ``flow-8`` the box holds 6 clock buffers (1 clone)
+       and 5 gate copies, and 19 upper-tree cell pairs stand within 1.5 um
+       (``flow-6``: 20, ``flow-7``: 42).
+     - The detailed route of run ``flow-8`` (``runs/flow-8.rst``): 75
+       violations after iteration 3 (``flow-6``: 97, ``flow-7``: 287) and
+       none after iteration 8.
+   * - 46
+     - The last violations of each route stand on M6 over the two table
+       memories, between signal wires and the memories' supply shapes:
+       ``flow-6``'s worst square after iteration 5, ``flow-7``'s tail over
+       ``u_table_way0``, and the 8 M6 spacing violations, ``VSS`` against
+       nets of ``u_csr`` over ``u_table_way1``, with which the second ECO
+       round of ``flow-8`` ended at its 30 iteration limit.
+     - high
+     - Open. A cause in the grid over the memories (the straps' width and
+       place), or a limit on signal wires over them, is to be judged on the
+       route of ``flow-8``.
+     - Sign-off of run ``flow-8`` (routing fails on these 8).

@@ -218,12 +218,17 @@ the loads on one side and stands at their centre, and on a trunk net it
 stands at least 5 um from its driver towards those loads, further by 3 um
 steps while another trunk cell stands within 2 um, or at the loads' centre
 if that is nearer, so that the net above gains a load and little wire.
-The port buffers and trunk repeaters keep the sizes and spacing given
+Trial points over a macro or within 2.5 um of one are passed over, and a
+split whose point lies over a macro stands at its load nearest that point,
+since the legalizer would stack such cells in the first site column beside
+the macro. The port buffers and trunk repeaters keep the sizes and spacing given
 above. Clones placed at their loads' centre on trunk nets climbed the trunk
 in run flow-6, up to a clone of the port buffer 160 um from the port;
 clones one row above their drivers put two trunk-rule via stacks 0.27 um
-apart and stalled the detailed route of run flow-7a on M6. The spacing
-above has not yet been routed to the end (run flow-7).
+apart and stalled the detailed route of run flow-7a on M6; in run flow-7
+clones aimed over u_owner/u_table_way0 were stacked in one column beside
+it, where its route stalled. With the macro test, the detailed route of
+run flow-8 ended with no violation after nine iterations.
 
 The gate copies share the enable and test-enable nets of their original,
 which then reach every leaf cluster of the gate. Once the tree is held in

@@ -57,6 +57,14 @@ flow-7        clock tree                -4.3        -8.5        +18.2      --   
 flow-7 grt    global route, calibrated  --          --          --         0            --      --
 flow-7 drt    detailed route, stopped   --          --          --         --           25      --
 tree-7c       clock tree                --          --          --         --           --      --
+flow-8        clock tree                -4.3        -7.4        +25.8      --           --      --
+flow-8 grt    global route, calibrated  --          --          --         0            --      --
+flow-8 drt    detailed route, 9 iter.   --          --          --         --           0       --
+flow-8 eco1   ECO round 1, full         -40.1       -587        -1.0       0            0       --
+flow-8r1 so   sign-off, not recorded    -40.1       -675        +6.6       --           0       --
+eco-8g        ECO guides only, stopped  --          --          --         --           379     --
+flow-8 eco2   ECO round 2, guides       -30.8       -121        +4.7       --           8       --
+flow-8 so     sign-off                  -10.9       -58.4       +8.3       --           8       14,069
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -66,17 +74,17 @@ scan swap keeps the flip-flops' names, so its 919 um2 lies in the
 synthesized row. The tree-step database of ``flow-3`` was overwritten by a
 later tree step, so only its totals and hold buffers are given:
 
-==================  ========================  ========================  ========================
-Class               flow-3                    flow-5                    flow-6
-==================  ========================  ========================  ========================
-Synthesized         --                        65,440, 10,329.3 um2      65,440, 10,336.3 um2
-Scan                --                        46, 4.1 um2               46, 4.5 um2
-Placement repair    --                        19,687, 1,789.2 um2       19,677, 1,795.4 um2
-Tree                --                        2,722, 605.5 um2          7,755, 1,095.2 um2
-Hold                6,833                     6,549, 481.2 um2          6,367, 469.1 um2
-ECO                 0                         0                         910, 80.2 um2
-Total               102,082, 13,750.7 um2     94,444, 13,209.2 um2      100,195, 13,780.7 um2
-==================  ========================  ========================  ========================
+==================  ========================  ========================  ========================  ========================
+Class               flow-3                    flow-5                    flow-6                    flow-8
+==================  ========================  ========================  ========================  ========================
+Synthesized         --                        65,440, 10,329.3 um2      65,440, 10,336.3 um2      65,440, 10,339.6 um2
+Scan                --                        46, 4.1 um2               46, 4.5 um2               46, 4.8 um2
+Placement repair    --                        19,687, 1,789.2 um2       19,677, 1,795.4 um2       19,678, 1,797.8 um2
+Tree                --                        2,722, 605.5 um2          7,755, 1,095.2 um2        7,684, 1,083.4 um2
+Hold                6,833                     6,549, 481.2 um2          6,367, 469.1 um2          6,563, 483.4 um2
+ECO                 0                         0                         910, 80.2 um2             4,083, 359.6 um2
+Total               102,082, 13,750.7 um2     94,444, 13,209.2 um2      100,195, 13,780.7 um2     103,494, 14,068.6 um2
+==================  ========================  ========================  ========================  ========================
 
 The tree class of ``flow-6`` includes the 5,211 buffers that the tree
 step's design repair puts on the clock-gate copies' enable nets and
@@ -168,3 +176,15 @@ Records:
   iteration 19); trial ``drt-7d`` (its detailed route with the trunk rule
   off the clone nets, 172 violations after iteration 3 against 287) is in
   the record.
+- ``flow-8.rst``: the eighth pass, one ``make signoff RECORD=1`` that
+  resumed at the tree step with trunk clones kept off the macros, after
+  ``flow-7``'s markers showed clock cells stacked beside a table memory;
+  its detailed route ends clean after nine iterations, its ECO's first
+  round ends clean and its second, from the kept guides, ends with 8
+  violations. Its ``eco1`` and ``eco2`` rows are the ECO's own readings
+  after each round's route (setup at SS with the test pins free, hold at
+  FF); ``flow-8r1`` is the sign-off of round 1's database in a copy of the
+  folder, not recorded; ``eco-8g`` is one guides round on the route
+  stage's database, stopped. The whole ``signoff`` run is SIGNOFF FAIL,
+  with routing failed and slack and electrical open; its ``so`` row gives
+  setup at SS and the worst hold, at FF.

@@ -282,10 +282,11 @@ What failed or went unchecked
 - No full run has gone through the two-round ECO. The second round was
   judged on ``flow-6``'s repaired database only (``eco-6e``), without the
   15% slew margin, and its sign-off was not recorded.
-- The places of the M6 violations in ``flow-7a`` and ``flow-7`` were not
-  read, since neither route wrote its markers before it was stopped or
-  before this record; the link to the clones rests on the clones being the
-  only change before the route, and on trial ``drt-7d``.
+- The places of the M6 violations in ``flow-7a`` were not read, since its
+  route wrote no markers before it was stopped. Those of ``flow-7``,
+  written after iterations 5, 10 and 15, were read after this record was
+  first written: they stand over ``u_owner/u_table_way0`` beside a column
+  of stacked clock cells (design review finding 45, ``runs/flow-8.rst``).
 - ``tree-7c`` was judged by its tree-step log only, with placement
   parasitics; it was not timed or routed.
 - The 5 um clone spacing of commit 02811f4 was judged on its tree-step

@@ -37,25 +37,28 @@ outline, aging derate, four-state and scan shift pass, and clock slew
 (below) is made from this run and is not signed off.
 
 Since release 1.0 the ECO stage runs in two rounds, and the tree step
-places trunk clones apart from their drivers (`runs/flow-7.rst`):
+places trunk clones apart from their drivers and off the macros. Run
+`flow-8` (`runs/flow-8.rst`), one `make signoff RECORD=1` at commit
+d6ad4c6 that resumed at the tree step, is the latest recorded run
+(`runs/signoff.csv`); release 1.0 stays on `flow-6`, because `flow-8`'s
+route is not clean:
 
-- The ECO's full route drew every net anew, so its repairs met new wires.
-  A second round now repairs on the first round's extraction and routes
-  the block in detail from the kept guides. Trial `eco-6e`, that round on
-  `flow-6`'s repaired database, routed with no violation, and `signoff`
-  on it (not recorded) reads setup -3.4 ps at SS on one endpoint, no hold
-  miss at any corner, and 173 slew misses at SS, 9 at TT and 5 at FF,
-  the worst still on `flow-6`'s `core_clk` port net. The stage now also
-  repairs slew 15% below the limit, which that trial did not.
-- The tree step's fault on the port net (`doc/design_review.rst`, finding
-  40) is fixed by leaving the port buffers and trunk repeaters alone and
-  placing a trunk net's clone near its driver. With the clones close to
-  their drivers, the detailed route falls far more slowly than
-  `flow-6`'s, on M6: `flow-7a` stalled at 215 violations and was
-  stopped, and `flow-7`, with the clones at least 5 um away, still had
-  25 after 20 iterations when it was stopped (finding 44). Taking the
-  trunk rule off the clone nets halved the M6 violations of iteration 3
-  (trial `drt-7d`). No full run has yet been built with both changes.
+- `signoff` gives SIGNOFF FAIL: routing fails on 8 M6 spacing violations
+  over the table memory `u_owner/u_table_way1`, with which the ECO's
+  second round, routed in detail from the kept guides, ended at its 30
+  iteration limit (finding 46). Its first round ended clean, and so did
+  the route stage, after nine iterations.
+- slack stays open at -10.9 ps at SS on 10 endpoints (TNS -58.4 ps); hold
+  passes at every corner (+8.3 ps at FF); electrical stays open with 52
+  slew misses at SS, 5 at TT and 8 at FF, worst 91.1 ps.
+- The clocks improve: port-register skew 26.9 ps at SS, clock-pin slew
+  38.5 ps at TT, and the project's clock slew check fails at 50.3 ps on
+  10 tree pins at SS (228.1 ps on `flow-6`). Trunk wire off M6 and M7 is
+  1,079.6 um on 385 nets.
+- The cause of `flow-7`'s stalled route was read on its markers: trunk
+  clones aimed over `u_owner/u_table_way0` were stacked by the legalizer
+  in one column beside it (finding 45). The tree step now passes over
+  points above a macro.
 
 ## Targets and results
 
