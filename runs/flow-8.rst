@@ -339,7 +339,7 @@ Slew misses SS, TT, FF          468, 76, 62         52, 5, 8
 Worst data-pin slew at SS       --                  91.1 ps
 Worst tree-pin slew at SS       228.1 ps            50.3 ps
 (check-clock-slew)
-Port-register skew SS           43.6 ps            26.9 ps
+Port-register skew SS           43.6 ps             26.9 ps
 Clock-pin slew at TT            44.7 ps             38.5 ps
 Trunk wire off M6 and M7        1,025.1 um, 404     1,079.6 um, 385
                                 nets                nets
