@@ -169,13 +169,23 @@ dict for {name rule} $trunk_rules {
     [$block findNet $name] setNonDefaultRule NULL
 }
 
-# Route the changed nets without a capacity limit
-# The unfinished detailed route fills some routing cells beyond their
-# capacity, so the incremental route of run eco-5 found no way out of that
-# overflow and had not ended after 19 minutes. Without the limit the
-# changed nets take their shortest paths, and the detailed router resolves
-# the crowding.
-if {$eco_route in {incremental guides}} {
+# Route the changed nets within the capacity left by the others
+# The global router loads every net's route from the database's guides
+# (about 933,500 um of them on run flow-8's first ECO round), so the
+# changed nets see the routing cells that the kept nets fill. In guides
+# mode the block has just been routed from a fresh global route without
+# overflow, and the changed nets are routed within the capacity that is
+# left. On run flow-8 the second round routed them without a capacity
+# limit (-infinite_cap), so they took their shortest paths whatever the
+# other nets filled; its detailed route stayed at 8 M6 spacing violations
+# from iteration 16 to 30, all over u_table_way1 between its supply stacks.
+# The incremental route keeps the limit off: there the unfinished detailed
+# route of run eco-5 filled some routing cells beyond their capacity, and
+# the incremental route found no way out of that overflow and had not ended
+# after 19 minutes.
+if {$eco_route eq "guides"} {
+    global_route -start_incremental
+} elseif {$eco_route eq "incremental"} {
     global_route -start_incremental -infinite_cap
 }
 
@@ -197,13 +207,15 @@ if {"design" in $eco_steps} {
 # the incremental global router then stops with GRT-0703, because the merged
 # guides do not reach the removed buffer's pin.
 # Setup is repaired in functional mode as sign-off reads it, with
-# test_mode and scan_enable held low, and to 5 ps, since the detailed route
-# that follows moves slack by a few picoseconds either way. Hold repair
-# follows with the pins free again, so that it also sees the shift paths.
+# test_mode and scan_enable held low, and to 15 ps, since the detailed
+# route that follows moves slack. On run flow-8, with a 5 ps margin, the
+# second round's route took func setup at SS from +0.7 ps after the repair
+# to -10.9 ps at sign-off. Hold repair follows with the pins free again, so
+# that it also sees the shift paths.
 if {"setup" in $eco_steps} {
     set_case_analysis 0 [get_ports {test_mode scan_enable}]
     report_slack "functional mode"
-    set ::env(SETUP_SLACK_MARGIN) 5
+    set ::env(SETUP_SLACK_MARGIN) 15
     repair_timing_helper -setup -skip_buffer_removal
     report_slack "after setup repair, func"
     unset_case_analysis [get_ports {test_mode scan_enable}]
@@ -354,6 +366,8 @@ if {$eco_route eq "full"} {
     log_cmd pin_access
     log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
         -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+} elseif {$eco_route eq "guides"} {
+    log_cmd global_route -end_incremental -allow_congestion -verbose
 } else {
     log_cmd global_route -end_incremental -infinite_cap -allow_congestion -verbose
 }
@@ -462,5 +476,7 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_slack "after repair"
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
+report_slack "after repair, func"
 close $report
 puts "eco: wrote $report_file"
