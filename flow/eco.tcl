@@ -169,23 +169,21 @@ dict for {name rule} $trunk_rules {
     [$block findNet $name] setNonDefaultRule NULL
 }
 
-# Route the changed nets within the capacity left by the others
-# The global router loads every net's route from the database's guides
-# (about 933,500 um of them on run flow-8's first ECO round), so the
-# changed nets see the routing cells that the kept nets fill. In guides
-# mode the block has just been routed from a fresh global route without
-# overflow, and the changed nets are routed within the capacity that is
-# left. On run flow-8 the second round routed them without a capacity
-# limit (-infinite_cap), so they took their shortest paths whatever the
-# other nets filled; its detailed route stayed at 8 M6 spacing violations
-# from iteration 16 to 30, all over u_table_way1 between its supply stacks.
-# The incremental route keeps the limit off: there the unfinished detailed
-# route of run eco-5 filled some routing cells beyond their capacity, and
-# the incremental route found no way out of that overflow and had not ended
-# after 19 minutes.
-if {$eco_route eq "guides"} {
-    global_route -start_incremental
-} elseif {$eco_route eq "incremental"} {
+# Route the changed nets without a capacity limit
+# The global router loads every kept net's route from the database's
+# guides. With the capacity limit it routes the changed nets around the
+# routing cells that the kept nets fill: on trial eco-9a (run flow-8's
+# first-round database, its second round routed with the limit) the
+# detailed route ended clean, but func setup at SS fell to -56.2 ps with
+# 95 slew misses, against -10.9 ps and 52 on flow-8 without the limit; on
+# its two worst paths single new buffers drove 18 and 24 fF of wire. So the
+# changed nets take their shortest paths, at the cost of a few spacing
+# violations over the memories' supply stacks (8 on flow-8, design review
+# finding 46). In incremental mode, besides, the unfinished detailed route
+# of run eco-5 filled some routing cells beyond their capacity, and the
+# incremental route with the limit found no way out of that overflow and
+# had not ended after 19 minutes.
+if {$eco_route in {incremental guides}} {
     global_route -start_incremental -infinite_cap
 }
 
@@ -207,15 +205,23 @@ if {"design" in $eco_steps} {
 # the incremental global router then stops with GRT-0703, because the merged
 # guides do not reach the removed buffer's pin.
 # Setup is repaired in functional mode as sign-off reads it, with
-# test_mode and scan_enable held low, and to 15 ps, since the detailed
-# route that follows moves slack. On run flow-8, with a 5 ps margin, the
-# second round's route took func setup at SS from +0.7 ps after the repair
-# to -10.9 ps at sign-off. Hold repair follows with the pins free again, so
-# that it also sees the shift paths.
+# test_mode and scan_enable held low. The margin allows for the detailed
+# route that follows, which moves slack. After a full route every wire is
+# new: on run flow-8 the first round's route took func setup at SS from
+# +1.0 ps to -40.1 ps with a 5 ps margin, and on run flow-9 to -54.7 ps
+# with 15 ps, so that round repairs to 5 ps. After a route from the kept
+# guides, flow-8's second round, repaired to 5 ps, read -10.9 ps at
+# sign-off, so that round repairs to 25 ps. The worst endpoint after each
+# repair is the output in_ready, at +0.7 ps on a path from the input
+# core_rst_n that the repair does not improve; on the repair-only trial
+# eco-9r (flow-8's first-round database, a 15 ps margin) every other
+# endpoint reached the margin all the same.
+# Hold repair follows with the pins free again, so that it also sees the
+# shift paths.
 if {"setup" in $eco_steps} {
     set_case_analysis 0 [get_ports {test_mode scan_enable}]
     report_slack "functional mode"
-    set ::env(SETUP_SLACK_MARGIN) 15
+    set ::env(SETUP_SLACK_MARGIN) [expr {$eco_route eq "full" ? 5 : 25}]
     repair_timing_helper -setup -skip_buffer_removal
     report_slack "after setup repair, func"
     unset_case_analysis [get_ports {test_mode scan_enable}]
@@ -366,8 +372,6 @@ if {$eco_route eq "full"} {
     log_cmd pin_access
     log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
         -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-} elseif {$eco_route eq "guides"} {
-    log_cmd global_route -end_incremental -allow_congestion -verbose
 } else {
     log_cmd global_route -end_incremental -infinite_cap -allow_congestion -verbose
 }
@@ -450,12 +454,16 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # Count the router's violations
-set violations 0
-if {[file exists $drc_report]} {
+proc count_violations {drc_report} {
+    if {![file exists $drc_report]} {
+        error "eco: the detailed route wrote no report $drc_report"
+    }
     set channel [open $drc_report]
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
+    return $violations
 }
+set violations [count_violations $drc_report]
 set line "eco: $violations violations left by the detailed route (iteration $route_end)"
 puts $line
 puts $report $line
