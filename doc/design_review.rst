@@ -548,7 +548,31 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        nets of ``u_csr`` over ``u_table_way1``, with which the second ECO
        round of ``flow-8`` ended at its 30 iteration limit.
      - high
-     - Open. A cause in the grid over the memories (the straps' width and
-       place), or a limit on signal wires over them, is to be judged on the
-       route of ``flow-8``.
-     - Sign-off of run ``flow-8`` (routing fails on these 8).
+     - Open. The 8 stand beside the 0.51 um M6 landings of the memory
+       grid's VSS stacks. The second ECO round's incremental global route
+       ran without a capacity limit, so its 2,007 changed nets took their
+       shortest paths over the memory whatever the kept nets filled. With
+       the limit (5a8cb50) the route ends clean, but the changed nets'
+       wire grows 23% and setup falls by about 50 ps, so cce6603 takes the
+       limit off again. Routing the 7 named nets again within their own
+       guides, every other wire kept, stalls at 7. New guides for those
+       nets alone, from a global route with the limit, are the next trial.
+     - Sign-off of run ``flow-8`` (routing fails on these 8); trial
+       ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup
+       at SS -56.2 and -49.7 ps after the route); trial ``cl-8`` (97 to 7
+       violations in 8 iterations, stopped); all in ``runs/flow-9.rst``.
+   * - 47
+     - The ECO's setup repair stops at the output ``in_ready`` (RSZ-0062,
+       +0.7 ps on a path from the input ``core_rst_n`` that it does not
+       improve), and each route after it moves slack: the first round's
+       full route from +1.0 ps to -40.1 ps on ``flow-8`` (5 ps margin) and
+       to -54.7 ps on ``flow-9`` (15 ps margin), the second round's route
+       from its 5 ps repair to -10.9 ps at sign-off on ``flow-8``.
+     - high
+     - The stop holds back no register path: on trial ``eco-9r`` (the
+       repair alone on ``flow-8``'s first-round database, 15 ps margin)
+       every other endpoint reached the margin. A larger margin before a
+       full route buys nothing, since every wire is new, so cce6603
+       repairs to 5 ps in a full round and to 25 ps in a guides round.
+     - Trial ``eco-9r`` and run ``flow-9`` (``runs/flow-9.rst``); run
+       ``flow-10`` (``runs/flow-10.rst``) for the 25 ps margin.

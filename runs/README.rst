@@ -65,6 +65,12 @@ flow-8r1 so   sign-off, not recorded    -40.1       -675        +6.6       --   
 eco-8g        ECO guides only, stopped  --          --          --         --           379     --
 flow-8 eco2   ECO round 2, guides       -30.8       -121        +4.7       --           8       --
 flow-8 so     sign-off                  -10.9       -58.4       +8.3       --           8       14,069
+eco-9r        ECO repairs only          +0.7        0           --         --           --      --
+eco-9a        ECO round 2, with limit   -56.2       -582        +5.0       --           0       --
+flow-9 eco1   ECO round 1, full         -54.7       -249        -13.1      0            0       --
+flow-9 eco2   ECO round 2, with limit   -49.7       -671        +5.9       --           0       --
+flow-9 so     sign-off, not recorded    -49.7       -844        +6.9       --           0       14,101
+cl-8          named nets, stopped       --          --          --         --           7       --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -188,3 +194,15 @@ Records:
   stage's database, stopped. The whole ``signoff`` run is SIGNOFF FAIL,
   with routing failed and slack and electrical open; its ``so`` row gives
   setup at SS and the worst hold, at FF.
+- ``flow-9.rst``: the ninth pass, resumed at the ECO stage with the second
+  round's changed nets routed globally within the capacity that the kept
+  nets leave and setup repaired to 15 ps; both rounds' routes end clean,
+  but setup falls to -49.7 ps at SS after the second. It was stopped after
+  its ECO stage, and ``flow-9 so`` is the sign-off of its second round's
+  database in a copy of the folder, not recorded (routing, drc and lvs
+  pass; slack and electrical open). ``eco-9a`` is that second round on
+  ``flow-8``'s first-round database, ``eco-9r`` the repairs alone there
+  (func setup at SS after the repair), and ``cl-8`` a detailed route of
+  only the nets that ``flow-8``'s last violations name, stopped. The
+  ``eco`` rows of ``flow-9`` and ``eco-9a`` are the ECO's own readings
+  after the route with the test pins held low (func), hold at FF.
