@@ -574,5 +574,7 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        every other endpoint reached the margin. A larger margin before a
        full route buys nothing, since every wire is new, so cce6603
        repairs to 5 ps in a full round and to 25 ps in a guides round.
-     - Trial ``eco-9r`` and run ``flow-9`` (``runs/flow-9.rst``); run
-       ``flow-10`` (``runs/flow-10.rst``) for the 25 ps margin.
+     - Trial ``eco-9r`` and run ``flow-9`` (``runs/flow-9.rst``). Run
+       ``flow-10`` (``runs/flow-10.rst``), for the 25 ps margin, was
+       stopped in its second round's detailed route, so the margin is
+       not yet judged after a route.

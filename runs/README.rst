@@ -71,6 +71,8 @@ flow-9 eco1   ECO round 1, full         -54.7       -249        -13.1      0    
 flow-9 eco2   ECO round 2, with limit   -49.7       -671        +5.9       --           0       --
 flow-9 so     sign-off, not recorded    -49.7       -844        +6.9       --           0       14,101
 cl-8          named nets, stopped       --          --          --         --           7       --
+flow-10 eco1  ECO round 1, full         -40.1       -522        -1.0       0            0       --
+flow-10 eco2  ECO round 2, stopped      --          --          --         --           7       --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -206,3 +208,8 @@ Records:
   only the nets that ``flow-8``'s last violations name, stopped. The
   ``eco`` rows of ``flow-9`` and ``eco-9a`` are the ECO's own readings
   after the route with the test pins held low (func), hold at FF.
+- ``flow-10.rst``: the tenth pass, resumed at the ECO stage at commit
+  cce6603, with the second round routed without the limit again and
+  repaired to 25 ps. Its first round repeats ``flow-8``'s; it was stopped
+  in the second round's detailed route, whose row gives the last count
+  read. Its ``eco1`` row is the ECO's func reading after the route.

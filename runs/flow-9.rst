@@ -156,6 +156,26 @@ FF, worst 143.6 ps at ``u_combine/place38535/A``. Port-register skew
 drop 1.40% on VSS and 1.35% on VDD. Cell area 14,101 um2, wire 772,039
 um, power 96.70 mW.
 
+The project's checks on the same copy (``make -k check-clock-slew
+clock-wire-report check-vt-mix check-outline check-aging-derate
+FLOW_WORK=build/flow9_eco``; four-state and scan shift were not run on
+it):
+
+.. code-block:: text
+
+   check_clock_slew: FAIL func slow: worst 60.0 ps at clkbuf_clone_60/A, limit 45 ps, 10 of 17893 pins over
+   clock_wire_report: FAIL 1027 trunk and 1499 leaf nets, 1027.4 um of trunk wire off M6/M7 outside pin access on 391 nets
+   check_vt_mix: PASS SLVT 16.57% of 103,922 instances (17,225), limit 28%, LVT 86,697, RVT 0
+   check_outline: PASS die 197.478 x 123.390 um, aspect 1.6004:1, north and south long, utilization 70.43% (+18.43 points), standard cells 72.41% of the rows
+   check_aging_derate: PASS func slow: late cell derate 1.1000 on 210 arcs, early cell 0.9500, nets 1.0500 and 0.9500
+
+The outline check read ``flow-8``'s floorplan database, which ``flow-9``
+shares, through a link in the copy. The worst clock pin moves from 50.3 ps
+on ``flow-8`` to 60.0 ps at the input of a trunk clone; each ECO route
+draws the trunk nets again, so this figure moves from run to run on the
+same tree. The cell count by class was not
+made for this copy, which holds no earlier stage's database.
+
 What follows
 ------------
 
@@ -175,3 +195,13 @@ net and ran the detailed router, every other wire kept
 22, 22, 7, 7, 7 and 7 violations in 35 minutes, and it was stopped. Within
 their own guides these nets find no legal track past the stacks, so such a
 pass would have to give them new guides. That has not been tried.
+
+Picture
+-------
+
+``flow-9.png`` is the final layout of ``flow-9 so`` (``make``'s recipe for
+``runs/final.png``, ``scripts/layout_picture.py``, run by hand on
+``build/flow9_eco/final.odb``): units in colour, memories in dark blue,
+clock trunks on M6 and M7 in red and trunk wire below M6 in orange.
+
+.. image:: flow-9.png

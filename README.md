@@ -60,6 +60,17 @@ route is not clean:
   in one column beside it (finding 45). The tree step now passes over
   points above a macro.
 
+Run `flow-9` (`runs/flow-9.rst`) resumed `flow-8`'s folder at the ECO
+stage with the second round's changed nets routed globally within the
+capacity that the kept nets leave. Both of its routes end clean, and the
+sign-off of a copy of its folder (not recorded) passes routing, drc and
+lvs with slack and electrical open. But setup falls to -49.7 ps at SS on
+38 endpoints, with 126 slew misses, because the new nets' wires are
+longer than the repair estimated. So commit cce6603 routes that round
+without the limit again and repairs setup to 25 ps before it (finding
+47); the violations over the table memory that this leaves are open
+(finding 46). Run `flow-10` (`runs/flow-10.rst`) tried that commit.
+
 ## Targets and results
 
 Figures are from the whole `signoff` run of `flow-6` and the project's
