@@ -554,7 +554,8 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        shortest paths over the memory whatever the kept nets filled. With
        the limit (5a8cb50) the route ends clean, but the changed nets'
        wire grows 23% and setup falls by about 50 ps, so cce6603 takes the
-       limit off again. Routing the 7 named nets again within their own
+       limit off again; ``flow-10`` then ends with 5 of them. Routing the
+       7 named nets again within their own
        guides, every other wire kept, stalls at 7. New guides for those
        nets alone, from a global route with the limit, are the next trial.
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
@@ -575,6 +576,7 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        full route buys nothing, since every wire is new, so cce6603
        repairs to 5 ps in a full round and to 25 ps in a guides round.
      - Trial ``eco-9r`` and run ``flow-9`` (``runs/flow-9.rst``). Run
-       ``flow-10`` (``runs/flow-10.rst``), for the 25 ps margin, was
-       stopped in its second round's detailed route, so the margin is
-       not yet judged after a route.
+       ``flow-10`` (``runs/flow-10.rst``): with the 25 ps margin the
+       ECO's func reading after the second route is -0.9 ps at SS (TNS
+       -1.0 ps), against -10.9 ps at sign-off on ``flow-8``; it was
+       stopped before its sign-off.

@@ -72,7 +72,7 @@ flow-9 eco2   ECO round 2, with limit   -49.7       -671        +5.9       --   
 flow-9 so     sign-off, not recorded    -49.7       -844        +6.9       --           0       14,101
 cl-8          named nets, stopped       --          --          --         --           7       --
 flow-10 eco1  ECO round 1, full         -40.1       -522        -1.0       0            0       --
-flow-10 eco2  ECO round 2, stopped      --          --          --         --           7       --
+flow-10 eco2  ECO round 2, guides       -0.9        -1.0        +4.6       --           5       --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -211,5 +211,5 @@ Records:
 - ``flow-10.rst``: the tenth pass, resumed at the ECO stage at commit
   cce6603, with the second round routed without the limit again and
   repaired to 25 ps. Its first round repeats ``flow-8``'s; it was stopped
-  in the second round's detailed route, whose row gives the last count
-  read. Its ``eco1`` row is the ECO's func reading after the route.
+  when its final stage had begun, so it has no sign-off. Its ``eco`` rows
+  are the ECO's func readings after each route, hold at FF.

@@ -3,9 +3,9 @@ Tenth pass: the second ECO round without the limit, repaired to 25 ps
 
 Run ``flow-10`` resumed ``flow-8``'s folder (``build/norma_wcb``, route
 stage and earlier as built for ``flow-8``) at the ECO stage, by ``make
-signoff RECORD=1`` on eight threads at commit cce6603. It was stopped in
-its second round's detailed route, before the final stage, to leave the
-work in a committed state, and it is not recorded. Against ``flow-8`` it
+signoff RECORD=1`` on eight threads at commit cce6603. It was stopped when
+its ECO stage had ended and its final stage had begun, to leave the work in
+a committed state, so it has no sign-off and is not recorded. Against ``flow-8`` it
 carries two changes to ``flow/eco.tcl`` (design review finding 47):
 
 - setup is repaired to 5 ps in a full round, as on ``flow-8``, and to
@@ -43,11 +43,40 @@ Its detailed route ran:
 
 .. code-block:: text
 
-   30010 5360 4313 210 63 47 47 15 15 12 12 10 10 7 7 7
+   30010 5360 4313 210 63 47 47 15 15 12 12 10 10 7 7 7 6 6 6 5 5 5 5 5 8 8 5 5 5 5
 
-``flow-8``'s second round ran 29,503, 5,029, 4,241, 213, 72, 63, 63, 17,
-17, 12, 12, 11, 11, 9 and ended at 8 after iteration 30. The iterations
-after the third took 3.5 to 5.5 minutes each here, so the route would have
-needed about another hour to reach its limit of 30, and it was stopped. So no figure after this round's route was read: whether
-the 25 ps margin holds setup through the route, and how many violations
-are left over the table memory, are open.
+and the round's report after its route reads:
+
+.. code-block:: text
+
+   eco: 5 violations left by the detailed route (iteration 30)
+   eco: after repair, func     slow setup WNS    -0.9 ps TNS      -1.0 ps, hold WNS    24.7 ps TNS       0.0 ps,    35 slew and   0 capacitance misses
+   eco: after repair, func     fast setup WNS    28.1 ps TNS       0.0 ps, hold WNS     4.6 ps TNS       0.0 ps,    13 slew and   0 capacitance misses
+
+These are OpenSTA's figures in the ECO session on its own extraction, with
+the aged late derate at both corners (so hold at FF reads about 12 ps
+below sign-off's), not sign-off's.
+
+=============================  =====================  =====================
+Second round, after its route  ``flow-8`` (5 ps)      ``flow-10`` (25 ps)
+=============================  =====================  =====================
+Func setup at SS (ECO)         --                     -0.9 ps (TNS -1.0)
+Func setup at SS (sign-off)    -10.9 ps (TNS -58.4)   not run
+Slew misses at SS / FF (ECO)   52 / 8 (test pins      35 / 13
+                               free)
+Detailed-route violations      8                      5
+=============================  =====================  =====================
+
+``flow-8``'s ECO report read setup with the test pins free only, so its
+func figure after the route is sign-off's. The 25 ps margin holds func
+setup within 1 ps of zero through the route, against a loss of 16 ps from
+5 ps on ``flow-8``. The 5 violations left are the same kind as
+``flow-8``'s 8: M6 spacing between the memory grid's VSS stack landings
+at x = 21.7 and 34.7 um, y 84.8 to 92.4 um, over ``u_table_way1``, and
+nets of ``u_csr``, ``u_owner`` and ``u_passthrough`` (design review
+finding 46). The route stayed at 5 from iteration 19 on, with one rise
+to 8.
+
+The stage's databases (``5_4_eco_2.odb``, ``5_route.odb``) are kept in
+the run folder, and its ``eco.done`` stamp is written, so the next
+``make signoff`` at cce6603's flow inputs resumes at the final stage.

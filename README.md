@@ -69,7 +69,10 @@ lvs with slack and electrical open. But setup falls to -49.7 ps at SS on
 longer than the repair estimated. So commit cce6603 routes that round
 without the limit again and repairs setup to 25 ps before it (finding
 47); the violations over the table memory that this leaves are open
-(finding 46). Run `flow-10` (`runs/flow-10.rst`) tried that commit.
+(finding 46). Run `flow-10` (`runs/flow-10.rst`) ran that commit's ECO
+stage and was stopped before its sign-off: the ECO's own func reading
+after the second route is -0.9 ps at SS with 35 slew misses, and the route
+ends with 5 violations over the table memory.
 
 ## Targets and results
 
