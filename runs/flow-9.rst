@@ -6,7 +6,9 @@ stage, by ``make signoff RECORD=1`` on eight threads at commit 5a8cb50, and
 was stopped after its ECO stage, before the final stage, once the ECO's
 own report showed that it had lost the setup it was meant to gain. It is
 not recorded. Its synthesis, floorplan, placement, tree step and route are
-``flow-8``'s. It carries two changes to ``flow/eco.tcl``:
+``flow-8``'s. The trials named below ran from scripts in the uncommitted ``build/``
+folder, which are not part of the project; their commands and figures are
+given here. It carries two changes to ``flow/eco.tcl``:
 
 - the second round (``ECO_ROUTE=guides``) routes its changed nets in an
   incremental global route within the capacity that the kept nets leave,
