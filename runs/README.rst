@@ -73,6 +73,7 @@ flow-9 so     sign-off, not recorded    -49.7       -844        +6.9       --   
 cl-8          named nets, stopped       --          --          --         --           7       --
 flow-10 eco1  ECO round 1, full         -40.1       -522        -1.0       0            0       --
 flow-10 eco2  ECO round 2, guides       -0.9        -1.0        +4.6       --           5       --
+flow-10 so    sign-off                  -0.9        -1.0        +8.2       --           5       14,070
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -82,17 +83,17 @@ scan swap keeps the flip-flops' names, so its 919 um2 lies in the
 synthesized row. The tree-step database of ``flow-3`` was overwritten by a
 later tree step, so only its totals and hold buffers are given:
 
-==================  ========================  ========================  ========================  ========================
-Class               flow-3                    flow-5                    flow-6                    flow-8
-==================  ========================  ========================  ========================  ========================
-Synthesized         --                        65,440, 10,329.3 um2      65,440, 10,336.3 um2      65,440, 10,339.6 um2
-Scan                --                        46, 4.1 um2               46, 4.5 um2               46, 4.8 um2
-Placement repair    --                        19,687, 1,789.2 um2       19,677, 1,795.4 um2       19,678, 1,797.8 um2
-Tree                --                        2,722, 605.5 um2          7,755, 1,095.2 um2        7,684, 1,083.4 um2
-Hold                6,833                     6,549, 481.2 um2          6,367, 469.1 um2          6,563, 483.4 um2
-ECO                 0                         0                         910, 80.2 um2             4,083, 359.6 um2
-Total               102,082, 13,750.7 um2     94,444, 13,209.2 um2      100,195, 13,780.7 um2     103,494, 14,068.6 um2
-==================  ========================  ========================  ========================  ========================
+==================  ========================  ========================  ========================  ========================  ========================
+Class               flow-3                    flow-5                    flow-6                    flow-8                    flow-10
+==================  ========================  ========================  ========================  ========================  ========================
+Synthesized         --                        65,440, 10,329.3 um2      65,440, 10,336.3 um2      65,440, 10,339.6 um2      65,440, 10,339.6 um2
+Scan                --                        46, 4.1 um2               46, 4.5 um2               46, 4.8 um2               46, 4.8 um2
+Placement repair    --                        19,687, 1,789.2 um2       19,677, 1,795.4 um2       19,678, 1,797.8 um2       19,678, 1,798.2 um2
+Tree                --                        2,722, 605.5 um2          7,755, 1,095.2 um2        7,684, 1,083.4 um2        7,684, 1,083.4 um2
+Hold                6,833                     6,549, 481.2 um2          6,367, 469.1 um2          6,563, 483.4 um2          6,563, 483.4 um2
+ECO                 0                         0                         910, 80.2 um2             4,083, 359.6 um2          4,089, 360.5 um2
+Total               102,082, 13,750.7 um2     94,444, 13,209.2 um2      100,195, 13,780.7 um2     103,494, 14,068.6 um2     103,500, 14,070.0 um2
+==================  ========================  ========================  ========================  ========================  ========================
 
 The tree class of ``flow-6`` includes the 5,211 buffers that the tree
 step's design repair puts on the clock-gate copies' enable nets and
@@ -211,5 +212,9 @@ Records:
 - ``flow-10.rst``: the tenth pass, resumed at the ECO stage at commit
   cce6603, with the second round routed without the limit again and
   repaired to 25 ps. Its first round repeats ``flow-8``'s; it was stopped
-  when its final stage had begun, so it has no sign-off. Its ``eco`` rows
-  are the ECO's func readings after each route, hold at FF.
+  when its final stage had begun and resumed there by a second ``make
+  signoff RECORD=1`` at ae6bffe, whose flow inputs are cce6603's. Its
+  ``eco`` rows are the ECO's func readings after each route, hold at FF;
+  its ``so`` row is the recorded sign-off (SIGNOFF FAIL: routing fails on
+  5 violations, slack open at -0.9 ps on 2 endpoints, electrical open on
+  35 slew misses at SS).
