@@ -40,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route eco final cell-classes check-floorplan check-floorplan-bad scan-shift scan-shift-bad FORCE
+.PHONY: synth floorplan place cts grt route eco fix final cell-classes check-floorplan check-floorplan-bad scan-shift scan-shift-bad FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -49,6 +49,7 @@ cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
 eco: $(FLOW_STAMPS)/eco.done
+fix: $(FLOW_STAMPS)/fix.done
 final: $(FLOW_STAMPS)/final.done
 
 # Repairs of the ECO stage, in order (flow/eco.tcl)
@@ -108,8 +109,11 @@ $(FLOW_STAMPS)/route.in: $(FLOW_STAMPS)/grt.done FORCE
 $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
-$(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/eco.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/final_rc.tcl -- $(FLOW_KNOBS)
+$(FLOW_STAMPS)/fix.in: $(FLOW_STAMPS)/eco.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_fix.tcl -- $(FLOW_KNOBS)
+
+$(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/fix.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/fix.in flow/final_rc.tcl -- $(FLOW_KNOBS)
 
 # Stages
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.in
@@ -168,6 +172,18 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.in
 	done; \
 	test $$n -gt 0 && cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_route.odb
 	test -f $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
+# The fix stage reads the last ECO round's database, its SPEF and its
+# detailed-route report, and writes 5_route.odb for the final stage
+# (flow/eco_fix.tcl).
+ECO_LAST = 5_4_eco_$(words $(ECO_ROUNDS))
+$(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.in
+	$(FLOW_GUARD)
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_fix.odb
+	ECO_IN=$(ECO_LAST) ECO_OUT=5_5_fix ECO_LOG=5_5_fix \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix
+	cp $(FLOW_RESULTS)/5_5_fix.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.in

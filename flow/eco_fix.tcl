@@ -1,0 +1,347 @@
+# Fix stage: the last repairs on the ECO's routed database
+#
+# The ECO's last round routes the whole block in detail again, and that
+# route leaves a few slew and setup misses and a few spacing violations
+# (run flow-10: 35 slew misses and -0.9 ps of func setup at SS at sign-off,
+# 5 M6 spacing violations beside the memory grid's VSS stacks over
+# u_table_way1). This stage repairs them without routing the block again:
+#   - it repairs slew, capacitance, setup and hold on the last round's
+#     extraction, with every routed cell locked for legalization;
+#   - it removes the wires of the nets whose pins the repairs changed or
+#     moved, and of the signal nets that the last round's violations name;
+#   - it gives each of those nets a guide that spans its pins with a margin
+#     on M1 to M7, leaving out the violation's layer around each marker of
+#     the net, and takes the guides off every other net, whose wires stay;
+#   - it routes those nets in detail, with every other wire in place.
+# The guides are drawn here rather than by the global router, because the
+# incremental global route on a database whose kept nets have their wires
+# took no net in on trial cl-8 (flow-8's final database), and routing the
+# named nets again within their own guides stalled at 7 violations there.
+#
+#   ECO_IN      stem of the database read, with its SPEF ECO_IN.spef and
+#               the detailed-route report ECO_IN_drc.rpt beside the reports
+#   ECO_OUT     stem of the database written, with its SPEF
+#   ECO_LOG     stem of this stage's log and report
+
+proc fix_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set eco_in [fix_env ECO_IN 5_4_eco_2]
+set eco_out [fix_env ECO_OUT 5_5_fix]
+set eco_log [fix_env ECO_LOG 5_5_fix]
+
+# Margins of this stage
+# The wires of every untouched net stay, so slack moves only on the nets
+# routed again. The slew target is 10% under the limit and the setup
+# target 10 ps over zero, for the routed wires of those nets against the
+# repairs' estimate.
+set slew_margin 10
+set setup_margin 10
+# Guides: margin around a net's pins, and the keep-out around a marker on
+# its layer, in microns. The keep-out clears the 0.51 um stack landings of
+# the memory grid and the wide-metal spacing beside them.
+set guide_margin 3.0
+set marker_keep_out 0.6
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $eco_in.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set report_file $::env(REPORTS_DIR)/$eco_log.rpt
+set report [open $report_file w]
+proc note {line} {
+    global report
+    puts $line
+    puts $report $line
+    flush $report
+}
+
+# Fillers out first, then the extracted wires (flow/eco.tcl gives the reasons)
+remove_fillers
+estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$eco_in.spef
+if {![file exists $spef]} {
+    error "fix: no extraction $spef of the database read"
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+proc count_violators {check scene} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -scenes $scene
+    return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+proc report_slack {label} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        note [format "fix: %-22s %-4s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps, %5d slew and %3d capacitance misses" \
+            $label $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}] \
+            [count_violators -max_slew $corner] [count_violators -max_capacitance $corner]]
+    }
+}
+proc report_func {label} {
+    set_case_analysis 0 [get_ports {test_mode scan_enable}]
+    report_slack "$label, func"
+    unset_case_analysis [get_ports {test_mode scan_enable}]
+}
+report_slack "before repair"
+report_func "before repair"
+
+# Violations of the last route: net name -> list of {layer x0 y0 x1 y1} in microns
+set drc_in $::env(REPORTS_DIR)/${eco_in}_drc.rpt
+if {![file exists $drc_in]} {
+    error "fix: no detailed-route report $drc_in of the database read"
+}
+set channel [open $drc_in]
+set text [read $channel]
+close $channel
+set listed [regexp -all -line {^\s*violation type:} $text]
+set markers {}
+set parsed 0
+foreach entry [regexp -all -inline {violation type:[^\n]*\n\s*srcs:[^\n]*\n\s*bbox = [^\n]*} $text] {
+    if {![regexp {srcs:([^\n]*)} $entry -> sources] ||
+        ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> x0 y0 x1 y1 layer]} {
+        error "fix: unparsed violation in $drc_in: $entry"
+    }
+    incr parsed
+    foreach {word name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict lappend markers $name [list $layer $x0 $y0 $x1 $y1]
+    }
+}
+if {$parsed != $listed} {
+    error "fix: $listed violations in $drc_in, $parsed parsed"
+}
+note "fix: $listed violations in the last route, on [dict size $markers] signal nets"
+
+# Record each instance's place and each net's pins
+array set place_before {}
+foreach inst [$block getInsts] {
+    set place_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+# The repairs leave every clock net alone
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lappend clock_nets $net
+    $net setDoNotTouch 1
+}
+
+set ::env(SLEW_MARGIN) $slew_margin
+repair_design_helper
+unset ::env(SLEW_MARGIN)
+report_slack "after repair_design"
+
+# Setup in functional mode, as sign-off reads it, without buffer removal
+# (flow/eco.tcl gives the reasons); hold with the pins free again
+set_case_analysis 0 [get_ports {test_mode scan_enable}]
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
+repair_timing_helper -setup -skip_buffer_removal
+unset_case_analysis [get_ports {test_mode scan_enable}]
+report_slack "after setup repair"
+repair_timing_helper -hold
+report_slack "after hold repair"
+report_func "after hold repair"
+
+foreach net $clock_nets {
+    $net setDoNotTouch 0
+}
+
+# Legalize the new and resized cells with every routed cell locked
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists place_before($name)] && [$inst getPlacementStatus] eq "PLACED" &&
+        $place_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+if {[catch {log_cmd detailed_placement} message]} {
+    note "fix: legalization failed with the default displacement ($message), so new cells may move further"
+    log_cmd detailed_placement -max_displacement {108 108}
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets to route again
+set moved {}
+array set changes {new 0 resized 0 moved 0}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists place_before($name)]} {
+        incr changes(new)
+    } elseif {[lindex $place_before($name) 1] ne [[$inst getMaster] getName]} {
+        incr changes(resized)
+    } elseif {[lindex $place_before($name) 0] ne [$inst getLocation]} {
+        incr changes(moved)
+    } else {
+        continue
+    }
+    lappend moved $inst
+}
+set touched {}
+foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+dict for {name marks} $markers {
+    dict set touched $name [$block findNet $name]
+}
+set trunk 0
+dict for {name net} $touched {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr trunk
+    }
+}
+note "fix: $changes(new) instances new, $changes(resized) resized, $changes(moved) moved; [dict size $touched] nets to route again, $trunk of them with the trunk rule"
+
+# Split a rectangle {x0 y0 x1 y1} around holes; returns the pieces
+proc rect_minus {rect holes} {
+    set pieces [list $rect]
+    foreach hole $holes {
+        lassign $hole hx0 hy0 hx1 hy1
+        set next {}
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $y0 || $hy0 >= $y1} {
+                lappend next $piece
+                continue
+            }
+            if {$hx0 > $x0} { lappend next [list $x0 $y0 $hx0 $y1] }
+            if {$hx1 < $x1} { lappend next [list $hx1 $y0 $x1 $y1] }
+            set cx0 [expr {max($x0, $hx0)}]
+            set cx1 [expr {min($x1, $hx1)}]
+            if {$hy0 > $y0} { lappend next [list $cx0 $y0 $cx1 $hy0] }
+            if {$hy1 < $y1} { lappend next [list $cx0 $hy1 $cx1 $y1] }
+        }
+        set pieces $next
+    }
+    return $pieces
+}
+
+# Guides of the nets routed again; every other net keeps its wires
+set margin [expr {round($guide_margin * $dbu)}]
+set keep_out [expr {round($marker_keep_out * $dbu)}]
+set core [$block getCoreArea]
+set layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    lappend layers [$tech findLayer $name]
+}
+set guides 0
+dict for {name net} $touched {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    if {[llength $xs] < 4} continue
+    set span [list [expr {max([tcl::mathfunc::min {*}$xs] - $margin, [$core xMin])}] \
+                   [expr {max([tcl::mathfunc::min {*}$ys] - $margin, [$core yMin])}] \
+                   [expr {min([tcl::mathfunc::max {*}$xs] + $margin, [$core xMax])}] \
+                   [expr {min([tcl::mathfunc::max {*}$ys] + $margin, [$core yMax])}]]
+    set marks {}
+    if {[dict exists $markers $name]} {
+        set marks [dict get $markers $name]
+    }
+    foreach layer $layers {
+        set holes {}
+        foreach mark $marks {
+            lassign $mark layer_name x0 y0 x1 y1
+            if {$layer_name ne [$layer getName]} continue
+            lappend holes [list [expr {round($x0 * $dbu) - $keep_out}] [expr {round($y0 * $dbu) - $keep_out}] \
+                                [expr {round($x1 * $dbu) + $keep_out}] [expr {round($y1 * $dbu) + $keep_out}]]
+        }
+        foreach piece [rect_minus $span $holes] {
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$piece] 0
+            incr guides
+        }
+    }
+}
+set kept 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[llength [$net getGuides]]} {
+        $net clearGuides
+    }
+    incr kept
+}
+note "fix: $guides guides drawn for [dict size $touched] nets; $kept nets keep their wires"
+
+# Route the nets in detail
+source [file join [file dirname [info script]] pre_detail_route.tcl]
+set drc_report $::env(REPORTS_DIR)/${eco_log}_drc.rpt
+log_cmd detailed_route -output_drc $drc_report \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![file exists $drc_report]} {
+    error "fix: the detailed route wrote no report $drc_report"
+}
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+note "fix: $violations violations left by the detailed route"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/$eco_out.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Extract and report again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/$eco_out.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_slack "after route"
+report_func "after route"
+close $report
+puts "fix: wrote $report_file"
