@@ -9,14 +9,20 @@
 #     extraction, with every routed cell locked for legalization;
 #   - it removes the wires of the nets whose pins the repairs changed or
 #     moved, and of the signal nets that the last round's violations name;
-#   - it gives each of those nets a guide that spans its pins with a margin
-#     on M1 to M7, leaving out the violation's layer around each marker of
-#     the net, and takes the guides off every other net, whose wires stay;
+#   - it gives each of those nets a guide that spans its pins, and every
+#     memory that this span overlaps, with a margin on M1 to M7, leaving
+#     out the violation's layer around each marker of the net, and takes
+#     the guides off every other net, whose wires stay;
 #   - it routes those nets in detail, with every other wire in place.
 # The guides are drawn here rather than by the global router, because the
 # incremental global route on a database whose kept nets have their wires
 # took no net in on trial cl-8 (flow-8's final database), and routing the
 # named nets again within their own guides stalled at 7 violations there.
+# On trial cl-10 (run flow-10's second-round database), the 5 named nets
+# routed within their pins' span and 3 um, with M6 left out 0.6 um around
+# each marker, ended at 4 violations: M6 shorts with kept nets where they
+# cross the stack columns over u_table_way1, since their guides held only
+# a few microns of the memory's height.
 #
 #   ECO_IN      stem of the database read, with its SPEF ECO_IN.spef and
 #               the detailed-route report ECO_IN_drc.rpt beside the reports
@@ -264,7 +270,15 @@ set layers {}
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
     lappend layers [$tech findLayer $name]
 }
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 set guides 0
+set widened 0
 dict for {name net} $touched {
     set xs {}
     set ys {}
@@ -284,10 +298,25 @@ dict for {name net} $touched {
     }
     $net clearGuides
     if {[llength $xs] < 4} continue
-    set span [list [expr {max([tcl::mathfunc::min {*}$xs] - $margin, [$core xMin])}] \
-                   [expr {max([tcl::mathfunc::min {*}$ys] - $margin, [$core yMin])}] \
-                   [expr {min([tcl::mathfunc::max {*}$xs] + $margin, [$core xMax])}] \
-                   [expr {min([tcl::mathfunc::max {*}$ys] + $margin, [$core yMax])}]]
+    # A net whose pins' span overlaps a memory may cross it only on M5 to
+    # M7, where the memory grid's stacks leave few M6 tracks: its guide
+    # takes in the whole memory, so that the router can cross it elsewhere
+    # or go round it
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach macro $macros {
+        lassign $macro mx0 my0 mx1 my1
+        if {$mx1 <= $x0 || $mx0 >= $x1 || $my1 <= $y0 || $my0 >= $y1} continue
+        set x0 [expr {min($x0, $mx0)}]
+        set y0 [expr {min($y0, $my0)}]
+        set x1 [expr {max($x1, $mx1)}]
+        set y1 [expr {max($y1, $my1)}]
+        incr widened
+    }
+    set span [list [expr {max($x0 - $margin, [$core xMin])}] [expr {max($y0 - $margin, [$core yMin])}] \
+                   [expr {min($x1 + $margin, [$core xMax])}] [expr {min($y1 + $margin, [$core yMax])}]]
     set marks {}
     if {[dict exists $markers $name]} {
         set marks [dict get $markers $name]
@@ -314,7 +343,7 @@ foreach net [$block getNets] {
     }
     incr kept
 }
-note "fix: $guides guides drawn for [dict size $touched] nets; $kept nets keep their wires"
+note "fix: $guides guides drawn for [dict size $touched] nets, $widened times widened to a memory; $kept nets keep their wires"
 
 # Route the nets in detail
 source [file join [file dirname [info script]] pre_detail_route.tcl]
