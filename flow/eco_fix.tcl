@@ -14,6 +14,10 @@
 #     out the violation's layer around each marker of the net, and takes
 #     the guides off every other net, whose wires stay;
 #   - it routes those nets in detail, with every other wire in place.
+# The nets still over the slew limit after the repairs are routed again
+# too (see below). flow/flow.mk runs up to FIX_PASSES passes, each on the
+# database and the extraction of the one before; a pass that finds nothing
+# to fix keeps its database.
 # The guides are drawn here rather than by the global router, because the
 # incremental global route on a database whose kept nets have their wires
 # took no net in on trial cl-8 (flow-8's final database), and routing the
@@ -131,6 +135,31 @@ if {$parsed != $listed} {
 }
 note "fix: $listed violations in the last route, on [dict size $markers] signal nets"
 
+# Keep the database when nothing is left to fix
+# Setup counts in functional mode, as sign-off reads it; hold, slew and
+# capacitance with the test pins free.
+proc misses {} {
+    set count 0
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        if {[sta::worst_slack_scene $scene min] < 0} { incr count }
+        incr count [count_violators -max_slew $corner]
+        incr count [count_violators -max_capacitance $corner]
+    }
+    set_case_analysis 0 [get_ports {test_mode scan_enable}]
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} { incr count }
+    unset_case_analysis [get_ports {test_mode scan_enable}]
+    return $count
+}
+if {$listed == 0 && [misses] == 0} {
+    note "fix: no route violation, slack or electrical miss, the database is kept"
+    close $report
+    file copy -force $::env(RESULTS_DIR)/$eco_in.odb $::env(RESULTS_DIR)/$eco_out.odb
+    file copy -force $drc_in $::env(REPORTS_DIR)/${eco_log}_drc.rpt
+    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+    exit
+}
+
 # Record each instance's place and each net's pins
 array set place_before {}
 foreach inst [$block getInsts] {
@@ -172,6 +201,27 @@ report_slack "after setup repair"
 repair_timing_helper -hold
 report_slack "after hold repair"
 report_func "after hold repair"
+
+# Nets still over the slew limit after the repairs
+# On run flow-10's second-round database, repair_design left 14 pins over
+# at SS on nets whose routed wire is several times its pins' span (62 um of
+# wire over a 16 um span from u_combine/_17469_), since it sizes and
+# buffers against its own estimate of a new wire. These nets are routed
+# again within their pins' span.
+set detoured {}
+foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner
+    foreach line [split [sta::redirect_string_end] "\n"] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set detoured [$net getName] $net
+    }
+}
+note "fix: [dict size $detoured] signal nets still over the slew limit after the repairs, to be routed again"
 
 foreach net $clock_nets {
     $net setDoNotTouch 0
@@ -229,6 +279,9 @@ foreach net [$block getNets] {
 }
 dict for {name marks} $markers {
     dict set touched $name [$block findNet $name]
+}
+dict for {name net} $detoured {
+    dict set touched $name $net
 }
 set trunk 0
 dict for {name net} $touched {

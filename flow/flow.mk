@@ -70,6 +70,8 @@ export ECO_DETAILED_ROUTE_END_ITERATION ?=
 # slew misses, so a second round repairs on that route's extraction and
 # routes again within the first round's guides.
 ECO_ROUNDS ?= full guides
+# Passes of the fix stage after the ECO (flow/eco_fix.tcl)
+FIX_PASSES ?= 2
 
 # Settings given on the command line
 # These reach the stages without passing through a committed file, so each
@@ -110,7 +112,7 @@ $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/fix.in: $(FLOW_STAMPS)/eco.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_fix.tcl -- $(FLOW_KNOBS)
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/fix.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/fix.in flow/final_rc.tcl -- $(FLOW_KNOBS)
@@ -176,14 +178,25 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.in
 
 # The fix stage reads the last ECO round's database, its SPEF and its
 # detailed-route report, and writes 5_route.odb for the final stage
-# (flow/eco_fix.tcl).
+# (flow/eco_fix.tcl). Pass N reads what pass N-1 wrote, extracted in a
+# session of its own, as the ECO rounds do.
 ECO_LAST = 5_4_eco_$(words $(ECO_ROUNDS))
 $(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.in
 	$(FLOW_GUARD)
-	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_fix.odb
-	ECO_IN=$(ECO_LAST) ECO_OUT=5_5_fix ECO_LOG=5_5_fix \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix
-	cp $(FLOW_RESULTS)/5_5_fix.odb $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_fix_*.odb
+	in=$(ECO_LAST); for n in $$(seq 1 $(FIX_PASSES)); do \
+		out=5_5_fix_$$n; \
+		if [ $$n -gt 1 ]; then \
+			rm -f $(FLOW_RESULTS)/$$in.spef; \
+			ECO_IN=$$in $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_fix_extract_$$n || exit 1; \
+		fi; \
+		ECO_IN=$$in ECO_OUT=$$out ECO_LOG=$$out \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=$$out || exit 1; \
+		test -f $(FLOW_RESULTS)/$$out.odb || exit 1; \
+		in=$$out; \
+	done; \
+	cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_route.odb
+	test -f $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.in
