@@ -9,10 +9,10 @@
 #     extraction, with every routed cell locked for legalization;
 #   - it removes the wires of the nets whose pins the repairs changed or
 #     moved, and of the signal nets that the last round's violations name;
-#   - it gives each of those nets a guide that spans its pins, and every
-#     memory that this span overlaps, with a margin on M1 to M7, leaving
-#     out the violation's layer around each marker of the net, and takes
-#     the guides off every other net, whose wires stay;
+#   - it gives each of those nets a guide that spans its pins, and for a
+#     net named by a violation the memory under the marker, with a margin
+#     on M1 to M7, leaving out the violation's layer around each marker of
+#     the net, and takes the guides off every other net, whose wires stay;
 #   - it routes those nets in detail, with every other wire in place.
 # The nets still over the slew limit after the repairs are routed again
 # too (see below). flow/flow.mk runs up to FIX_PASSES passes, each on the
@@ -351,17 +351,33 @@ dict for {name net} $touched {
     }
     $net clearGuides
     if {[llength $xs] < 4} continue
-    # A net whose pins' span overlaps a memory may cross it only on M5 to
-    # M7, where the memory grid's stacks leave few M6 tracks: its guide
-    # takes in the whole memory, so that the router can cross it elsewhere
-    # or go round it
+    set marks {}
+    if {[dict exists $markers $name]} {
+        set marks [dict get $markers $name]
+    }
+    # A net with a marker over a memory crosses it only on M5 to M7, where
+    # the memory grid's stacks leave few M6 tracks: its guide takes in the
+    # whole memory, so that the router can cross it elsewhere or go round
+    # it. Only these nets are widened: with every net whose span overlaps
+    # a memory widened (37 widenings, the line memories among them), the
+    # detailed route of run flow-11's first attempt stopped in its third
+    # iteration (guides tiles) with a vector<bool> length error.
     set x0 [tcl::mathfunc::min {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]
     set x1 [tcl::mathfunc::max {*}$xs]
     set y1 [tcl::mathfunc::max {*}$ys]
     foreach macro $macros {
         lassign $macro mx0 my0 mx1 my1
-        if {$mx1 <= $x0 || $mx0 >= $x1 || $my1 <= $y0 || $my0 >= $y1} continue
+        set under 0
+        foreach mark $marks {
+            lassign $mark layer_name kx0 ky0 kx1 ky1
+            set cx [expr {round(($kx0 + $kx1) / 2.0 * $dbu)}]
+            set cy [expr {round(($ky0 + $ky1) / 2.0 * $dbu)}]
+            if {$cx >= $mx0 && $cx <= $mx1 && $cy >= $my0 && $cy <= $my1} {
+                set under 1
+            }
+        }
+        if {!$under} continue
         set x0 [expr {min($x0, $mx0)}]
         set y0 [expr {min($y0, $my0)}]
         set x1 [expr {max($x1, $mx1)}]
@@ -370,10 +386,6 @@ dict for {name net} $touched {
     }
     set span [list [expr {max($x0 - $margin, [$core xMin])}] [expr {max($y0 - $margin, [$core yMin])}] \
                    [expr {min($x1 + $margin, [$core xMax])}] [expr {min($y1 + $margin, [$core yMax])}]]
-    set marks {}
-    if {[dict exists $markers $name]} {
-        set marks [dict get $markers $name]
-    }
     foreach layer $layers {
         set holes {}
         foreach mark $marks {

@@ -148,7 +148,8 @@ runs `signoff --early` on it. It takes about 15 minutes on eight threads.
 
 `make signoff` runs outside CI. It rebuilds every stage from the checkout
 (synthesis, floorplan, placement, clock tree, global and detailed routing,
-the ECO stage and the final stage with the GDS) in `build/norma_wcb`, then
+the ECO stage, the fix stage and the final stage with the GDS) in
+`build/norma_wcb`, then
 runs `signoff` in full and, beside it, the project's own checks, which
 `signoff` does not make, and `make views`. On eight threads run `flow-6`
 took 3 h 27 min: 44 min to global routing, 1 h 34 min of detailed routing
@@ -163,6 +164,12 @@ count (8) and any count given on the command line are part of every
 stage's stamp, since runs repeat exactly only at a fixed count.
 `ECO_ROUNDS` names the ECO stage's rounds and how each routes (`full`,
 `guides` or `incremental`, `flow/flow.mk`); the default is `full guides`.
+The fix stage (`flow/eco_fix.tcl`) repairs the last slew and setup misses
+on the ECO's extraction and routes again, in detail only and with every
+other wire kept, the nets that its repairs change, the nets still over the
+slew limit and the nets that the last route's violations name; `FIX_PASSES`
+(default 2) bounds its passes, and a pass with nothing to fix keeps its
+database.
 
 | Target | Check |
 |---|---|
