@@ -556,12 +556,20 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        wire grows 23% and setup falls by about 50 ps, so cce6603 takes the
        limit off again; ``flow-10`` then ends with 5 of them. Routing the
        7 named nets again within their own
-       guides, every other wire kept, stalls at 7. New guides for those
-       nets alone, from a global route with the limit, are the next trial.
+       guides, every other wire kept, stalls at 7. The fix stage
+       (``flow/eco_fix.tcl``, after the ECO) routes the named nets again
+       with every other wire kept, within guides that it draws itself: the
+       pins' span and 3 um, the memory under the marker taken in, and M6
+       left out 0.6 um around each marker. Without the memory (trial
+       ``cl-10``) the 5 nets of ``flow-10`` end at 4 M6 shorts with kept
+       nets at the stack columns; with it, run ``flow-11``'s route
+       stalled in its third iteration on one region the size of the
+       memory, and was stopped at 47 violations.
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
        ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup
        at SS -56.2 and -49.7 ps after the route); trial ``cl-8`` (97 to 7
        violations in 8 iterations, stopped); all in ``runs/flow-9.rst``.
+       Trial ``cl-10`` and run ``flow-11`` (``runs/flow-11.rst``).
    * - 47
      - The ECO's setup repair stops at the output ``in_ready`` (RSZ-0062,
        +0.7 ps on a path from the input ``core_rst_n`` that it does not
@@ -578,5 +586,19 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
      - Trial ``eco-9r`` and run ``flow-9`` (``runs/flow-9.rst``). Run
        ``flow-10`` (``runs/flow-10.rst``): with the 25 ps margin the
        ECO's func reading after the second route is -0.9 ps at SS (TNS
-       -1.0 ps), against -10.9 ps at sign-off on ``flow-8``; it was
-       stopped before its sign-off.
+       -1.0 ps), against -10.9 ps at sign-off on ``flow-8``, and its
+       sign-off reads -0.9 ps on 2 endpoints.
+   * - 48
+     - ``repair_design`` leaves slew misses on routed nets whose wire is
+       several times the span of their pins: on ``flow-10``'s
+       second-round database it left 14 of 35 pins over at SS, on 4 nets
+       (62 um of wire over a 16 um span from ``u_combine/_17469_``),
+       since it sizes and buffers against its own estimate of a new wire.
+     - high
+     - The fix stage routes the nets still over the slew limit after its
+       repairs again, within their pins' span and 3 um, with every other
+       wire kept.
+     - OpenSTA on ``flow-10``'s second-round database and extraction
+       (``runs/flow-11.rst``). Open: run ``flow-11``'s fix stage repaired
+       the 35 to 14 on those 4 nets, and its route of them did not end in
+       three attempts, so no sign-off has read the result.

@@ -39,9 +39,9 @@ outline, aging derate, four-state and scan shift pass, and clock slew
 Since release 1.0 the ECO stage runs in two rounds, and the tree step
 places trunk clones apart from their drivers and off the macros. Run
 `flow-8` (`runs/flow-8.rst`), one `make signoff RECORD=1` at commit
-d6ad4c6 that resumed at the tree step, is the latest recorded run
-(`runs/signoff.csv`); release 1.0 stays on `flow-6`, because `flow-8`'s
-route is not clean:
+d6ad4c6 that resumed at the tree step, was recorded with these results;
+release 1.0 stays on `flow-6`, because neither `flow-8`'s route nor
+`flow-10`'s (below) is clean:
 
 - `signoff` gives SIGNOFF FAIL: routing fails on 8 M6 spacing violations
   over the table memory `u_owner/u_table_way1`, with which the ECO's
@@ -69,10 +69,22 @@ lvs with slack and electrical open. But setup falls to -49.7 ps at SS on
 longer than the repair estimated. So commit cce6603 routes that round
 without the limit again and repairs setup to 25 ps before it (finding
 47); the violations over the table memory that this leaves are open
-(finding 46). Run `flow-10` (`runs/flow-10.rst`) ran that commit's ECO
-stage and was stopped before its sign-off: the ECO's own func reading
-after the second route is -0.9 ps at SS with 35 slew misses, and the route
-ends with 5 violations over the table memory.
+(finding 46). Run `flow-10` (`runs/flow-10.rst`), that commit's ECO
+stage with its final stage and sign-off resumed at ae6bffe, is now the
+latest recorded run. `signoff` gives SIGNOFF FAIL: routing fails on 5 M6
+spacing violations over the table memory; slack is open at -0.9 ps at SS
+on 2 endpoints (TNS -1.0 ps; hold +8.2 ps at FF) and electrical on 35
+slew misses at SS (worst 86.5 ps). The project's clock slew (49.9 ps) and
+clock wire layers (1,096.1 um) checks fail; the others pass.
+
+The fix stage (`flow/eco_fix.tcl`, run `flow-11`, `runs/flow-11.rst`)
+repairs those misses on the ECO's extraction and routes only the nets
+that it changes, the nets still over the slew limit and the nets that the
+violations name. Its repairs reach +0.7 ps of func setup at SS and leave
+14 slew misses on 4 detoured nets, which it routes again (finding 48), but
+its detailed route did not end in three attempts: a guide that takes in
+the table memory stalls the router's guides tiles iterations. So
+`flow-11` has no sign-off.
 
 ## Targets and results
 
