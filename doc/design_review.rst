@@ -562,9 +562,10 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        pins' span and 3 um, the memory under the marker taken in, and M6
        left out 0.6 um around each marker. Without the memory (trial
        ``cl-10``) the 5 nets of ``flow-10`` end at 4 M6 shorts with kept
-       nets at the stack columns; with it, run ``flow-11``'s route
-       stalled in its third iteration on one region the size of the
-       memory, and was stopped at 47 violations.
+       nets at the stack columns; with the 212 nets of the stage's
+       repairs in its guides, run ``flow-11``'s route (memory taken in)
+       and trial ``fix-b`` (no memory) both stalled on one worker in their
+       third iteration and were stopped, at 47 and 50 violations.
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
        ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup
        at SS -56.2 and -49.7 ps after the route); trial ``cl-8`` (97 to 7

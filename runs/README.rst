@@ -76,6 +76,7 @@ flow-10 eco2  ECO round 2, guides       -0.9        -1.0        +4.6       --   
 flow-10 so    sign-off                  -0.9        -1.0        +8.2       --           5       14,070
 cl-10         named nets, new guides    --          --          --         --           4       --
 flow-11 fix   fix stage, stopped        +0.7        0           +10.0      --           47      --
+fix-b         fix stage, no widening    +0.7        0           +10.0      --           50      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -224,8 +225,10 @@ Records:
   last misses and routes only the nets that it changes, the nets still
   over the slew limit and the nets that the last violations name, with
   every other wire kept, within guides that it draws. ``cl-10`` is the
-  named nets alone on ``flow-10``'s second-round database. Three attempts
-  were stopped, the last in its route's third iteration at 47 violations,
+  named nets alone on ``flow-10``'s second-round database, and ``fix-b``
+  the stage without the memory in any guide there, stopped in the same
+  iteration at 50. Three attempts were stopped, the last in its route's
+  third iteration at 47 violations,
   so ``flow-11`` has no sign-off; its ``fix`` row is the stage's func
   reading after its repairs and before its route (hold at FF) and the
   route's count when it was stopped.

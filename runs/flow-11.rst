@@ -120,22 +120,30 @@ e665448   only a net named by a violation takes in  route 1,384, 147, 47; iterat
                                                     stopped
 ========  ========================================  ========================================
 
-The likely cause of both ends, read from the router's progress lines and
-not confirmed in its source, is that a guides tiles iteration works on a
-region drawn around the guides of the nets that still have violations, so
-that a guide that takes in a memory (about 30 x 40 um with its margin)
-makes one region far larger than the router's usual tiles.
-
-Trial ``fix-b`` repeats e665448's stage without any widening on a copy of
-the same database, with the route limited to 15 iterations; it was
-started when the run was stopped, and its figures are not in this record.
+Trial ``fix-b`` repeated e665448's stage without any widening (212 nets,
+0 widenings) on a copy of the same database, on six threads with the
+route limited to 15 iterations. Its route ran 1,379, 149 and 50
+violations, and its third iteration (guides tiles) stalled the same way:
+60% after 2 min 40 s, then one worker on one thread for over 20 minutes
+at 21 GB, when it was stopped. So the memory-sized guides are not the
+cause. A session that ran the stage up to its guides and printed the
+largest spans of the 212 nets found no net spanning more than
+38.5 x 9.3 um (``u_combine/net37393``, 7 pins) or 30.9 x 23.7 um
+(``net67150``, 5 pins), the same order as the guides of ``cl-10``,
+whose guides tiles iterations each took about a minute. The cause is not
+found. The guides differ from the global router's in two ways that the
+next trial can test one at a time: they cover M1 over the whole span, not
+only at the pins, and each is one rectangle a layer over the span, not a
+chain of routing cells along a tree.
 
 Open
 ----
 
-- The detailed route of the fix stage does not yet end: a guide that
-  takes in a memory makes the router's guides tiles iterations stall or
-  fail, and without it the named nets end at 4 shorts (``cl-10``).
+- The detailed route of the fix stage does not yet end: with 212 nets in
+  the script's guides, the router's first guides tiles iteration stalls
+  on one worker, with or without the memory in the named nets' guides
+  (run ``flow-11``, trial ``fix-b``); with the 5 named nets alone and no
+  memory in their guides it ends, at 4 shorts (``cl-10``).
 - The fix stage's repairs on ``flow-10``'s database, in its own OpenSTA
   readings before any route: func setup WNS at SS from -0.9 ps to +0.7 ps
   (the worst endpoint is then the output ``in_ready``; whether every
