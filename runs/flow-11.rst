@@ -124,8 +124,8 @@ Trial ``fix-b`` repeated e665448's stage without any widening (212 nets,
 0 widenings) on a copy of the same database, on six threads with the
 route limited to 15 iterations. Its route ran 1,379, 149 and 50
 violations, and its third iteration (guides tiles) stalled the same way:
-60% after 2 min 40 s, then one worker on one thread for over 20 minutes
-at 21 GB, when it was stopped. So the memory-sized guides are not the
+60% after 2 min 40 s, then one worker on one thread for about 14
+minutes at 21 GB with no progress line, when it was stopped. So the memory-sized guides are not the
 cause. A session that ran the stage up to its guides and printed the
 largest spans of the 212 nets found no net spanning more than
 38.5 x 9.3 um (``u_combine/net37393``, 7 pins) or 30.9 x 23.7 um
