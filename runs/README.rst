@@ -77,6 +77,7 @@ flow-10 so    sign-off                  -0.9        -1.0        +8.2       --   
 cl-10         named nets, new guides    --          --          --         --           4       --
 flow-11 fix   fix stage, stopped        +0.7        0           +10.0      --           47      --
 fix-b         fix stage, no widening    +0.7        0           +10.0      --           50      --
+fix-c         fix-b, M1 at pins only    +0.7        0           +10.0      --           59      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -227,7 +228,8 @@ Records:
   every other wire kept, within guides that it draws. ``cl-10`` is the
   named nets alone on ``flow-10``'s second-round database, and ``fix-b``
   the stage without the memory in any guide there, stopped in the same
-  iteration at 50. Three attempts were stopped, the last in its route's
+  iteration at 50, and ``fix-c`` ``fix-b`` with M1 guides only at the
+  pins, stopped there at 59. Three attempts were stopped, the last in its route's
   third iteration at 47 violations,
   so ``flow-11`` has no sign-off; its ``fix`` row is the stage's func
   reading after its repairs and before its route (hold at FF) and the

@@ -131,10 +131,15 @@ largest spans of the 212 nets found no net spanning more than
 38.5 x 9.3 um (``u_combine/net37393``, 7 pins) or 30.9 x 23.7 um
 (``net67150``, 5 pins), the same order as the guides of ``cl-10``,
 whose guides tiles iterations each took about a minute. The cause is not
-found. The guides differ from the global router's in two ways that the
-next trial can test one at a time: they cover M1 over the whole span, not
-only at the pins, and each is one rectangle a layer over the span, not a
-chain of routing cells along a tree.
+found. The guides differ from the global router's in two ways: they
+cover M1 over the whole span, not only at the pins, and each is one
+rectangle a layer over the span, not a chain of routing cells along a
+tree. Trial ``fix-c`` tested the first: ``fix-b`` with M1 guides only
+0.5 um around each pin, on eight threads. Its route ran 1,415, 170 and 59
+violations, and its third iteration reached 40% in 2 min and
+then ran one worker on one thread for about 11 minutes with no progress
+line, when it was stopped. So M1 is not the cause either; the second
+difference is untested.
 
 Open
 ----
