@@ -60,7 +60,8 @@ takes in that memory too. Every other net loses its guides and keeps its wires, 
 the detailed router routes the removed nets with those wires in place.
 The incremental global router is not used for these guides, because on
 trial ``cl-8`` it took in none of the nets whose wires had been removed
-(``runs/flow-9.rst``). ``FIX_PASSES`` (2) bounds the passes; pass 2 reads
+(``runs/flow-9.rst``). ``FIX_PASSES`` (2 on this run; the committed
+default is now 0, see below) bounds the passes; pass 2 reads
 pass 1's database, extracted in a session of its own, and keeps it if
 nothing is left to fix.
 
@@ -158,3 +159,6 @@ Open
   +10.0 ps (hold at FF reads about 12 ps below sign-off's there).
 - Not run: the fix stage's second pass, the final stage and sign-off of
   ``flow-11``.
+- Since the stage's route does not end, ``FIX_PASSES`` defaults to 0, so
+  that ``make signoff`` passes the last ECO round's database to the final
+  stage, as on ``flow-10``; ``FIX_PASSES=2`` runs the stage.

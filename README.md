@@ -181,8 +181,10 @@ The fix stage (`flow/eco_fix.tcl`) repairs the last slew and setup misses
 on the ECO's extraction and routes again, in detail only and with every
 other wire kept, the nets that its repairs change, the nets still over the
 slew limit and the nets that the last route's violations name; `FIX_PASSES`
-(default 2) bounds its passes, and a pass with nothing to fix keeps its
-database.
+bounds its passes, and a pass with nothing to fix keeps its database. Its
+detailed route does not yet end (`runs/flow-11.rst`), so the default is
+0, which passes the last ECO round's database to the final stage as on
+run `flow-10`.
 
 | Target | Check |
 |---|---|
