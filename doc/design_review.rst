@@ -602,4 +602,4 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
      - OpenSTA on ``flow-10``'s second-round database and extraction
        (``runs/flow-11.rst``). Open: run ``flow-11``'s fix stage repaired
        the 35 to 14 on those 4 nets, and its route of them did not end in
-       three attempts, so no sign-off has read the result.
+       four attempts, so no sign-off has read the result.

@@ -229,8 +229,8 @@ Records:
   named nets alone on ``flow-10``'s second-round database, and ``fix-b``
   the stage without the memory in any guide there, stopped in the same
   iteration at 50, and ``fix-c`` ``fix-b`` with M1 guides only at the
-  pins, stopped there at 59. Three attempts were stopped, the last in its route's
-  third iteration at 47 violations,
-  so ``flow-11`` has no sign-off; its ``fix`` row is the stage's func
+  pins, stopped there at 59. Of four attempts three were stopped and one
+  ended with a router error, the last in its route's third iteration at
+  47 violations, so ``flow-11`` has no sign-off; its ``fix`` row is the stage's func
   reading after its repairs and before its route (hold at FF) and the
   route's count when it was stopped.

@@ -6,8 +6,8 @@ ECO stage, by ``make signoff RECORD=1`` on eight threads, with the new fix
 stage (``flow/eco_fix.tcl``) between the ECO and the final stage. Its
 synthesis, floorplan, placement, tree step, route and ECO stage are
 ``flow-8``'s and ``flow-10``'s: the fix stage's stamp holds the ECO stage's,
-which no commit since cce6603 changed. Three attempts at the fix stage
-were stopped, the last in its detailed route (below), so ``flow-11`` has
+which no commit since cce6603 changed. Of four attempts at the fix
+stage, three were stopped and one ended with a router error (below), so ``flow-11`` has
 no sign-off and is not recorded; ``flow-10`` stays the latest recorded
 run. The trials named below ran from scripts in the uncommitted ``build/``
 folder, which are not part of the project; their settings and figures are

@@ -82,7 +82,8 @@ repairs those misses on the ECO's extraction and routes only the nets
 that it changes, the nets still over the slew limit and the nets that the
 violations name. Its repairs reach +0.7 ps of func setup at SS and leave
 14 slew misses on 4 detoured nets, which it routes again (finding 48), but
-its detailed route did not end in three attempts: with the 212 nets in
+its detailed route did not end in four attempts (three stopped, one ended
+by a router error): with the 212 nets in
 its guides, the router's first guides tiles iteration stalls on one
 worker, with or without the table memory in the named nets' guides. So
 `flow-11` has no sign-off.
