@@ -8,25 +8,40 @@
 #   - it repairs slew, capacitance, setup and hold on the last round's
 #     extraction, with every routed cell locked for legalization;
 #   - it removes the wires of the nets whose pins the repairs changed or
-#     moved, and of the signal nets that the last round's violations name;
-#   - it gives each of those nets a guide that spans its pins, and for a
-#     net named by a violation the memory under the marker, with a margin
-#     on M1 to M7, leaving out the violation's layer around each marker of
-#     the net, and takes the guides off every other net, whose wires stay;
-#   - it routes those nets in detail, with every other wire in place.
-# The nets still over the slew limit after the repairs are routed again
-# too (see below). flow/flow.mk runs up to FIX_PASSES passes, each on the
-# database and the extraction of the one before; a pass that finds nothing
-# to fix keeps its database.
-# The guides are drawn here rather than by the global router, because the
-# incremental global route on a database whose kept nets have their wires
-# took no net in on trial cl-8 (flow-8's final database), and routing the
-# named nets again within their own guides stalled at 7 violations there.
-# On trial cl-10 (run flow-10's second-round database), the 5 named nets
-# routed within their pins' span and 3 um, with M6 left out 0.6 um around
-# each marker, ended at 4 violations: M6 shorts with kept nets where they
-# cross the stack columns over u_table_way1, since their guides held only
-# a few microns of the memory's height.
+#     moved, of the signal nets still over the slew limit after the
+#     repairs, and of the signal nets that the last round's violations name;
+#   - the incremental global router routes the nets whose pins changed and
+#     the nets still over the slew limit; a net named by a violation gets
+#     a guide drawn here instead (see below);
+#   - every other net loses its guides and keeps its wires, and the
+#     detailed router routes the removed nets with those wires in place.
+# flow/flow.mk runs up to FIX_PASSES passes, each on the database and the
+# extraction of the one before; a pass that finds nothing to fix keeps its
+# database.
+# Guides drawn by the script for every net (its pins' span and 3 um, one
+# rectangle a layer on M1 to M7) stalled the detailed route in its first
+# guides tiles iteration, on one worker, on run flow-11 and its trials
+# fix-b and fix-c (212 nets, runs/flow-11.rst). On trial fix-g (run
+# flow-10's second-round database, the same repairs and 212 nets, 207 of
+# them on the global router's guides) the route ran 1,186 violations in
+# its first iteration against 1,379 to 1,418 on the drawn guides, and its
+# guides tiles iterations ran through (runs/flow-12.rst).
+# The incremental global router takes in the nets whose pins the repairs
+# change through its callbacks; the nets still over the slew limit keep
+# their pins, so they are added to its list by name. Each kept net's route
+# is read from its guides, which the database holds from the last round's
+# global route.
+# A net named by a violation over a memory crosses it only on M5 to M7,
+# where the memory grid's stacks leave few M6 tracks. On trial cl-10 (run
+# flow-10's second-round database), the 5 named nets routed within their
+# pins' span and 3 um, with M6 left out 0.6 um around each marker, ended at
+# 4 violations: M6 shorts with kept nets where they cross the stack
+# columns over u_table_way1, since their guides held only a few microns of
+# the memory's height. So such a net's guide takes in the whole memory
+# under its marker, so that the router can cross it elsewhere or go round
+# it. On trial fix-w (the 5 named nets alone on that database, no repair)
+# the route ran 160, 13 and 4 violations and ended clean in its fourth
+# iteration.
 #
 #   ECO_IN      stem of the database read, with its SPEF ECO_IN.spef and
 #               the detailed-route report ECO_IN_drc.rpt beside the reports
@@ -160,6 +175,30 @@ if {$listed == 0 && [misses] == 0} {
     exit
 }
 
+# Start the incremental global route before the repairs
+# The trunk rule comes off for the global router and goes back on before
+# the detailed route (flow/eco.tcl gives the reasons). Without a capacity
+# limit the changed nets take their shortest paths, as in the ECO's
+# second round.
+set trunk_rules {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        dict set trunk_rules [$net getName] $rule
+        $net setNonDefaultRule NULL
+    }
+}
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {![llength [$net getGuides]]} {
+        incr unguided
+    }
+}
+note "fix: [dict size $trunk_rules] trunk rules off for the global route, $unguided routed nets without guides"
+global_route -start_incremental -infinite_cap
+
 # Record each instance's place and each net's pins
 array set place_before {}
 foreach inst [$block getInsts] {
@@ -283,6 +322,23 @@ dict for {name marks} $markers {
 dict for {name net} $detoured {
     dict set touched $name $net
 }
+
+# Route the changed nets globally
+# The nets still over the slew limit and the named nets keep their pins,
+# so the router's callbacks do not see them; they go on its list by name.
+set listed_nets 0
+dict for {name net} $touched {
+    if {[dict exists $markers $name] || [dict exists $detoured $name]} {
+        grt::add_net_to_route $net
+        incr listed_nets
+    }
+}
+note "fix: $listed_nets named or detoured nets added to the incremental global route"
+log_cmd global_route -end_incremental -infinite_cap -allow_congestion -verbose
+dict for {name rule} $trunk_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+}
+
 set trunk 0
 dict for {name net} $touched {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -332,6 +388,7 @@ foreach inst [$block getInsts] {
 }
 set guides 0
 set widened 0
+set global_guides 0
 dict for {name net} $touched {
     set xs {}
     set ys {}
@@ -349,19 +406,23 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    $net clearGuides
-    if {[llength $xs] < 4} continue
     set marks {}
     if {[dict exists $markers $name]} {
         set marks [dict get $markers $name]
+    } elseif {[llength [$net getGuides]]} {
+        incr global_guides
+        continue
     }
-    # A net with a marker over a memory crosses it only on M5 to M7, where
-    # the memory grid's stacks leave few M6 tracks: its guide takes in the
-    # whole memory, so that the router can cross it elsewhere or go round
-    # it. Only these nets are widened: with every net whose span overlaps
-    # a memory widened (37 widenings, the line memories among them), the
-    # detailed route of run flow-11's first attempt stopped in its third
-    # iteration (guides tiles) with a vector<bool> length error.
+    # A net that the global router left without guides gets the drawn
+    # guide too
+    $net clearGuides
+    if {[llength $xs] < 4} continue
+    # A net with a marker over a memory takes in the whole memory (see
+    # the head of this file). Only these nets are widened: with every net
+    # whose span overlaps a memory widened (37 widenings, the line
+    # memories among them), the detailed route of run flow-11's first
+    # attempt stopped in its third iteration (guides tiles) with a
+    # vector<bool> length error.
     set x0 [tcl::mathfunc::min {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]
     set x1 [tcl::mathfunc::max {*}$xs]
@@ -408,7 +469,7 @@ foreach net [$block getNets] {
     }
     incr kept
 }
-note "fix: $guides guides drawn for [dict size $touched] nets, $widened times widened to a memory; $kept nets keep their wires"
+note "fix: [dict size $touched] nets to route: $global_guides on the global router's guides, $guides guides drawn for the rest, $widened times widened to a memory; $kept nets keep their wires"
 
 # Route the nets in detail
 source [file join [file dirname [info script]] pre_detail_route.tcl]

@@ -71,11 +71,10 @@ export ECO_DETAILED_ROUTE_END_ITERATION ?=
 # routes again within the first round's guides.
 ECO_ROUNDS ?= full guides
 # Passes of the fix stage after the ECO (flow/eco_fix.tcl)
-# 0 until the stage's detailed route ends: on run flow-11 and its trials
-# fix-b and fix-c it stalled in its first guides tiles iteration
-# (runs/flow-11.rst). With 0 the last ECO round's database goes to the
-# final stage, as on run flow-10; FIX_PASSES=2 runs the stage.
-FIX_PASSES ?= 0
+# The second pass routes again the nets that the first pass's route left
+# with violations, and repairs what its extraction still shows. With 0 the
+# last ECO round's database goes to the final stage, as on run flow-10.
+FIX_PASSES ?= 2
 
 # Settings given on the command line
 # These reach the stages without passing through a committed file, so each
