@@ -24,8 +24,9 @@
 # fix-b and fix-c (212 nets, runs/flow-11.rst). On trial fix-g (run
 # flow-10's second-round database, the same repairs and 212 nets, 207 of
 # them on the global router's guides) the route ran 1,186 violations in
-# its first iteration against 1,379 to 1,418 on the drawn guides, and its
-# guides tiles iterations ran through (runs/flow-12.rst).
+# its first iteration against 1,379 to 1,418 on the drawn guides, ran
+# through its guides tiles iterations and ended at 10 shorts after 15
+# (runs/flow-12.rst; see the kept nets over the changed cells' pins below).
 # The incremental global router takes in the nets whose pins the repairs
 # change through its callbacks; the nets still over the slew limit keep
 # their pins, so they are added to its list by name. Each kept net's route
@@ -70,6 +71,15 @@ set setup_margin 10
 # the memory grid and the wide-metal spacing beside them.
 set guide_margin 3.0
 set marker_keep_out 0.6
+# Kept wires over a changed cell's pins: the margin around each pin, the
+# reach of a net's wire beyond its pins' span, in microns, and the highest
+# routing level checked (M2)
+set pin_pad 0.05
+set wire_reach 20.0
+set crossing_level 2
+# The detailed route ends at this iteration at the latest; what it leaves
+# is routed again by the next pass, from the nets that its violations name
+set route_end 12
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_in.odb 5_route.sdc
@@ -316,6 +326,99 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+
+# Kept nets over the changed cells' pins
+# On trial fix-g the route of the changed nets ended at 10 shorts after 15
+# iterations (8 on M2, one each on M3 and M4), each between a changed
+# net and a kept net beside a new or resized cell; the kept nets, without
+# guides, were not moved in the last 10 iterations. So every kept signal
+# net with an M1 or M2 wire or a V1 or V2 via over a changed cell's pin is
+# routed again, within its guides of the last round's global route.
+# Signal nets not in skip with a wire or via on routing levels 1 to
+# top_level within pad of a pin of one of insts; pad and reach in DBU
+proc crossing_nets {block insts pad reach top_level skip} {
+    set boxes {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isSpecial]} continue
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set box [$iterm getBBox]
+            lappend boxes [list [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] \
+                                [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]]
+        }
+    }
+    set found {}
+    if {![llength $boxes]} { return $found }
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set pshape [odb::new_dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set name [$net getName]
+        if {[dict exists $skip $name]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        # The pins' span with a margin stands for the wire's extent
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set ib [$iterm getBBox]
+            lappend xs [$ib xMin] [$ib xMax]
+            lappend ys [$ib yMin] [$ib yMax]
+        }
+        foreach bterm [$net getBTerms] {
+            set ib [$bterm getBBox]
+            lappend xs [$ib xMin] [$ib xMax]
+            lappend ys [$ib yMin] [$ib yMax]
+        }
+        if {![llength $xs]} continue
+        set wx0 [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+        set wy0 [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+        set wx1 [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+        set wy1 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+        set near {}
+        foreach b $boxes {
+            lassign $b x0 y0 x1 y1
+            if {$x1 < $wx0 || $x0 > $wx1 || $y1 < $wy0 || $y0 > $wy1} continue
+            lappend near $b
+        }
+        if {![llength $near]} continue
+        $itr begin $wire
+        set hit 0
+        while {!$hit && [$itr getNextPath $path]} {
+            while {[$itr getNextShape $pshape]} {
+                set shape [odb::dbWirePathShape_shape_get $pshape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set level [[$via getBottomLayer] getRoutingLevel]
+                } else {
+                    set level [[$shape getTechLayer] getRoutingLevel]
+                }
+                if {$level < 1 || $level > $top_level} continue
+                set sx0 [$shape xMin]; set sy0 [$shape yMin]; set sx1 [$shape xMax]; set sy1 [$shape yMax]
+                foreach b $near {
+                    lassign $b x0 y0 x1 y1
+                    if {$x1 <= $sx0 || $x0 >= $sx1 || $y1 <= $sy0 || $y0 >= $sy1} continue
+                    set hit 1
+                    break
+                }
+                if {$hit} break
+            }
+        }
+        if {$hit} { dict set found $name $net }
+    }
+    odb::delete_dbWirePathItr $itr
+    return $found
+}
+set crossing [crossing_nets $block $moved [expr {round($pin_pad * $dbu)}] \
+    [expr {round($wire_reach * $dbu)}] $crossing_level $touched]
+dict for {name net} $crossing {
+    dict set touched $name $net
+}
+note "fix: [dict size $crossing] kept signal nets over the changed cells' pins, to be routed again"
+
 dict for {name marks} $markers {
     dict set touched $name [$block findNet $name]
 }
@@ -474,8 +577,9 @@ note "fix: [dict size $touched] nets to route: $global_guides on the global rout
 # Route the nets in detail
 source [file join [file dirname [info script]] pre_detail_route.tcl]
 set drc_report $::env(REPORTS_DIR)/${eco_log}_drc.rpt
+set route_end [expr {min($route_end, $::env(DETAILED_ROUTE_END_ITERATION))}]
 log_cmd detailed_route -output_drc $drc_report \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    -droute_end_iter $route_end -verbose 1
 if {![file exists $drc_report]} {
     error "fix: the detailed route wrote no report $drc_report"
 }
