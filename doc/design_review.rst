@@ -566,11 +566,19 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        repairs in its guides, run ``flow-11``'s route (memory taken in)
        and trial ``fix-b`` (no memory) both stalled on one worker in their
        third iteration and were stopped, at 47 and 50 violations.
+       Closed on run ``flow-12``: the fix stage routes the changed nets on
+       the incremental global router's guides and keeps the drawn guide
+       over the memory for the named nets only (finding 49); its second
+       pass ends clean and sign-off counts 0 routing violations, 0 drc
+       markers, and lvs passes.
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
        ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup
        at SS -56.2 and -49.7 ps after the route); trial ``cl-8`` (97 to 7
        violations in 8 iterations, stopped); all in ``runs/flow-9.rst``.
        Trial ``cl-10`` and run ``flow-11`` (``runs/flow-11.rst``).
+       Trial ``fix-w`` (the 5 named nets alone, memory-wide guides: 160,
+       13, 4, 0 violations) and run ``flow-12``'s recorded sign-off
+       (``runs/flow-12.rst``).
    * - 47
      - The ECO's setup repair stops at the output ``in_ready`` (RSZ-0062,
        +0.7 ps on a path from the input ``core_rst_n`` that it does not
@@ -602,4 +610,31 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
      - OpenSTA on ``flow-10``'s second-round database and extraction
        (``runs/flow-11.rst``). Open: run ``flow-11``'s fix stage repaired
        the 35 to 14 on those 4 nets, and its route of them did not end in
-       four attempts, so no sign-off has read the result.
+       four attempts, so no sign-off has read the result. Run
+       ``flow-12`` (``runs/flow-12.rst``): sign-off reads 17 pins over at
+       SS, none at TT or FF. Two nets of 16 and 17 um span, from the
+       OA211x2 ``u_combine/_17469_`` (91.9 ps) and the XNOR2x2
+       ``u_combine/_20672_`` (85.4 ps), stay over through both fix passes,
+       since their estimate passes and the repair leaves them; the rest
+       are nets that the second pass buffered 10% under the limit on its
+       estimate and that read 70 to 73 ps once routed. Still open, in
+       ``signoff/pending``.
+   * - 49
+     - The fix stage's detailed route on guides that it draws itself (one
+       rectangle a layer over each changed net's pins' span) stalls in its
+       first guides tiles iteration on one worker (run ``flow-11``, trials
+       ``fix-b`` and ``fix-c``). On the global router's guides (trial
+       ``fix-g``) the route runs through, but ends at 10 shorts, each
+       between a changed net and a kept net whose wire passes over a pin
+       of a new or resized cell, which the router does not move.
+     - high
+     - 482862c routes the changed nets on the incremental global router's
+       guides and the named nets on the drawn guides over their memory;
+       60c1011 routes again every kept signal net with an M1 or M2 wire or
+       a V1 or V2 via within 0.05 um of a changed cell's pin, within its
+       old guides, ends each pass's route by iteration 12, and leaves what
+       remains to a second pass.
+     - Trials ``fix-g`` (1,186 to 10 violations in 15 iterations) and
+       ``fix-g2`` (a second pass on it, 569 to 1); run ``flow-12``
+       (pass 1 2,248 to 2 in 12 iterations, pass 2 496 to 0 in 6), all in
+       ``runs/flow-12.rst``.

@@ -296,10 +296,14 @@ Instances after the tree step   106,040         102,008         98,428
 Cell area after the tree step   not read        13,576 um2      13,342 um2
 ==============================  ==============  ==============  ==============
 
-Before routing the port skew leaves 30 ps to the limit. The routed figure
-of this tree has not been read yet. The tree of ``flow-3``, built like that
-of ``cts-25``, reached 71.8 ps at sign-off after routing, so you should not
-take the limit as met until a routed run of this tree has been judged.
+Before routing the port skew leaves 30 ps to the limit. Routed, the tree
+of run ``flow-12`` (the tree step of ``flow-8``, with trunk clones kept
+off the macros) reads at sign-off 27.7 ps of port skew for ``core_clk``
+at SS, 24.7 ps at TT and 22.7 ps at FF, and 38.3 ps of clock-pin slew at
+TT. ``make check-clock-slew`` reads 49.9 ps at SS on 9 tree pins over the
+45 ps limit, at the inputs of trunk clones on two M6 and M7 trunk nets of
+78 and 79 um and at one register clock pin; that miss stands open in
+``signoff/pending``.
 
 Timing budgets
 --------------
@@ -458,6 +462,23 @@ balanced, ``flow/scan_order.tcl`` orders each chain again within its runs
 their places): the flip-flops of one leaf net stay together, and the leaf
 groups go in falling windows of 30 ps of clock arrival at SS, so that few
 shift paths see a later capture clock. It writes ``scan_chains.json`` again.
+
+Repairs on the routed wires
+---------------------------
+
+The ECO stage (``flow/eco.tcl``) repairs slew, capacitance, setup and hold
+at aged SS and fresh FF on the routed block's extraction, with the trunk
+nets' wires and rule left as routed, in two rounds: the first routes the
+block again in full, the second repairs setup to 25 ps and routes the
+changed nets globally and the block in detail from the kept guides. The
+fix stage (``flow/eco_fix.tcl``) then repairs the misses that remain on
+the ECO's extraction, with every routed cell locked, and routes in detail
+only the nets that it changes, the nets still over the slew limit, the
+nets that the last route's violations name and the kept nets whose wires
+pass over a changed cell's pins, every other wire kept; it runs two
+passes, each on the extraction of the one before. On run ``flow-12`` the
+second pass ends with no violation, setup is +0.7 ps at SS and hold
++10.8 ps at FF at sign-off, and 17 pins stay over the slew limit at SS.
 
 Sizing
 ------

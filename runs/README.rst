@@ -78,6 +78,13 @@ cl-10         named nets, new guides    --          --          --         --   
 flow-11 fix   fix stage, stopped        +0.7        0           +10.0      --           47      --
 fix-b         fix stage, no widening    +0.7        0           +10.0      --           50      --
 fix-c         fix-b, M1 at pins only    +0.7        0           +10.0      --           59      --
+fix-g         fix stage, GRT guides     +0.7        0           +10.0      --           10      --
+fix-w         named nets, no repair     -0.9        -1.0        --         --           0       --
+flow-12 fix1  fix pass 1                +0.7        0           +10.0      --           2       --
+flow-12 fix2  fix pass 2                +0.7        0           +10.0      --           0       --
+flow-12 so    sign-off                  +0.7        0           +10.8      --           0       14,079
+fix-g2        fix pass 2 on fix-g       +0.7        0           +10.0      --           1       --
+fix-g3        fix pass 3, stopped       --          --          --         --           1,561   --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -87,17 +94,17 @@ scan swap keeps the flip-flops' names, so its 919 um2 lies in the
 synthesized row. The tree-step database of ``flow-3`` was overwritten by a
 later tree step, so only its totals and hold buffers are given:
 
-==================  ========================  ========================  ========================  ========================  ========================
-Class               flow-3                    flow-5                    flow-6                    flow-8                    flow-10
-==================  ========================  ========================  ========================  ========================  ========================
-Synthesized         --                        65,440, 10,329.3 um2      65,440, 10,336.3 um2      65,440, 10,339.6 um2      65,440, 10,339.6 um2
-Scan                --                        46, 4.1 um2               46, 4.5 um2               46, 4.8 um2               46, 4.8 um2
-Placement repair    --                        19,687, 1,789.2 um2       19,677, 1,795.4 um2       19,678, 1,797.8 um2       19,678, 1,798.2 um2
-Tree                --                        2,722, 605.5 um2          7,755, 1,095.2 um2        7,684, 1,083.4 um2        7,684, 1,083.4 um2
-Hold                6,833                     6,549, 481.2 um2          6,367, 469.1 um2          6,563, 483.4 um2          6,563, 483.4 um2
-ECO                 0                         0                         910, 80.2 um2             4,083, 359.6 um2          4,089, 360.5 um2
-Total               102,082, 13,750.7 um2     94,444, 13,209.2 um2      100,195, 13,780.7 um2     103,494, 14,068.6 um2     103,500, 14,070.0 um2
-==================  ========================  ========================  ========================  ========================  ========================
+==================  ========================  ========================  ========================  ========================  ========================  ========================
+Class               flow-3                    flow-5                    flow-6                    flow-8                    flow-10                   flow-12
+==================  ========================  ========================  ========================  ========================  ========================  ========================
+Synthesized         --                        65,440, 10,329.3 um2      65,440, 10,336.3 um2      65,440, 10,339.6 um2      65,440, 10,339.6 um2      65,440, 10,339.6 um2
+Scan                --                        46, 4.1 um2               46, 4.5 um2               46, 4.8 um2               46, 4.8 um2               46, 4.8 um2
+Placement repair    --                        19,687, 1,789.2 um2       19,677, 1,795.4 um2       19,678, 1,797.8 um2       19,678, 1,798.2 um2       19,678, 1,798.2 um2
+Tree                --                        2,722, 605.5 um2          7,755, 1,095.2 um2        7,684, 1,083.4 um2        7,684, 1,083.4 um2        7,684, 1,083.4 um2
+Hold                6,833                     6,549, 481.2 um2          6,367, 469.1 um2          6,563, 483.4 um2          6,563, 483.4 um2          6,563, 483.4 um2
+ECO                 0                         0                         910, 80.2 um2             4,083, 359.6 um2          4,089, 360.5 um2          4,195, 369.5 um2
+Total               102,082, 13,750.7 um2     94,444, 13,209.2 um2      100,195, 13,780.7 um2     103,494, 14,068.6 um2     103,500, 14,070.0 um2     103,606, 14,079.1 um2
+==================  ========================  ========================  ========================  ========================  ========================  ========================
 
 The tree class of ``flow-6`` includes the 5,211 buffers that the tree
 step's design repair puts on the clock-gate copies' enable nets and
@@ -234,3 +241,18 @@ Records:
   47 violations, so ``flow-11`` has no sign-off; its ``fix`` row is the stage's func
   reading after its repairs and before its route (hold at FF) and the
   route's count when it was stopped.
+- ``flow-12.rst``: the fix stage on the incremental global router's
+  guides, with the kept nets over the changed cells' pins routed again and
+  two passes, one ``make signoff RECORD=1`` that resumed ``flow-10``'s
+  folder after its ECO stage at commit 60c1011, signed off again at
+  a94b863 once the stale slack row was removed. Pass 1's route ends at 2
+  shorts, pass 2's clean. Its ``fix`` rows are the stage's func readings
+  after each route (setup at SS, hold at FF, which reads about 12 ps below
+  sign-off's there); its ``so`` row is the recorded sign-off, SIGNOFF OPEN
+  with only electrical open (17 slew misses at SS), output setup at SS
+  +0.7 ps (register setup +4.3 ps) and hold at FF. ``fix-g`` is the stage
+  on the global router's guides on ``flow-10``'s second-round database,
+  15 iterations; ``fix-w`` the named nets alone with guides over their
+  memory, no repair (its slack is ``flow-10``'s); ``fix-g2`` a second pass
+  on ``fix-g``; ``fix-g3`` a third pass with the nets near each marker,
+  stopped in its first iteration.

@@ -10,17 +10,17 @@ two register stages. The block is hardened flat on ASAP7 at 1.06 GHz (943 ps)
 under a 10-year aging grade, with two fakeram_256x64 and five
 fakeregfile_64x64 macros and four MAC engines.
 
-<img src="runs/final.png" width="480" alt="Final layout of norma_wcb by unit">
+<img src="runs/flow-12.png" width="480" alt="Final layout of norma_wcb by unit, run flow-12">
 
-The picture is the final layout of run `flow-6` (`runs/flow-6.rst`), drawn
-by `scripts/layout_picture.py`: the table ways and the five line memories
-(dark blue) in the west, the owner (purple), combine (green), the four MAC
-engines (blue), egress (orange) and the pass-through rows along the north
-and south edges, with the clock trunks on M6 and M7 in red and trunk wire
-below M6 in orange.
+The picture is the final layout of run `flow-12` (`runs/flow-12.rst`),
+drawn by `scripts/layout_picture.py`: the two table ways and the five line
+memories (dark blue) in the west, the owner (purple), combine (green), the
+four MAC engines (blue), egress (orange) and the pass-through rows along
+the north and south edges, with the clock trunks on M6 and M7 in red and
+trunk wire below M6 in orange.
 
 The design is **not signed off**. The RTL is frozen at commit a6be5f9
-(`doc/plan.rst`, RTL freeze). Run `flow-6` is the run of record: one
+(`doc/plan.rst`, RTL freeze). Release 1.0 comes from run `flow-6`, one
 `make signoff RECORD=1` on a clean checkout, from synthesis through the
 tree step, a detailed route with no violation and an ECO stage that
 repairs the routed wires and routes the block again, to the GDS, the
@@ -40,8 +40,7 @@ Since release 1.0 the ECO stage runs in two rounds, and the tree step
 places trunk clones apart from their drivers and off the macros. Run
 `flow-8` (`runs/flow-8.rst`), one `make signoff RECORD=1` at commit
 d6ad4c6 that resumed at the tree step, was recorded with these results;
-release 1.0 stays on `flow-6`, because neither `flow-8`'s route nor
-`flow-10`'s (below) is clean:
+release 1.0 stays on `flow-6`, and no release has been made since:
 
 - `signoff` gives SIGNOFF FAIL: routing fails on 8 M6 spacing violations
   over the table memory `u_owner/u_table_way1`, with which the ECO's
@@ -62,59 +61,73 @@ release 1.0 stays on `flow-6`, because neither `flow-8`'s route nor
 
 Run `flow-9` (`runs/flow-9.rst`) resumed `flow-8`'s folder at the ECO
 stage with the second round's changed nets routed globally within the
-capacity that the kept nets leave. Both of its routes end clean, and the
-sign-off of a copy of its folder (not recorded) passes routing, drc and
-lvs with slack and electrical open. But setup falls to -49.7 ps at SS on
-38 endpoints, with 126 slew misses, because the new nets' wires are
-longer than the repair estimated. So commit cce6603 routes that round
-without the limit again and repairs setup to 25 ps before it (finding
-47); the violations over the table memory that this leaves are open
-(finding 46). Run `flow-10` (`runs/flow-10.rst`), that commit's ECO
-stage with its final stage and sign-off resumed at ae6bffe, is now the
-latest recorded run. `signoff` gives SIGNOFF FAIL: routing fails on 5 M6
-spacing violations over the table memory; slack is open at -0.9 ps at SS
-on 2 endpoints (TNS -1.0 ps; hold +8.2 ps at FF) and electrical on 35
-slew misses at SS (worst 86.5 ps). The project's clock slew (49.9 ps) and
-clock wire layers (1,096.1 um) checks fail; the others pass.
-
-The fix stage (`flow/eco_fix.tcl`, run `flow-11`, `runs/flow-11.rst`)
+capacity that the kept nets leave; its routes end clean but setup falls
+to -49.7 ps at SS, so commit cce6603 routes that round without the limit
+again (finding 47). Run `flow-10` (`runs/flow-10.rst`) ended SIGNOFF
+FAIL on 5 M6 spacing violations over the table memory, with slack open
+at -0.9 ps and 35 slew misses. The fix stage (`flow/eco_fix.tcl`) then
 repairs those misses on the ECO's extraction and routes only the nets
-that it changes, the nets still over the slew limit and the nets that the
-violations name. Its repairs reach +0.7 ps of func setup at SS and leave
-14 slew misses on 4 detoured nets, which it routes again (finding 48), but
-its detailed route did not end in four attempts (three stopped, one ended
-by a router error): with the 212 nets in
-its guides, the router's first guides tiles iteration stalls on one
-worker, with or without the table memory in the named nets' guides. So
-`flow-11` has no sign-off.
+that it changes; on run `flow-11` (`runs/flow-11.rst`) its detailed route
+on guides that it drew itself did not end in four attempts.
+
+Run `flow-12` (`runs/flow-12.rst`) is the latest recorded run: one
+`make signoff RECORD=1` that resumed `flow-10`'s folder after its ECO
+stage at commit 60c1011, with the fix stage routing the changed nets on
+the incremental global router's guides, routing again the kept nets that
+pass over a changed cell's pins, and running two passes (finding 49),
+signed off again at a94b863 once the pending slack row, under which
+nothing failed, was removed:
+
+- `signoff` gives SIGNOFF OPEN: 27 checks pass, and only electrical is
+  open, in `signoff/pending`. Routing has 0 violations and 0 shorts, drc
+  has no marker and lvs passes (finding 46 closed); slack passes at every
+  corner in both modes.
+- Setup at SS is +0.7 ps on the output `in_ready` and +4.3 ps on the
+  worst register path; hold is +26.1 ps at SS, +18.3 ps at TT and
+  +10.8 ps at FF. Every TNS is 0.
+- Electrical: 17 slew misses at SS in each mode, none at TT or FF; the
+  worst are 91.9 ps and 85.4 ps on two 16 and 17 um nets in `u_combine`
+  driven by an OA211x2 and an XNOR2x2, which both fix passes leave over
+  the limit, and the rest 70 to 73 ps on nets that the second pass
+  buffered 10% under the limit on its wire estimate (finding 48). Three
+  repairs on routed wires have missed the item.
+- Port-register skew 27.7 ps at SS; clock-pin slew 38.3 ps at TT; IR drop
+  1.40% on VSS; utilization 70.82% as sign-off reads it.
+- Of the project's own checks, Vt mix (SLVT 16.65%), outline (70.33%),
+  aging derate and four-state pass; clock slew (49.9 ps at SS, 9 pins
+  over 45 ps) and clock wire layers (1,096.1 um of trunk wire off M6 and
+  M7 on 388 of 1,027 trunk nets) fail and stand in `signoff/pending`
+  with three attempts each. The scan-shift check's result on this run was
+  not read before its build folder was lost.
 
 ## Targets and results
 
-Figures are from the whole `signoff` run of `flow-6` and the project's
-checks on its final layout. Every slack rests on the typical-only memory
-views, so slacks through the memories are estimates.
+Figures are from the whole `signoff` run of `flow-12` and the project's
+checks on its final layout, except where another run is named. Every
+slack rests on the typical-only memory views, so slacks through the
+memories are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 5% OCV and 5% aging | func setup WNS -20.6 ps, TNS -0.20 ns at SS (15 endpoints, clock-gate enables); +20.8 ps at TT, +29.8 ps at FF; shift +4,742.3 ps at SS | `flow-6` |
-| Hold | 8 ps uncertainty, FF and SS | +13.3 ps at SS, +13.2 ps at TT, -0.6 ps at FF (1 endpoint, a memory address pin) in func and shift | `flow-6` |
-| Detailed route | no violation | 0 violations after 10 iterations, and after 9 in the ECO's route; routing, drc (no marker) and lvs pass | `flow-6` |
-| Port-register skew | 5% of the period (47.15 ps) | 43.6 ps at SS, 40.1 at TT, 37.3 at FF | `flow-6` |
-| Clock-pin slew | sign-off's figure at TT | 44.7 ps at TT (limit 45) | `flow-6` |
+| Clock | 943 ps at SS, 5% OCV and 5% aging | func setup +0.7 ps at SS on the output `in_ready`, +4.3 ps on the worst register path, TNS 0; +20.5 ps (output) and +135.7 ps (register) at TT, +29.6 and +185.8 ps at FF; shift +4,690.4 ps at SS | `flow-12` |
+| Hold | 8 ps uncertainty, FF and SS | +26.1 ps at SS, +18.3 ps at TT, +10.8 ps at FF in func and shift | `flow-12` |
+| Detailed route | no violation | 0 violations at the end of the fix stage's second pass; routing (0 violations, 0 shorts), drc (no marker) and lvs pass | `flow-12` |
+| Port-register skew | 5% of the period (47.15 ps) | 27.7 ps at SS, 24.7 at TT, 22.7 at FF | `flow-12` |
+| Clock-pin slew | sign-off's figure at TT | 38.3 ps at TT (limit 45) | `flow-12` |
 | Throughput | 3.2 B/cycle per engine | 12.8 B/cycle with 4 engines, 3.2 per engine | bench `test=workload` |
 | Engines | 4 to 6, placed count nearest 50,000 | 4 (86,558 placed instances before scan; 5 engines synthesize to 78,254 cells) | `place-5`, `synth-5` |
-| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,806 | `flow-6` |
-| Starting utilization | 52% | 51.62% at floorplan; 69.56% on the final layout | `flow-1`, `flow-6` |
+| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,806 | `flow-12` |
+| Starting utilization | 52% | 51.62% at floorplan; 70.82% on the final layout as sign-off reads it (70.33% by `make check-outline`) | `flow-1`, `flow-12` |
 | Outline | 1.6:1, north and south long, at most 24,370 um2 | 197.478 x 123.390 um (1.6004:1, 24,366.8 um2), fixed at RTL freeze | `flow-1` |
-| SLVT share | at most 28% of instances | 16.75% of 100,195 | `flow-6` |
-| Max transition | 70 ps data, 45 ps clock | 468 pins over at SS, 76 at TT, 62 at FF (7,424 at SS on `flow-5`); clock tree: 228.1 ps worst at SS on the `core_clk` port net, 20 of 18,087 tree pins over | `flow-6` |
-| Static IR drop | 2% per rail | 1.46% (10.2 mV) on VSS, 1.15% (8.07 mV) on VDD | `flow-6` |
-| Clock wires | trunks on M6 and M7 only | 1,025.1 um of trunk wire off M6 and M7 on 404 of 1,125 trunk nets | `flow-6` |
+| SLVT share | at most 28% of instances | 16.65% of 103,606 | `flow-12` |
+| Max transition | 70 ps data, 45 ps clock | 17 pins over at SS (worst 91.9 ps), none at TT or FF; clock tree: 49.9 ps worst at SS, 9 tree pins over (`make check-clock-slew`) | `flow-12` |
+| Static IR drop | 2% per rail | 1.40% (9.77 mV) on VSS, 1.35% on VDD | `flow-12` |
+| Clock wires | trunks on M6 and M7 only | 1,096.1 um of trunk wire off M6 and M7 on 388 of 1,027 trunk nets; best 996.5 um on `flow-5` | `flow-12` |
 | Scan | 16 balanced chains | 16 chains of 787 or 788 flip-flops, one lockup latch, 1,472 key-derived flip-flops in gated segments, each ending in an AND gate on scan_enable and a buffer; the shift simulation passes on the final netlist | `flow-6` |
-| Coverage | 90% of lines and branches | 99.75% lines, 99.74% branches | `flow-6` sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 on the frozen RTL; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) change no behaviour that `doc/interface.rst` fixes | `flow-6` sign-off |
-| Bench | every run passes | 16 of 16 items pass | `flow-6` sign-off |
-| Power | reported | 96.3 mW on the workload (macros 51.3 mW) | `flow-6` sign-off |
+| Coverage | 90% of lines and branches | 99.75% lines, 99.74% branches | `flow-12` sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 on the frozen RTL; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) change no behaviour that `doc/interface.rst` fixes | `flow-12` sign-off |
+| Bench | every run passes | every bench item passes | `flow-12` sign-off |
+| Power | reported | 96.55 mW on the workload | `flow-12` sign-off |
 
 The runs are listed in `runs/README.rst`.
 
@@ -181,11 +194,11 @@ stage's stamp, since runs repeat exactly only at a fixed count.
 The fix stage (`flow/eco_fix.tcl`) repairs the last slew and setup misses
 on the ECO's extraction and routes again, in detail only and with every
 other wire kept, the nets that its repairs change, the nets still over the
-slew limit and the nets that the last route's violations name; `FIX_PASSES`
-bounds its passes, and a pass with nothing to fix keeps its database. Its
-detailed route does not yet end (`runs/flow-11.rst`), so the default is
-0, which passes the last ECO round's database to the final stage as on
-run `flow-10`.
+slew limit, the nets that the last route's violations name and the kept
+nets whose wires pass over a changed cell's pins; `FIX_PASSES` (default 2)
+sets its passes, each on the extraction of the one before, and a pass with
+nothing to fix keeps its database. On run `flow-12` pass 1 took about
+1 h and pass 2 about 35 min with its extraction.
 
 | Target | Check |
 |---|---|
