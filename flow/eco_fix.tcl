@@ -64,8 +64,15 @@ set eco_log [fix_env ECO_LOG 5_5_fix]
 # routed again. The slew target is 10% under the limit and the setup
 # target 10 ps over zero, for the routed wires of those nets against the
 # repairs' estimate.
-set slew_margin 10
+# FIX_SLEW_MARGIN gives another slew target, in percent under the limit.
+set slew_margin [fix_env FIX_SLEW_MARGIN 10]
 set setup_margin 10
+# With FIX_DRIVER_BUFFERS at 1, each signal net still over the slew limit
+# after the repairs gets a buffer of this cell beside its driver (see
+# below), where its driver's path has at least this setup slack in ps.
+set driver_buffers [fix_env FIX_DRIVER_BUFFERS 0]
+set driver_buffer_cell BUFx4f_ASAP7_75t_L
+set driver_buffer_slack 10
 # Guides: margin around a net's pins, and the keep-out around a marker on
 # its layer, in microns. The keep-out clears the 0.51 um stack landings of
 # the memory grid and the wide-metal spacing beside them.
@@ -271,6 +278,68 @@ foreach corner {slow fast} {
     }
 }
 note "fix: [dict size $detoured] signal nets still over the slew limit after the repairs, to be routed again"
+
+# Buffers at the drivers of those nets
+# On run flow-12, two nets of u_combine of 16 and 17 um span, driven by an
+# OA211x2 (_17469_) and an XNOR2x2 (_20672_), stayed over the limit
+# (91.9 and 85.4 ps at SS at sign-off) through both passes: repair_design
+# judges a net by its own estimate of the wire along its pins' tree, on
+# which these nets pass, so it neither sizes nor buffers them, whatever
+# their routed wire reads. A buffer beside the driver takes the routed
+# wire off the weak gate. A driver whose path has less setup slack than
+# driver_buffer_slack keeps its net as it is, since the buffer adds its
+# delay there.
+if {$driver_buffers} {
+    set buffer_master [[ord::get_db] findMaster $driver_buffer_cell]
+    if {$buffer_master eq "NULL"} {
+        error "fix: no master $driver_buffer_cell for the driver buffers"
+    }
+    set_case_analysis 0 [get_ports {test_mode scan_enable}]
+    set inserted 0
+    dict for {name net} $detoured {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            note "fix: $name has no driving cell pin, left without a driver buffer"
+            continue
+        }
+        set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set paths [find_timing_paths -through $pin -path_delay max]
+        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+        if {$slack < $driver_buffer_slack} {
+            note [format "fix: %s left without a driver buffer, setup slack %.1f ps at its driver" $name $slack]
+            continue
+        }
+        # insert_buffer stopped with a segmentation fault on this
+        # hierarchical database (with -net and with -load_pins), so the
+        # buffer is put in by odb: the driver drives a new net to the
+        # buffer's input, and the buffer drives the old net.
+        if {[$driver getModNet] ne "NULL"} {
+            note "fix: $name leaves its module at the driver, left without a driver buffer"
+            continue
+        }
+        set buffer [odb::dbInst_create $block $buffer_master "fixdrv_${eco_out}_$inserted"]
+        set driver_net [odb::dbNet_create $block "fixdrv_${eco_out}_${inserted}_in"]
+        $driver_net setSigType SIGNAL
+        $driver disconnect
+        $driver connect $driver_net
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm Y] connect $net
+        lassign [[$driver getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr inserted
+        note [format "fix: %s gets a %s beside its driver %s (setup slack %.1f ps)" \
+            $name $driver_buffer_cell [[$driver getInst] getName] $slack]
+    }
+    unset_case_analysis [get_ports {test_mode scan_enable}]
+    note "fix: $inserted driver buffers inserted"
+    report_slack "after driver buffers"
+}
 
 foreach net $clock_nets {
     $net setDoNotTouch 0

@@ -75,6 +75,11 @@ ECO_ROUNDS ?= full guides
 # with violations, and repairs what its extraction still shows. With 0 the
 # last ECO round's database goes to the final stage, as on run flow-10.
 FIX_PASSES ?= 2
+# Slew target of the fix stage's repairs, in percent under the limit, and
+# buffers beside the drivers of the nets that the repairs leave over it
+# (1 on, 0 off; flow/eco_fix.tcl)
+export FIX_SLEW_MARGIN ?= 10
+export FIX_DRIVER_BUFFERS ?= 0
 
 # Settings given on the command line
 # These reach the stages without passing through a committed file, so each
@@ -115,7 +120,7 @@ $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/fix.in: $(FLOW_STAMPS)/eco.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) $(FLOW_KNOBS)
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) fix_slew_margin=$(FIX_SLEW_MARGIN) fix_driver_buffers=$(FIX_DRIVER_BUFFERS) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/fix.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/fix.in flow/final_rc.tcl -- $(FLOW_KNOBS)
