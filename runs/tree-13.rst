@@ -1,0 +1,57 @@
+Trial tree-13: clock-tree slew targets from the routed-to-estimate ratios
+=========================================================================
+
+The project's clock slew check (``make check-clock-slew``) reads 49.9 ps at
+SS on runs ``flow-10`` and ``flow-12``, 9 tree pins over the 45 ps limit,
+most of them at the inputs of trunk clones on two M6/M7 trunk nets of 78
+and 79 um. The tree step (``flow/post_cts.tcl``, proc ``slew_target``)
+sizes each tree cell against a target by the span of its net's pins: 37 ps
+under 25 um, 33 ps under 75 um and 26 ps beyond. The ratios of routed to
+estimated slew that the step's comment gives from run ``flow-5`` (1.19 under
+25 um of wire, 1.44 from 25 to 50 um, 1.77 from 50 to 75 um, 2.37 at
+175 um) put 45 ps at 37.8, 31.2, 25.4 and 19.0 ps of estimate, so a net of
+50 to 75 um sized to 33 ps is expected to read up to about 58 ps once
+routed.
+
+Trial ``tree-13`` ran the tree step (``do-cts``) on the placed database of
+run ``flow-13`` with a copy of ``flow/post_cts.tcl`` whose targets are
+37 ps under 25 um, 31 ps under 50 um, 25 ps under 75 um and 19 ps beyond,
+on four threads, and then the global route (``do-5_1_grt``). A probe read
+the slew at every input pin of a clock net at SS on the global router's
+estimate (``estimate_parasitics -global_routing`` on ``5_1_grt.odb`` with
+``4_cts.sdc``), on this database and on ``flow-13``'s own global route.
+The copy and the probe ran from the uncommitted ``build/`` folder; they
+are not part of the flow.
+
+====================================  ===================  ===================
+Figure                                ``flow-13``          ``tree-13``
+====================================  ===================  ===================
+Slew rounds, tree cells changed       282 81 10 5 9 13     292 93 19 16 25 6
+                                      2 15                 5 6
+``core_clk`` sinks behind a buffer    259.1 to 297.3 ps    265.9 to 293.9 ps
+``core_clk`` sinks behind a gate      266.2 to 308.3 ps    266.6 to 310.5 ps
+Design-repair buffers                 5,238                5,425
+Hold buffers                          6,563                6,580
+Global-route wire                     924,428 um           929,878 um
+Clock pins over 45 ps at SS (GRT)     14                   7
+Worst clock-pin slew at SS (GRT)      50.9 ps              45.8 ps
+====================================  ===================  ===================
+
+The worst pin is ``clkbuf_clone_97/A`` on ``flow-13`` and
+``u_owner/_7771__copy_17/CLK`` on ``tree-13``. The global-route estimate reads close to the routed check on ``flow-10``, whose tree is the same:
+50.9 ps at ``clkbuf_clone_97/A`` against 49.1 ps routed, and 47.1 ps at
+``u_combine/gen_group[1].gen_entry[7].open_bit_q/CLK`` against 49.9 ps. With
+the lower targets the trunk-clone inputs leave the list; what stays over
+45 ps lies at leaf pins (a clock-gate copy of ``u_owner``, a leaf buffer,
+two ``u_combine`` registers, two engine gate copies) between 45.0 and
+45.8 ps. The slew rounds still changed 6 cells in their last round (8
+rounds), and the trunk repeater ``clkbuf_trunk_core_clk_1`` stays over its
+new 19 ps target at 37.6 ps (the step leaves trunk repeaters as sized).
+
+So the targets by ratio take the trunk nets under the limit on the
+estimate, but do not by themselves clear the leaf pins, whose nets are
+under 25 um and keep the 37 ps target. Not run: a detailed route, the ECO
+and fix stages, and sign-off on this tree, so the routed figure is not
+known; the next tree change would take these targets together with a
+lower leaf target, and is judged at global route in the same way before
+a full run.
