@@ -20,7 +20,10 @@ on four threads, and then the global route (``do-5_1_grt``). A probe read
 the slew at every input pin of a clock net at SS on the global router's
 estimate (``estimate_parasitics -global_routing`` on ``5_1_grt.odb`` with
 ``4_cts.sdc``), on this database and on ``flow-13``'s own global route.
-The copy and the probe ran from the uncommitted ``build/`` folder; they
+The trial's folder took the chain order (``scan_chains.json``) as
+``flow-13``'s tree step had rewritten it, so its shift paths, and with them
+some hold buffers, may differ from a tree step on the stitched order. The
+copy and the probe ran from the uncommitted ``build/`` folder; they
 are not part of the flow.
 
 ====================================  ===================  ===================
