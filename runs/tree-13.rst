@@ -1,5 +1,5 @@
-Trial tree-13: clock-tree slew targets from the routed-to-estimate ratios
-=========================================================================
+Trials tree-13 and tree-13b: tree slew targets from the routed-to-estimate ratios
+==================================================================================
 
 The project's clock slew check (``make check-clock-slew``) reads 49.9 ps at
 SS on runs ``flow-10`` and ``flow-12``, 9 tree pins over the 45 ps limit,
@@ -51,10 +51,21 @@ two ``u_combine`` registers, two engine gate copies) between 45.0 and
 rounds), and the trunk repeater ``clkbuf_trunk_core_clk_1`` stays over its
 new 19 ps target at 37.6 ps (the step leaves trunk repeaters as sized).
 
-So the targets by ratio take the trunk nets under the limit on the
-estimate, but do not by themselves clear the leaf pins, whose nets are
-under 25 um and keep the 37 ps target. Not run: a detailed route, the ECO
-and fix stages, and sign-off on this tree, so the routed figure is not
-known; the next tree change would take these targets together with a
-lower leaf target, and is judged at global route in the same way before
-a full run.
+Trial ``tree-13b`` repeated ``tree-13`` with the leaf target at 36 ps
+(45.8 over 37 ps is a ratio of 1.24, which puts 45 ps at 36.3 ps of
+estimate), the other targets as in ``tree-13``. Its slew rounds changed
+326, 97, 23, 25, 18, 5, 4 and 3 cells; the design repair added 5,190
+buffers and hold repair 6,580; the global route had 929,862 um of wire.
+The probe read 18 clock pins over 45 ps at SS, worst 53.1 ps at
+``u_combine/gen_group[1].gen_entry[7].open_bit_q/CLK``, then 48.5 ps at
+the engine gate copy ``gen_engine[2].u_engine/u_clock_gate/u_icg_copy_12``
+and at ``clkbuf_clone_73/A``: worse than both ``tree-13`` and ``flow-13``.
+
+So a 1 ps change of one target moves the worst estimated pin by 7 ps and
+the count over the limit from 7 to 18: the tree step's slew rounds, its
+balance pads and the global route that follows change together, and
+neither trial is a fix. These targets are not taken into the flow. The
+figures rest on the global router's estimate, which on ``flow-13``'s
+tree reads within about 3 ps of the routed check at the pins compared
+above. Not run: a detailed route, the ECO and fix stages, and sign-off on
+either tree, so their routed figures are not known.
