@@ -618,7 +618,14 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        since their estimate passes and the repair leaves them; the rest
        are nets that the second pass buffered 10% under the limit on its
        estimate and that read 70 to 73 ps once routed. Still open, in
-       ``signoff/pending``.
+       ``signoff/pending``. Commit 4f1440b adds two settings of the fix
+       stage for these causes, off by default: ``FIX_SLEW_MARGIN`` (a
+       slew target further under the limit, to cover the measured 10 to
+       16% gap) and ``FIX_DRIVER_BUFFERS=1`` (a buffer beside the driver
+       of each net that the repairs leave over the limit, put in by odb,
+       since ``insert_buffer`` stopped with a segmentation fault on this
+       database). The odb insertion was tried on ``flow-13``'s placed
+       database only; no fix pass has run with either setting.
    * - 49
      - The fix stage's detailed route on guides that it draws itself (one
        rectangle a layer over each changed net's pins' span) stalls in its
@@ -638,3 +645,17 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        ``fix-g2`` (a second pass on it, 569 to 1); run ``flow-12``
        (pass 1 2,248 to 2 in 12 iterations, pass 2 496 to 0 in 6), all in
        ``runs/flow-12.rst``.
+   * - 50
+     - A rebuild from the committed files does not repeat the layout of
+       record: on run ``flow-13`` synthesis, placement, the tree step and
+       the global route repeat ``flow-8`` in every figure compared (the tree
+       step's lines, the global route's wire), but the detailed
+       route, with the same database, settings and eight threads, counts
+       28,275 violations in its first iteration against 27,512 and ends
+       clean after seven iterations against nine, so every later stage
+       differs from ``flow-12``'s.
+     - medium
+     - Open: the cause is not known. Until it is, each run of record is
+       judged by its own sign-off, and a figure of ``flow-12`` stands for
+       that run only.
+     - Run ``flow-13`` (``runs/flow-13.rst``).

@@ -85,6 +85,10 @@ flow-12 fix2  fix pass 2                +0.7        0           +10.0      --   
 flow-12 so    sign-off                  +0.7        0           +10.8      --           0       14,079
 fix-g2        fix pass 2 on fix-g       +0.7        0           +10.0      --           1       --
 fix-g3        fix pass 3, stopped       --          --          --         --           1,561   --
+flow-13 drt   detailed route, 7 iter.   --          --          --         --           0       --
+flow-13 eco1  ECO round 1, full         -44.3       -778        -24.5      0            0       --
+tree-13       clock tree, global route  --          --          --         --           --      --
+tree-13b      clock tree, global route  --          --          --         --           --      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -256,3 +260,15 @@ Records:
   memory, no repair (its slack is ``flow-10``'s); ``fix-g2`` a second pass
   on ``fix-g``; ``fix-g3`` a third pass with the nets near each marker,
   stopped in its first iteration.
+- ``flow-13.rst``: the whole flow again in an empty folder at commit
+  3054e4a (the fix stage at 4f1440b), which repeats ``flow-8`` through
+  the global route; its detailed route counts other violations from the
+  first iteration and ends clean after seven, so the ECO stage that
+  follows differs from ``flow-10``'s. Its ``eco1`` row is the ECO's func
+  reading after the first round's route (setup at SS, hold at FF); the
+  record says where the run stood when it was written.
+- ``tree-13.rst``: two tree steps with slew targets from the ratios of
+  routed to estimated slew, judged by the slew at every clock pin at SS on
+  the global router's estimate: ``tree-13`` 7 pins over 45 ps (worst
+  45.8 ps) against 14 (50.9 ps) on ``flow-13``'s tree, ``tree-13b`` (leaf
+  target 1 ps lower) 18 (53.1 ps); neither goes into the flow.

@@ -1,0 +1,94 @@
+Thirteenth pass: the whole flow again from a clean checkout
+===========================================================
+
+Run ``flow-13`` is ``make eco`` and then ``make signoff RECORD=1`` in an
+empty ``build/norma_wcb``, on eight threads, on a machine whose build
+folder held nothing from earlier runs. ``make eco`` started at commit
+3054e4a; commit 4f1440b, made while it ran, changed only the fix stage
+(``flow/eco_fix.tcl`` and the fix stamp's words in ``flow/flow.mk``), so
+every stage up to the ECO has the inputs of runs ``flow-8`` (synthesis to
+route) and ``flow-10`` and ``flow-12`` (ECO). Its purpose is to show that
+the committed files rebuild the layout of record, and to give the fix
+stage's variant (below) the same ECO database.
+
+Through the global route
+------------------------
+
+Synthesis, floorplan, placement, the tree step and the global route repeat
+``flow-8``: the tree step printed the same lines (slew rounds 282, 81, 10,
+5, 9, 13, 2 and 15 cells; ``core_clk`` sinks behind a buffer at 259.1 to
+297.3 ps, behind a gate at 266.2 to 308.3 ps; 5,238 design-repair buffers
+in 2,330 nets; 6,563 hold buffers), and the global route has 924,428 um
+of wire, where ``flow-8``'s record gives 924,429 um.
+
+The detailed route does not repeat
+----------------------------------
+
+With the same database, settings and thread count, the detailed route
+counted other violations from its first iteration on, and ended two
+iterations earlier:
+
+=========  ==========  ===========
+Iteration  ``flow-8``  ``flow-13``
+=========  ==========  ===========
+0          27,512      28,275
+1          4,469       4,498
+2          3,333       3,356
+3          75          93
+4          42          18
+5          34          18
+6          1           0
+7          1
+8          0
+=========  ==========  ===========
+
+It took 1 h 7 min 32 s for the stage (``detailed_route`` 4,004 s, peak
+15.4 GB). So ``flow-8``'s routed database, on which ``flow-10`` and
+``flow-12`` were built, is not reproduced bit for bit, and every figure
+after the route differs from theirs. The cause was not found; the
+machine is another one of the same kind, and the inputs and the thread
+count are the same.
+
+ECO stage
+---------
+
+Round 1 (full route), on the route stage's extraction:
+
+.. code-block:: text
+
+   eco: before repair          slow setup WNS   -48.5 ps TNS    -523.2 ps, hold WNS    17.1 ps TNS       0.0 ps,  1149 slew and   0 capacitance misses
+   eco: before repair          fast setup WNS    28.5 ps TNS       0.0 ps, hold WNS    -8.9 ps TNS    -564.8 ps,   137 slew and   0 capacitance misses
+   eco: after setup repair, func slow setup WNS     1.1 ps TNS       0.0 ps, hold WNS    17.1 ps TNS       0.0 ps,     3 slew and   0 capacitance misses
+   eco: after hold repair      fast setup WNS    28.4 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     0 slew and   0 capacitance misses
+   eco: 3029 instances new (0 delay cells), 350 resized, 0 moved, 6313 nets to route again, 0 of them clock nets
+   eco: 0 violations left by the detailed route (iteration 30)
+   eco: after repair, func     slow setup WNS   -44.3 ps TNS    -777.9 ps, hold WNS     2.7 ps TNS       0.0 ps,   226 slew and   0 capacitance misses
+   eco: after repair, func     fast setup WNS    28.2 ps TNS       0.0 ps, hold WNS   -24.5 ps TNS   -4265.9 ps,    37 slew and   0 capacitance misses
+
+Against ``flow-8``'s first round (1,040 new cells and 93 resized; -40.1 ps
+and 158 slew misses at SS after its route, hold -1.0 ps at FF) the round
+starts from a route with more slew misses and leaves hold at -24.5 ps at
+FF after its full route.
+
+Round 2 (guides), on round 1's extraction:
+
+.. code-block:: text
+
+   eco: after setup repair, func slow setup WNS     0.8 ps TNS       0.0 ps, hold WNS     2.7 ps TNS       0.0 ps,    13 slew and   0 capacitance misses
+   eco: after hold repair      fast setup WNS    28.2 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     6 slew and   0 capacitance misses
+   eco: 2137 instances new (0 delay cells), 170 resized, 0 moved, 4489 nets to route again, 0 of them clock nets
+
+Its detailed route from the kept guides counted 33,268, 6,646, 5,063,
+690, 350, 214, 134 and 94 violations after iterations 0 to 7 (in
+progress when this record was written; the stage's limit is 30
+iterations).
+
+Not run yet
+-----------
+
+The fix stage, the final stage, sign-off and the project's checks have
+not run on this folder, so ``flow-13`` has no sign-off and gives no
+figure of the final layout. The fix stage's variant with
+``FIX_SLEW_MARGIN=20`` and ``FIX_DRIVER_BUFFERS=1`` (design review finding
+48) was to run beside it on a copy of the folder after the ECO stage, and
+has not run either.

@@ -100,6 +100,15 @@ nothing failed, was removed:
   with three attempts each. The scan-shift check's result on this run was
   not read before its build folder was lost.
 
+Run `flow-13` (`runs/flow-13.rst`) builds the flow again in an empty
+folder from the committed files. Through the global route it repeats
+`flow-8` in every figure compared (the tree step's report lines, the
+global route's wire), but its detailed route counts other violations
+from the first iteration on (28,275 against 27,512; 0 after seven
+iterations against nine), so its later stages differ from `flow-12`'s.
+Its ECO stage had not ended when this README was last written, so it has
+no sign-off yet, and `flow-12` stays the latest recorded run.
+
 ## Targets and results
 
 Figures are from the whole `signoff` run of `flow-12` and the project's
@@ -198,7 +207,11 @@ slew limit, the nets that the last route's violations name and the kept
 nets whose wires pass over a changed cell's pins; `FIX_PASSES` (default 2)
 sets its passes, each on the extraction of the one before, and a pass with
 nothing to fix keeps its database. On run `flow-12` pass 1 took about
-1 h and pass 2 about 35 min with its extraction.
+1 h and pass 2 about 35 min with its extraction. `FIX_SLEW_MARGIN`
+(default 10) sets the slew target of its repairs in percent under the
+limit, and `FIX_DRIVER_BUFFERS=1` (default 0) puts a buffer beside the
+driver of each net that its repairs leave over the slew limit; both are
+part of the stage's stamp, and neither has run in a full pass yet.
 
 | Target | Check |
 |---|---|
