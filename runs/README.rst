@@ -87,6 +87,7 @@ fix-g2        fix pass 2 on fix-g       +0.7        0           +10.0      --   
 fix-g3        fix pass 3, stopped       --          --          --         --           1,561   --
 flow-13 drt   detailed route, 7 iter.   --          --          --         --           0       --
 flow-13 eco1  ECO round 1, full         -44.3       -778        -24.5      0            0       --
+fix-t         fix stage, new settings   +0.8        0           +10.0      --           --      --
 tree-13       clock tree, global route  --          --          --         --           --      --
 tree-13b      clock tree, global route  --          --          --         --           --      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
@@ -266,7 +267,11 @@ Records:
   first iteration and ends clean after seven, so the ECO stage that
   follows differs from ``flow-10``'s. Its ``eco1`` row is the ECO's func
   reading after the first round's route (setup at SS, hold at FF); the
-  record says where the run stood when it was written.
+  record says where the run stood when it was written. ``fix-t`` is the
+  fix stage with ``FIX_SLEW_MARGIN=20`` and ``FIX_DRIVER_BUFFERS=1`` on a
+  copy of its first ECO round's database, stopped before its detailed
+  route; its row is the stage's func reading after its repairs (setup at
+  SS, hold at FF).
 - ``tree-13.rst``: two tree steps with slew targets from the ratios of
   routed to estimated slew, judged by the slew at every clock pin at SS on
   the global router's estimate: ``tree-13`` 7 pins over 45 ps (worst

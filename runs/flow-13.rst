@@ -83,6 +83,36 @@ Its detailed route from the kept guides counted 33,268, 6,646, 5,063,
 progress when this record was written; the stage's limit is 30
 iterations).
 
+Trial ``fix-t``: the fix stage's new settings on round 1's database
+-------------------------------------------------------------------
+
+To run the code of ``FIX_SLEW_MARGIN`` and ``FIX_DRIVER_BUFFERS`` before a
+full pass, the committed ``flow/eco_fix.tcl`` ran on a copy of round 1's
+database and extraction (``5_4_eco_1``) with ``FIX_SLEW_MARGIN=20`` and
+``FIX_DRIVER_BUFFERS=1``, six threads. That database still holds round
+1's misses (func setup -44.3 ps at SS, hold -24.5 ps at FF, 226 slew
+misses at SS), so the repairs are far larger than a fix pass meets after
+round 2, and the trial says nothing about the settings' effect on the
+final figures:
+
+.. code-block:: text
+
+   fix: after hold repair, func slow setup WNS     0.8 ps TNS       0.0 ps, hold WNS    26.4 ps TNS       0.0 ps,     9 slew and   0 capacitance misses
+   fix: after hold repair, func fast setup WNS    28.2 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     6 slew and   0 capacitance misses
+   fix: 2 signal nets still over the slew limit after the repairs, to be routed again
+   fix: u_combine/_04341_ gets a BUFx4f_ASAP7_75t_L beside its driver u_combine/_20317_ (setup slack 170.0 ps)
+   fix: u_combine/net42350 gets a BUFx4f_ASAP7_75t_L beside its driver u_combine/place42352 (setup slack 282.6 ps)
+   fix: 2 driver buffers inserted
+   fix: after driver buffers   slow setup WNS   -22.9 ps TNS     -45.1 ps, hold WNS    26.4 ps TNS       0.0 ps,     6 slew and   0 capacitance misses
+   fix: 3523 instances new, 230 resized, 0 moved; 13059 nets to route again, 0 of them with the trunk rule
+
+(the ``after driver buffers`` line is read with the test pins free, so
+its setup differs from the func line above it). The buffers went in and
+the stage went on through its global route and was stopped while its
+detailed router read the design, since a route of 13,059 nets decides nothing for a
+fix pass after round 2. The 6 pins still over at SS after the buffers
+were not listed.
+
 Not run yet
 -----------
 
