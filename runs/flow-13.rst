@@ -78,10 +78,18 @@ Round 2 (guides), on round 1's extraction:
    eco: after hold repair      fast setup WNS    28.2 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     6 slew and   0 capacitance misses
    eco: 2137 instances new (0 delay cells), 170 resized, 0 moved, 4489 nets to route again, 0 of them clock nets
 
-Its detailed route from the kept guides counted 33,268, 6,646, 5,063,
-690, 350, 214, 134 and 94 violations after iterations 0 to 7 (in
-progress when this record was written; the stage's limit is 30
-iterations).
+Its detailed route from the kept guides counted, after iterations 0 to
+27:
+
+.. code-block:: text
+
+   33268 6646 5063 690 350 214 134 94 94 25 25 21 21 17 17 17 16 44 44 15 15 14 14 14 14 22 20 20
+
+It was still running when this record was written, two iterations short
+of the stage's limit of 30. Like ``flow-8``'s second round (8 M6 spacing
+violations at its limit), it is likely to end with violations, which the
+fix stage's first pass routes again from the nets that they name;
+``flow-10``'s second round ended with 5.
 
 Trial ``fix-t``: the fix stage's new settings on round 1's database
 -------------------------------------------------------------------
