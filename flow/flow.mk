@@ -168,16 +168,26 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.in
 # Round N reads the database that round N-1 wrote (the routed one first),
 # extracts it in a session of its own and writes 5_4_eco_N.odb; the last
 # round's database becomes 5_route.odb.
+# A round that ends writes eco_N.done with the content of eco.in. A stage
+# started again after a stop keeps each leading round whose eco_N.done
+# matches eco.in and whose database is there, and redoes the rest, so a stop
+# in round 2 costs round 2 only.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.in
 	$(FLOW_GUARD)
-	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco_*.odb
-	in=5_route_noeco; n=0; \
+	rm -f $(FLOW_RESULTS)/5_route.odb
+	in=5_route_noeco; n=0; keep=1; \
 	for route in $(ECO_ROUNDS); do \
-		n=$$((n + 1)); out=5_4_eco_$$n; rm -f $(FLOW_RESULTS)/$$in.spef; \
+		n=$$((n + 1)); out=5_4_eco_$$n; \
+		if [ $$keep = 1 ] && cmp -s $< $(FLOW_STAMPS)/eco_$$n.done && [ -f $(FLOW_RESULTS)/$$out.odb ]; then \
+			echo "flow.mk: ECO round $$n kept ($$out.odb, stamp eco_$$n.done matches)"; \
+			in=$$out; continue; \
+		fi; \
+		keep=0; rm -f $(FLOW_STAMPS)/eco_$$n.done $(FLOW_RESULTS)/$$out.odb $(FLOW_RESULTS)/$$in.spef; \
 		ECO_IN=$$in $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_$$n || exit 1; \
 		ECO_IN=$$in ECO_OUT=$$out ECO_ROUTE=$$route ECO_LOG=5_4_eco_$$n \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$n || exit 1; \
 		test -f $(FLOW_RESULTS)/$$out.odb || exit 1; \
+		cp $< $(FLOW_STAMPS)/eco_$$n.done; \
 		in=$$out; \
 	done; \
 	test $$n -gt 0 && cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_route.odb
@@ -187,13 +197,20 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.in
 # The fix stage reads the last ECO round's database, its SPEF and its
 # detailed-route report, and writes 5_route.odb for the final stage
 # (flow/eco_fix.tcl). Pass N reads what pass N-1 wrote, extracted in a
-# session of its own, as the ECO rounds do.
+# session of its own, as the ECO rounds do. A pass that ends writes
+# fix_N.done, and a stage started again keeps its leading passes as the ECO
+# stage keeps its rounds.
 ECO_LAST = 5_4_eco_$(words $(ECO_ROUNDS))
 $(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.in
 	$(FLOW_GUARD)
-	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_fix_*.odb
-	in=$(ECO_LAST); for n in $$(seq 1 $(FIX_PASSES)); do \
+	rm -f $(FLOW_RESULTS)/5_route.odb
+	in=$(ECO_LAST); keep=1; for n in $$(seq 1 $(FIX_PASSES)); do \
 		out=5_5_fix_$$n; \
+		if [ $$keep = 1 ] && cmp -s $< $(FLOW_STAMPS)/fix_$$n.done && [ -f $(FLOW_RESULTS)/$$out.odb ]; then \
+			echo "flow.mk: fix pass $$n kept ($$out.odb, stamp fix_$$n.done matches)"; \
+			in=$$out; continue; \
+		fi; \
+		keep=0; rm -f $(FLOW_STAMPS)/fix_$$n.done $(FLOW_RESULTS)/$$out.odb; \
 		if [ $$n -gt 1 ]; then \
 			rm -f $(FLOW_RESULTS)/$$in.spef; \
 			ECO_IN=$$in $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_fix_extract_$$n || exit 1; \
@@ -201,6 +218,7 @@ $(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.in
 		ECO_IN=$$in ECO_OUT=$$out ECO_LOG=$$out \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=$$out || exit 1; \
 		test -f $(FLOW_RESULTS)/$$out.odb || exit 1; \
+		cp $< $(FLOW_STAMPS)/fix_$$n.done; \
 		in=$$out; \
 	done; \
 	cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_route.odb
