@@ -167,6 +167,45 @@ if {$parsed != $listed} {
 }
 note "fix: $listed violations in the last route, on [dict size $markers] signal nets"
 
+# Pins without an access point in an earlier attempt of this pass
+# The detailed router, in its incremental mode, finds a kept net's pin from
+# the ends of the net's wire in each worker's box, and stops with DRT-1231
+# ("Pin ... does not have access point") when the wire ends on the pin's
+# shape in a box that holds none of the pin's access points. The first
+# pass of run flow-13 stopped so at u_combine/flush_vec_q[12]$_SDFF_PP0_/SE,
+# whose M2 strip (95.737 to 96.755 um) a kept M2 wire of the scan enable
+# net52676 ends on at x = 95.760 um, the edge of a worker's box, with the
+# pin's preferred access point at 96.741 um. The odb access points do not
+# predict it (the wire ends of 97,269 nets lie off their pins' preferred
+# access points on that database), so flow/flow.mk runs the pass again
+# with the pin that the router named added to ECO_LOG_access.txt, and the
+# net of each pin listed there is routed again like a net that a violation
+# names, with a guide drawn over its pins' span.
+set access_file $::env(REPORTS_DIR)/${eco_log}_access.txt
+set access_nets 0
+if {[file exists $access_file]} {
+    set channel [open $access_file]
+    set access_text [read $channel]
+    close $channel
+    foreach pin_name [split [string trim $access_text] "\n"] {
+        set cut [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+        if {$cut < 1 || $inst eq "NULL"} {
+            error "fix: no instance for the pin $pin_name of $access_file"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "fix: no connected pin $pin_name of $access_file"
+        }
+        set net [$iterm getNet]
+        if {![dict exists $markers [$net getName]]} {
+            dict set markers [$net getName] {}
+        }
+        incr access_nets
+        note "fix: [$net getName] routed again, since its pin $pin_name had no access point in an earlier attempt"
+    }
+}
+
 # Keep the database when nothing is left to fix
 # Setup counts in functional mode, as sign-off reads it; hold, slew and
 # capacitance with the test pins free.
@@ -183,7 +222,7 @@ proc misses {} {
     unset_case_analysis [get_ports {test_mode scan_enable}]
     return $count
 }
-if {$listed == 0 && [misses] == 0} {
+if {$listed == 0 && $access_nets == 0 && [misses] == 0} {
     note "fix: no route violation, slack or electrical miss, the database is kept"
     close $report
     file copy -force $::env(RESULTS_DIR)/$eco_in.odb $::env(RESULTS_DIR)/$eco_out.odb

@@ -23,6 +23,8 @@ FLOW_WORK ?= build/norma_wcb
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 export STAMP_WORK = $(FLOW_WORK)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/norma_wcb/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/norma_wcb/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/norma_wcb/base
 VERILOG_FILES ?= $(FLOW_RTL_FILES)
 FLOW_SDC = constraints/flow.sdc constraints/func.sdc constraints/environment.sdc
 FLOW_SETTINGS = flow/config.mk flow/sources.mk $(if $(VARIANT),flow/variants/$(VARIANT).mk)
@@ -80,6 +82,10 @@ FIX_PASSES ?= 2
 # (1 on, 0 off; flow/eco_fix.tcl)
 export FIX_SLEW_MARGIN ?= 10
 export FIX_DRIVER_BUFFERS ?= 0
+# Attempts of a fix pass after its detailed route stops at a pin without an
+# access point (DRT-1231); each adds the pin's net to the nets routed again
+# (flow/eco_fix.tcl)
+FIX_ACCESS_RETRIES ?= 3
 
 # Settings given on the command line
 # These reach the stages without passing through a committed file, so each
@@ -120,7 +126,7 @@ $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/fix.in: $(FLOW_STAMPS)/eco.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) fix_slew_margin=$(FIX_SLEW_MARGIN) fix_driver_buffers=$(FIX_DRIVER_BUFFERS) $(FLOW_KNOBS)
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) fix_slew_margin=$(FIX_SLEW_MARGIN) fix_driver_buffers=$(FIX_DRIVER_BUFFERS) fix_access_retries=$(FIX_ACCESS_RETRIES) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/fix.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/fix.in flow/final_rc.tcl -- $(FLOW_KNOBS)
@@ -215,8 +221,16 @@ $(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.in
 			rm -f $(FLOW_RESULTS)/$$in.spef; \
 			ECO_IN=$$in $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_fix_extract_$$n || exit 1; \
 		fi; \
-		ECO_IN=$$in ECO_OUT=$$out ECO_LOG=$$out \
-			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=$$out || exit 1; \
+		rm -f $(FLOW_REPORTS)/$${out}_access.txt; try=0; \
+		until ECO_IN=$$in ECO_OUT=$$out ECO_LOG=$$out \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=$$out; do \
+			try=$$((try + 1)); \
+			pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/$$out.log | tail -n 1); \
+			if [ -z "$$pin" ] || [ $$try -gt $(FIX_ACCESS_RETRIES) ] || \
+				grep -qxF "$$pin" $(FLOW_REPORTS)/$${out}_access.txt 2>/dev/null; then exit 1; fi; \
+			echo "flow.mk: fix pass $$n stopped at pin $$pin without an access point; pass again with its net routed again"; \
+			printf '%s\n' "$$pin" >>$(FLOW_REPORTS)/$${out}_access.txt; \
+		done; \
 		test -f $(FLOW_RESULTS)/$$out.odb || exit 1; \
 		cp $< $(FLOW_STAMPS)/fix_$$n.done; \
 		in=$$out; \
