@@ -658,4 +658,25 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
      - Open: the cause is not known. Until it is, each run of record is
        judged by its own sign-off, and a figure of ``flow-12`` stands for
        that run only.
-     - Run ``flow-13`` (``runs/flow-13.rst``).
+     - Run ``flow-13`` (``runs/flow-13.rst``). The ECO stage's second
+       round, started again after a stop, printed the same repair lines
+       and counted the same violations in each of the 28 route iterations
+       that both attempts reached, so within one machine and thread count
+       the ECO route repeats.
+   * - 51
+     - The fix stage's detailed route, in its incremental mode with every
+       other wire kept, stops with DRT-1231 ("Pin ... does not have
+       access point") when a kept net's wire ends on a pin's shape in a
+       worker's box that holds none of the pin's access points: run
+       ``flow-13``'s first pass stopped so, at 70% of its first
+       iteration, at the SE pin of ``u_combine/flush_vec_q[12]``, where an
+       M2 wire of the scan enable net ends on the pin's M2 strip, with the
+       default settings and with ``FIX_SLEW_MARGIN=20`` alike.
+     - high
+     - Commit 4104108 runs the pass again with the named pin's net routed
+       again on a drawn guide, up to ``FIX_ACCESS_RETRIES`` times. The
+       access points held in odb do not predict the case (the wire ends
+       of 97,269 nets lie off their pins' preferred access points on the
+       ECO's second-round database), so the pin is learnt from the stop.
+     - Run ``flow-13`` (``runs/flow-13.rst``); the list file's check fails
+       on a pin that the database does not hold.

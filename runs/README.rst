@@ -88,6 +88,9 @@ fix-g3        fix pass 3, stopped       --          --          --         --   
 flow-13 drt   detailed route, 7 iter.   --          --          --         --           0       --
 flow-13 eco1  ECO round 1, full         -44.3       -778        -24.5      0            0       --
 fix-t         fix stage, new settings   +0.8        0           +10.0      --           --      --
+flow-13 eco2  ECO round 2, guides       -16.2       -55.6       +7.1       --           14      --
+flow-13 fx1a  fix pass 1, DRT-1231      +0.8        0           +10.0      --           --      --
+fixm fx1a     variant pass 1, DRT-1231  +0.8        0           +10.0      --           --      --
 tree-13       clock tree, global route  --          --          --         --           --      --
 tree-13b      clock tree, global route  --          --          --         --           --      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
@@ -271,7 +274,13 @@ Records:
   fix stage with ``FIX_SLEW_MARGIN=20`` and ``FIX_DRIVER_BUFFERS=1`` on a
   copy of its first ECO round's database, stopped before its detailed
   route; its row is the stage's func reading after its repairs (setup at
-  SS, hold at FF).
+  SS, hold at FF). Its ``eco2`` row is the second round's func reading after
+  its route, which ended at 14 violations after 30 iterations; ``fx1a``
+  is the first attempt of the first fix pass (its func reading after the
+  repairs), which stopped in its route's first iteration with DRT-1231,
+  and ``fixm fx1a`` the same with ``FIX_SLEW_MARGIN=20`` and
+  ``FIX_DRIVER_BUFFERS=1`` on a copy of the folder, stopped at the same
+  pin.
 - ``tree-13.rst``: two tree steps with slew targets from the ratios of
   routed to estimated slew, judged by the slew at every clock pin at SS on
   the global router's estimate: ``tree-13`` 7 pins over 45 ps (worst

@@ -78,18 +78,34 @@ Round 2 (guides), on round 1's extraction:
    eco: after hold repair      fast setup WNS    28.2 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     6 slew and   0 capacitance misses
    eco: 2137 instances new (0 delay cells), 170 resized, 0 moved, 4489 nets to route again, 0 of them clock nets
 
-Its detailed route from the kept guides counted, after iterations 0 to
-27:
+The session that ran it stopped in iteration 27 of this route, before
+the stage ended. Commit 99baa3d makes each ECO round and fix pass leave a
+stamp when it ends (``eco_N.done``, ``fix_N.done``, holding the stage's
+input stamp), and a stage started again keeps the leading rounds whose
+stamp matches and whose database is there. Round 1 had ended (its
+``5_4_eco_1.odb`` written at 17:17 by the same stage command, with the
+stage's input stamp unchanged since), so its stamp was written once by
+hand from ``eco.in``, and ``make eco`` then kept round 1 and ran round 2
+again from its extraction. Round 2's repairs printed the same lines as
+before, and its detailed route counted the same violations in each of
+the 28 iterations that both runs reached:
 
 .. code-block:: text
 
-   33268 6646 5063 690 350 214 134 94 94 25 25 21 21 17 17 17 16 44 44 15 15 14 14 14 14 22 20 20
+   33268 6646 5063 690 350 214 134 94 94 25 25 21 21 17 17 17 16 44 44 15 15 14 14 14 14 22 20 20 14 14 14
 
-It was still running when this record was written, two iterations short
-of the stage's limit of 30. Like ``flow-8``'s second round (8 M6 spacing
-violations at its limit), it is likely to end with violations, which the
-fix stage's first pass routes again from the nets that they name;
-``flow-10``'s second round ended with 5.
+   eco: 14 violations left by the detailed route (iteration 30)
+   eco: after repair, func     slow setup WNS   -16.2 ps TNS     -55.6 ps, hold WNS    22.9 ps TNS       0.0 ps,    26 slew and   0 capacitance misses
+   eco: after repair, func     fast setup WNS    28.2 ps TNS       0.0 ps, hold WNS     7.1 ps TNS       0.0 ps,     5 slew and   0 capacitance misses
+
+The route took 2 h 25 min 28 s on eight threads (peak 18.2 GB), against
+1 h 7 min for the whole block's first route. From iteration 11 (21
+violations) to 30 (14) it gained seven violations in about an hour, and
+the fix stage's first pass routes every net that a violation names
+again, so a lower limit for this round's route
+(``ECO_DETAILED_ROUTE_END_ITERATION``) would save most of that hour. It
+is not changed here, since it is in the ECO stage's stamp and a change
+would rebuild this run's ECO.
 
 Trial ``fix-t``: the fix stage's new settings on round 1's database
 -------------------------------------------------------------------
@@ -120,6 +136,62 @@ the stage went on through its global route and was stopped while its
 detailed router read the design, since a route of 13,059 nets decides nothing for a
 fix pass after round 2. The 6 pins still over at SS after the buffers
 were not listed.
+
+Fix stage: a stop at a pin without an access point
+--------------------------------------------------
+
+``make signoff RECORD=1`` (defaults) and, on a copy of the folder after
+the ECO stage, ``make final FLOW_WORK=build/fixm FIX_SLEW_MARGIN=20
+FIX_DRIVER_BUFFERS=1`` started side by side at commit 99baa3d. The
+repairs of the first fix pass read:
+
+.. code-block:: text
+
+   fix: before repair, func    slow setup WNS   -16.2 ps TNS     -55.6 ps, hold WNS    22.9 ps TNS       0.0 ps,    26 slew and   0 capacitance misses
+   fix: 14 violations in the last route, on 14 signal nets
+   fix: after hold repair, func slow setup WNS     0.8 ps TNS       0.0 ps, hold WNS    24.1 ps TNS       0.0 ps,    11 slew and   0 capacitance misses
+   fix: after hold repair, func fast setup WNS    28.2 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     5 slew and   0 capacitance misses
+   fix: 4 signal nets still over the slew limit after the repairs, to be routed again
+   fix: 108 instances new, 28 resized, 0 moved; 620 nets to route again, 0 of them with the trunk rule
+
+and, with ``FIX_SLEW_MARGIN=20`` and ``FIX_DRIVER_BUFFERS=1``, 7 slew
+misses at SS after the repairs, 1 net still over, one driver buffer
+(``u_combine/_04341_``, driver setup slack 160.1 ps), and 1,639 new
+cells and 6,873 nets to route. Both detailed routes stopped in their first
+iteration, at 70%, on the same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_combine/flush_vec_q\[12\]$_SDFF_PP0_/SE does not have access point
+   Error: eco_fix.tcl, 651 DRT-1231
+
+Diagnosis, from the databases before the route (a copy of the pass that
+writes its database before the detailed route, folder ``pa_t``) and the
+router's source: the pin's cell was not changed and its neighbours are
+the same as in the ECO's second round. The SE pin of the SDFHx1 has an M2
+strip from x 95.737 to 96.755 um; its preferred access point is on the
+M1 leg at x 96.741 um. The scan enable net ``net52676``, a kept net, has
+an M2 wire along the strip that ends at x 95.760 um, on the strip. In its
+incremental mode the router finds a kept net's pins from the ends of its
+wire in each worker's box, and it stops when a pin so found has none of
+its access points in the box (read in its source, ``initNets_searchRepair``
+and ``initNet_term_helper``). 95.760 um is 24 times 3.99 um, the edge of a
+box if the first iteration's boxes are 7 global-routing cells of 0.57 um
+from the origin; that size is assumed here, not read from the log. In the
+ECO's second round every wire had been removed, so the first iteration
+did not look for pins from wires, and the later iterations use other box
+offsets. The access points that odb holds do not predict the case: on
+the second round's database the wire ends of 97,269 nets lie on their
+pins' shapes away from the preferred access point, so that test would
+route nearly every net again.
+
+Fix (commit 4104108): a pass whose route stops with DRT-1231 runs again
+(``FIX_ACCESS_RETRIES``, 3), with the named pin added to
+``5_5_fix_N_access.txt``; the pass routes the net of each listed pin again
+on a guide drawn over its pins' span, as it does a net that a violation
+names. A pin in the list that the database does not hold stops the pass
+(tried on a list naming ``u_combine/nothere/SE``). The first attempt of
+each pass is spent on finding the pin, about 20 minutes.
 
 Not run yet
 -----------

@@ -106,8 +106,15 @@ folder from the committed files. Through the global route it repeats
 global route's wire), but its detailed route counts other violations
 from the first iteration on (28,275 against 27,512; 0 after seven
 iterations against nine), so its later stages differ from `flow-12`'s.
-Its ECO stage had not ended when this README was last written, so it has
-no sign-off yet, and `flow-12` stays the latest recorded run.
+Its ECO stage ended with 14 violations after round 2's route (2 h 25 min
+for 30 iterations, seven violations gained after iteration 11) and func
+setup -16.2 ps at SS. Both its fix stage and the variant with
+`FIX_SLEW_MARGIN=20` and `FIX_DRIVER_BUFFERS=1` then stopped in the first
+pass's detailed route with DRT-1231, a pin without an access point, where
+a kept scan-enable wire ends on the M2 strip of a flip-flop's SE pin; a
+pass now runs again with that pin's net routed again (design review
+finding 51). Until a sign-off of `flow-13` is recorded, `flow-12` stays
+the latest recorded run.
 
 ## Targets and results
 
@@ -211,7 +218,12 @@ nothing to fix keeps its database. On run `flow-12` pass 1 took about
 (default 10) sets the slew target of its repairs in percent under the
 limit, and `FIX_DRIVER_BUFFERS=1` (default 0) puts a buffer beside the
 driver of each net that its repairs leave over the slew limit; both are
-part of the stage's stamp, and neither has run in a full pass yet.
+part of the stage's stamp. A pass whose detailed route stops with DRT-1231
+(a pin without an access point) runs again with the net of the named pin
+routed again, up to `FIX_ACCESS_RETRIES` (default 3) times. The ECO and
+fix stages keep each round or pass that ended (`stamps/eco_N.done`,
+`stamps/fix_N.done`), so a stage started again after a stop goes on from
+the first one missing.
 
 | Target | Check |
 |---|---|
