@@ -625,7 +625,13 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        of each net that the repairs leave over the limit, put in by odb,
        since ``insert_buffer`` stopped with a segmentation fault on this
        database). The odb insertion was tried on ``flow-13``'s placed
-       database only; no fix pass has run with either setting.
+       database only. On run ``flow-13`` (``runs/flow-13.rst``) the
+       first fix pass with ``FIX_SLEW_MARGIN=20`` and
+       ``FIX_DRIVER_BUFFERS=1`` put in 1,639 cells (one driver buffer)
+       against 108 with the defaults, and after its route read 98 slew
+       misses and -40.8 ps func setup at SS with 72 violations, against
+       35, -4.0 ps and 4; it was stopped, and the defaults stay. Still
+       open.
    * - 49
      - The fix stage's detailed route on guides that it draws itself (one
        rectangle a layer over each changed net's pins' span) stalls in its

@@ -193,6 +193,46 @@ names. A pin in the list that the database does not hold stops the pass
 (tried on a list naming ``u_combine/nothere/SE``). The first attempt of
 each pass is spent on finding the pin, about 20 minutes.
 
+Fix stage, second attempt
+-------------------------
+
+With the pin listed, both first passes ran again from the start (about
+20 minutes each spent on the first attempt) and routed ``net52676`` again
+on a drawn guide:
+
+.. code-block:: text
+
+   fix: net52676 routed again, since its pin u_combine/flush_vec_q\[12\]$_SDFF_PP0_/SE had no access point in an earlier attempt
+   fix: 108 instances new, 28 resized, 0 moved; 621 nets to route again, 0 of them with the trunk rule
+
+Both routes then ran through their first iteration. Violations after each
+iteration (the pass ends its route at iteration 12):
+
+===========================================  =========================================================================
+Pass 1                                       Iterations 0 to 12
+===========================================  =========================================================================
+defaults                                     3,373 336 234 63 26 23 23 9 9 7 7 4 4
+``FIX_SLEW_MARGIN=20 FIX_DRIVER_BUFFERS=1``  26,575 2,956 1,986 764 557 466 389 341 285 213 149 96 72
+===========================================  =========================================================================
+
+.. code-block:: text
+
+   defaults:
+   fix: after route, func      slow setup WNS    -4.0 ps TNS      -6.9 ps, hold WNS    24.1 ps TNS       0.0 ps,    35 slew and   0 capacitance misses
+   fix: after route, func      fast setup WNS    28.2 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     5 slew and   0 capacitance misses
+   FIX_SLEW_MARGIN=20 FIX_DRIVER_BUFFERS=1:
+   fix: after route, func      slow setup WNS   -40.8 ps TNS    -263.3 ps, hold WNS    24.2 ps TNS       0.0 ps,    98 slew and   0 capacitance misses
+   fix: after route, func      fast setup WNS    28.2 ps TNS       0.0 ps, hold WNS     9.5 ps TNS       0.0 ps,     7 slew and   0 capacitance misses
+
+The variant's 20% slew target put in 1,639 cells against 108, so its
+route moved the wires of 6,874 nets against 621, and that route left 72
+violations, 98 slew misses at SS and -40.8 ps of func setup at SS, where
+the defaults leave 4, 35 and -4.0 ps. The variant was stopped there, in
+its second pass's extraction, and the defaults stay. So a wider slew
+target fails the aim of design review finding 48 on this database: the
+buffers that it adds before the route cost more in moved wires than they
+gain.
+
 Not run yet
 -----------
 
