@@ -91,6 +91,8 @@ fix-t         fix stage, new settings   +0.8        0           +10.0      --   
 flow-13 eco2  ECO round 2, guides       -16.2       -55.6       +7.1       --           14      --
 flow-13 fx1a  fix pass 1, DRT-1231      +0.8        0           +10.0      --           --      --
 fixm fx1a     variant pass 1, DRT-1231  +0.8        0           +10.0      --           --      --
+flow-13 fix1  fix pass 1, 2nd attempt   -4.0        -6.9        +10.0      --           4       --
+fixm fix1     variant pass 1            -40.8       -263        +9.5       --           72      --
 tree-13       clock tree, global route  --          --          --         --           --      --
 tree-13b      clock tree, global route  --          --          --         --           --      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
@@ -280,7 +282,10 @@ Records:
   repairs), which stopped in its route's first iteration with DRT-1231,
   and ``fixm fx1a`` the same with ``FIX_SLEW_MARGIN=20`` and
   ``FIX_DRIVER_BUFFERS=1`` on a copy of the folder, stopped at the same
-  pin.
+  pin. The ``fix1`` rows are the first pass's func readings after its
+  route on the second attempt, with the defaults and with the variant;
+  the variant was stopped after it, and the second pass with the
+  defaults was still routing when the record was written.
 - ``tree-13.rst``: two tree steps with slew targets from the ratios of
   routed to estimated slew, judged by the slew at every clock pin at SS on
   the global router's estimate: ``tree-13`` 7 pins over 45 ps (worst

@@ -236,9 +236,11 @@ gain.
 Not run yet
 -----------
 
-The fix stage, the final stage, sign-off and the project's checks have
-not run on this folder, so ``flow-13`` has no sign-off and gives no
-figure of the final layout. The fix stage's variant with
-``FIX_SLEW_MARGIN=20`` and ``FIX_DRIVER_BUFFERS=1`` (design review finding
-48) was to run beside it on a copy of the folder after the ECO stage, and
-has not run either.
+The second fix pass (5 named or detoured nets, 34 new cells and 24
+resized, 255 nets routed again) counted 1,678, 247, 141 and 49
+violations in its first four iterations and was still routing when this
+record was written; its first pass is kept by its stamp
+(``stamps/fix_1.done``), so ``make signoff RECORD=1`` on the folder goes
+on from the second pass. The final stage, sign-off and the project's
+checks have not run on ``flow-13``, so it gives no figure of the final
+layout, and ``flow-12`` stays the latest recorded run.

@@ -113,7 +113,9 @@ setup -16.2 ps at SS. Both its fix stage and the variant with
 pass's detailed route with DRT-1231, a pin without an access point, where
 a kept scan-enable wire ends on the M2 strip of a flip-flop's SE pin; a
 pass now runs again with that pin's net routed again (design review
-finding 51). Until a sign-off of `flow-13` is recorded, `flow-12` stays
+finding 51). On its second attempt the first pass ran through: 4
+violations and func setup -4.0 ps at SS with the defaults, against 72
+and -40.8 ps with the variant, so the defaults stay. Until a sign-off of `flow-13` is recorded, `flow-12` stays
 the latest recorded run.
 
 ## Targets and results
