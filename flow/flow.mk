@@ -60,8 +60,13 @@ final: $(FLOW_STAMPS)/final.done
 export ECO_STEPS ?= design setup hold
 
 # Last iteration of the ECO's detailed route
-# Unset, flow/eco.tcl takes DETAILED_ROUTE_END_ITERATION, as the route does.
-export ECO_DETAILED_ROUTE_END_ITERATION ?=
+# Empty, flow/eco.tcl takes DETAILED_ROUTE_END_ITERATION (30), as the route
+# does. On run flow-13 round 2's route had 21 violations after iteration 11
+# and 14 after iteration 30, an hour later, and the fix stage's first pass
+# routes every net that a violation names again; the first round's full
+# route ended with none after 7 to 9 iterations on flow-6 and flow-8. So the
+# rounds end at iteration 12, as the fix stage's passes do.
+export ECO_DETAILED_ROUTE_END_ITERATION ?= 12
 
 # Rounds of the ECO stage and how each routes (flow/eco.tcl): full removes
 # every wire and routes the block again from a fresh global route;
