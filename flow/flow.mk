@@ -85,8 +85,15 @@ FIX_PASSES ?= 2
 # Slew target of the fix stage's repairs, in percent under the limit, and
 # buffers beside the drivers of the nets that the repairs leave over it
 # (1 on, 0 off; flow/eco_fix.tcl)
+# On run flow-12 the worst slew misses (91.9 and 85.4 ps at SS) sat on two
+# nets whose drivers, an OA211x2 and an XNOR2x2, have no larger size, and
+# both passes' repairs left them over the limit. The driver buffers are on,
+# with the 10% target: run flow-13 tried them only together with a 20%
+# target, whose 1,639 new cells (against 108) moved the wires of 6,874 nets
+# and left 72 violations, so that run decided against the wider target and
+# not against the buffers.
 export FIX_SLEW_MARGIN ?= 10
-export FIX_DRIVER_BUFFERS ?= 0
+export FIX_DRIVER_BUFFERS ?= 1
 # Attempts of a fix pass after its detailed route stops at a pin without an
 # access point (DRT-1231); each adds the pin's net to the nets routed again
 # (flow/eco_fix.tcl)

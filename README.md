@@ -209,6 +209,8 @@ count (8) and any count given on the command line are part of every
 stage's stamp, since runs repeat exactly only at a fixed count.
 `ECO_ROUNDS` names the ECO stage's rounds and how each routes (`full`,
 `guides` or `incremental`, `flow/flow.mk`); the default is `full guides`.
+`ECO_DETAILED_ROUTE_END_ITERATION` (default 12 since run `flow-14`, 30
+before) ends each round's detailed route.
 The fix stage (`flow/eco_fix.tcl`) repairs the last slew and setup misses
 on the ECO's extraction and routes again, in detail only and with every
 other wire kept, the nets that its repairs change, the nets still over the
@@ -218,9 +220,10 @@ sets its passes, each on the extraction of the one before, and a pass with
 nothing to fix keeps its database. On run `flow-12` pass 1 took about
 1 h and pass 2 about 35 min with its extraction. `FIX_SLEW_MARGIN`
 (default 10) sets the slew target of its repairs in percent under the
-limit, and `FIX_DRIVER_BUFFERS=1` (default 0) puts a buffer beside the
-driver of each net that its repairs leave over the slew limit; both are
-part of the stage's stamp. A pass whose detailed route stops with DRT-1231
+limit, and `FIX_DRIVER_BUFFERS=1` (the default since run `flow-14`; 0
+turns it off) puts a buffer beside the driver of each net that its
+repairs leave over the slew limit, where the driver's path has 10 ps of
+setup slack; both are part of the stage's stamp. A pass whose detailed route stops with DRT-1231
 (a pin without an access point) runs again with the net of the named pin
 routed again, up to `FIX_ACCESS_RETRIES` (default 3) times. The ECO and
 fix stages keep each round or pass that ended (`stamps/eco_N.done`,
