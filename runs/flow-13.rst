@@ -244,3 +244,12 @@ record was written; its first pass is kept by its stamp
 on from the second pass. The final stage, sign-off and the project's
 checks have not run on ``flow-13``, so it gives no figure of the final
 layout, and ``flow-12`` stays the latest recorded run.
+
+The run ended there: the machine was replaced before the second pass
+finished, and its build folder, with every database of the run, went
+with it. The second pass's end, the final stage and sign-off of
+``flow-13`` were never run. Run ``flow-14`` (``runs/flow-14.rst``) builds
+the flow again from an empty folder with two changed defaults that this
+record gives reasons for: the ECO rounds end their detailed route at
+iteration 12, and the fix stage puts driver buffers in at the 10% slew
+target.

@@ -1,0 +1,34 @@
+Fourteenth pass: the whole flow from an empty folder with the new ECO and fix defaults
+=======================================================================================
+
+Run ``flow-14`` is one ``make signoff RECORD=1`` in an empty
+``build/norma_wcb`` at commit 70181ae, on eight threads, on a machine whose
+build folder held nothing: the machine of ``flow-13`` was replaced before
+that run's second fix pass ended, and its databases went with it
+(``runs/flow-13.rst``). Two defaults differ from ``flow-13``, each with the
+reason that ``flow-13`` gave:
+
+- the ECO rounds end their detailed route at iteration 12
+  (``ECO_DETAILED_ROUTE_END_ITERATION``, 30 before): ``flow-13``'s second
+  round gained seven violations in its last 19 iterations, about an hour,
+  and the fix stage routes every net that a violation names again;
+- the fix stage puts a buffer beside the driver of each net that its
+  repairs leave over the slew limit (``FIX_DRIVER_BUFFERS=1``), at the 10%
+  slew target as before: on ``flow-12`` the two worst slew misses sat on
+  nets whose drivers have no larger size, and ``flow-13`` tried the
+  buffers only together with a 20% target.
+
+Every stage up to the ECO has ``flow-13``'s inputs.
+
+Through the global route
+------------------------
+
+Synthesis took 4 min 29 s (Yosys), the tree step 22 min 37 s and the
+global route 16 min 3 s, with the CI run of commit a59d381 beside them
+for the first 25 minutes. The tree step printed ``flow-13``'s lines: slew
+rounds 282, 81, 10, 5, 9, 13, 2 and 15 cells; ``core_clk`` sinks behind a
+buffer at 259.1 to 297.3 ps and behind a gate at 266.2 to 308.3 ps;
+5,238 design-repair buffers in 2,330 nets; 6,563 hold buffers. The global
+route has 924,393 um of wire, against 924,428 um on ``flow-13`` and
+924,429 um on ``flow-8``, so on this machine the layouts part by 35 um of
+global-route wire before the detailed route.
