@@ -630,8 +630,11 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        ``FIX_DRIVER_BUFFERS=1`` put in 1,639 cells (one driver buffer)
        against 108 with the defaults, and after its route read 98 slew
        misses and -40.8 ps func setup at SS with 72 violations, against
-       35, -4.0 ps and 4; it was stopped, and the defaults stay. Still
-       open.
+       35, -4.0 ps and 4; it was stopped, and the wider target stays
+       off. That run decided against the 20% target, not against the
+       driver buffers, which put in one cell there, so commit 70181ae
+       turns the buffers on by default at the 10% target; run ``flow-14``
+       (``runs/flow-14.rst``) is the first with them. Still open.
    * - 49
      - The fix stage's detailed route on guides that it draws itself (one
        rectangle a layer over each changed net's pins' span) stalls in its
@@ -668,7 +671,16 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        round, started again after a stop, printed the same repair lines
        and counted the same violations in each of the 28 route iterations
        that both attempts reached, so within one machine and thread count
-       the ECO route repeats.
+       the ECO route repeats. Run ``flow-14`` (``runs/flow-14.rst``), on
+       the next machine of the same kind, repeats the tree step's lines
+       but its global route has 924,393 um of wire against 924,428 um, and
+       its detailed route counts 27,577 violations in the first iteration
+       against 28,275. A second global route of ``flow-14``'s tree-step
+       database on the same machine and eight threads (folder ``grtrep``)
+       wrote a database with the same SHA-1 prefix
+       (``b4960b25060fe62a3d8a``) and the same wire, so the global route
+       repeats within a machine and differs between machines from the
+       same inputs.
    * - 51
      - The fix stage's detailed route, in its incremental mode with every
        other wire kept, stops with DRT-1231 ("Pin ... does not have

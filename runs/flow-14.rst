@@ -32,3 +32,27 @@ buffer at 259.1 to 297.3 ps and behind a gate at 266.2 to 308.3 ps;
 route has 924,393 um of wire, against 924,428 um on ``flow-13`` and
 924,429 um on ``flow-8``, so on this machine the layouts part by 35 um of
 global-route wire before the detailed route.
+
+To tell a difference of machines from one of runs, the global route ran
+a second time (``make grt FLOW_WORK=build/grtrep``, eight threads) on a
+copy of the folder through the tree step, beside the detailed route of
+the run. It wrote 924,393 um of wire and a database whose SHA-1 prefix in
+the flow's log (``b4960b25060fe62a3d8a``) is the run's own, so on one
+machine the global route repeats bit for bit, and the 35 um lie between
+machines (design review finding 50). The tree-step databases of
+``flow-8`` and ``flow-13`` are gone, so whether the parting starts at the
+tree step or at the global route is not known.
+
+Detailed route
+--------------
+
+=========  ==========  ===========  ===========
+Iteration  ``flow-8``  ``flow-13``  ``flow-14``
+=========  ==========  ===========  ===========
+0          27,512      28,275       27,577
+1          4,469       4,498        4,413
+=========  ==========  ===========  ===========
+
+The first iteration took about 20 minutes and the second about 33, after
+about 20 minutes of pin access, against 67 minutes for the whole stage
+on ``flow-13``'s machine, so this machine routes slower.
