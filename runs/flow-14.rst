@@ -46,13 +46,27 @@ tree step or at the global route is not known.
 Detailed route
 --------------
 
-=========  ==========  ===========  ===========
-Iteration  ``flow-8``  ``flow-13``  ``flow-14``
-=========  ==========  ===========  ===========
-0          27,512      28,275       27,577
-1          4,469       4,498        4,413
-=========  ==========  ===========  ===========
+=========  ==========  ===========  ===========  ==========================
+Iteration  ``flow-8``  ``flow-13``  ``flow-14``  ``flow-14`` minutes
+=========  ==========  ===========  ===========  ==========================
+0          27,512      28,275       27,577       33
+1          4,469       4,498        4,413        38
+2          3,333       3,356        3,244        33
+3          75          93           110          17
+4          42          18           9            2
+5          34          18           9            3
+6          1           0            2            11
+7          1                        2            0
+8          0                        1            3
+9                                   1            0
+10                                  1            0
+11                                  0            2
+=========  ==========  ===========  ===========  ==========================
 
-The first iteration took about 20 minutes and the second about 33, after
-about 20 minutes of pin access, against 67 minutes for the whole stage
-on ``flow-13``'s machine, so this machine routes slower.
+The route ended clean after 12 iterations. The stage took 2 h 34 min 42 s
+(``detailed_route`` 9,202 s, 68,225 s of CPU, peak 15.7 GB), against
+1 h 7 min 32 s (4,004 s of ``detailed_route``) on ``flow-13``'s machine;
+the second global route above ran beside its iterations 1 and 2 for
+17 minutes. The first three iterations alone took 1 h 44 min, more than
+``flow-13``'s whole stage, so the longer route comes from a slower
+machine more than from the five more iterations.
