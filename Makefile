@@ -60,9 +60,14 @@ check-placed: place
 SIGNOFF_FLOW = $(patsubst build/%,%,$(FLOW_WORK))
 SIGNOFF_ARGS = -D flow=$(SIGNOFF_FLOW) -j $(SIGNOFF_CORES) $(if $(RECORD),--record)
 
+# The sub-make is named through SIGNOFF_MAKE, not written as $$(MAKE), since
+# make runs a recipe line that names $$(MAKE) even under -n, and this line
+# also starts sign-off and marks the folder as recorded.
+SIGNOFF_MAKE = $(MAKE)
+
 signoff: final
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory -k -j 3 checks views || status=1; \
+	$(SIGNOFF_MAKE) --no-print-directory -k -j 3 checks views || status=1; \
 	wait $$signoff_pid || status=1; \
 	if [ -n "$(RECORD)" ]; then git rev-parse HEAD >$(FLOW_WORK)/recorded; fi; \
 	exit $$status
