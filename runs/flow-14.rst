@@ -70,3 +70,51 @@ the second global route above ran beside its iterations 1 and 2 for
 17 minutes. The first three iterations alone took 1 h 44 min, more than
 ``flow-13``'s whole stage, so the longer route comes from a slower
 machine more than from the five more iterations.
+
+ECO stage
+---------
+
+Round 1 (full route), on the route stage's extraction, from 07:21 to
+08:53 (1 h 32 min, of which 55 min 6 s of detailed route):
+
+.. code-block:: text
+
+   eco: before repair          slow setup WNS   -48.3 ps TNS    -589.8 ps, hold WNS    18.6 ps TNS       0.0 ps,  1142 slew and   0 capacitance misses
+   eco: before repair          fast setup WNS    28.5 ps TNS       0.0 ps, hold WNS    -8.9 ps TNS    -407.5 ps,   137 slew and   0 capacitance misses
+   eco: after setup repair, func slow setup WNS     1.1 ps TNS       0.0 ps, hold WNS    18.6 ps TNS       0.0 ps,     4 slew and   0 capacitance misses
+   eco: after hold repair      fast setup WNS    28.4 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     0 slew and   0 capacitance misses
+   eco: 2983 instances new (0 delay cells), 339 resized, 0 moved, 6180 nets to route again, 0 of them clock nets
+   eco: 0 violations left by the detailed route (iteration 12)
+   eco: after repair, func     slow setup WNS   -92.7 ps TNS    -989.6 ps, hold WNS    11.6 ps TNS       0.0 ps,   156 slew and   0 capacitance misses
+   eco: after repair, func     fast setup WNS    28.3 ps TNS       0.0 ps, hold WNS   -18.6 ps TNS   -2365.8 ps,    14 slew and   0 capacitance misses
+
+The round's detailed route counted 24,870, 4,355, 3,147, 102, 4, 1, 1
+and 0 violations, clean at its eighth iteration, well inside the new
+limit of 12. Against ``flow-13``'s first round (3,029 new cells and 350
+resized; -44.3 ps and 226 slew misses at SS, hold -24.5 ps at FF after its
+route) it made 2,983 cells and 339 resizes and left fewer slew misses and
+less hold at FF, but a worse setup slack at SS (-92.7 ps). The figures of
+the two rounds differ from the first repair on, since the routes they
+start from differ (the global-route wire above).
+
+The session that ran the stage stopped in iteration 2 of round 2's
+detailed route. The build folder was kept, round 1's stamp
+(``eco_1.done``) matched the stage's input stamp, and ``make signoff
+RECORD=1`` started again at commit 5a16393 kept round 1 and ran round 2
+from its extraction. Before that, a ``make -n signoff RECORD=1`` written
+to list the remaining steps ran the sign-off recipe, since that recipe
+line named ``$(MAKE)``: it started a sign-off on the unfinished folder,
+which ended at once with nothing written to ``runs/signoff.csv``, and
+marked the folder as recorded. The mark was removed by hand before the
+restart, and commit 062bc55 names the sub-make through a variable so
+that ``make -n signoff`` only prints.
+
+Round 2 (guides), on round 1's extraction; both starts printed the same
+lines up to the route:
+
+.. code-block:: text
+
+   eco: after setup repair, func slow setup WNS     1.3 ps TNS       0.0 ps, hold WNS    11.6 ps TNS       0.0 ps,    13 slew and   0 capacitance misses
+   eco: after hold repair      fast setup WNS    28.5 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     6 slew and   0 capacitance misses
+   eco: 1558 instances new (0 delay cells), 160 resized, 0 moved, 3300 nets to route again, 0 of them clock nets
+   eco: route from the guides, wires of 102012 more nets removed, every guide kept
