@@ -95,6 +95,8 @@ flow-13 fix1  fix pass 1, 2nd attempt   -4.0        -6.9        +10.0      --   
 fixm fix1     variant pass 1            -40.8       -263        +9.5       --           72      --
 tree-13       clock tree, global route  --          --          --         --           --      --
 tree-13b      clock tree, global route  --          --          --         --           --      --
+flow-14 drt   detailed route, 12 iter.  --          --          --         --           0       --
+flow-14 eco1  ECO round 1, full         -92.7       -990        -18.6      0            0       --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
