@@ -378,6 +378,15 @@ if {$driver_buffers} {
     unset_case_analysis [get_ports {test_mode scan_enable}]
     note "fix: $inserted driver buffers inserted"
     report_slack "after driver buffers"
+    # A driver buffer can speed up a short path: on trial ecof (flow-14's
+    # first ECO round with the fix stage after it) six buffers took hold at
+    # FF from +10.0 to -2.7 ps, before the route, after the hold repair
+    # above. So hold is repaired again once the buffers are in.
+    if {$inserted > 0} {
+        repair_timing_helper -hold
+        report_slack "after hold repair of the driver buffers"
+        report_func "after hold repair of the driver buffers"
+    }
 }
 
 foreach net $clock_nets {
