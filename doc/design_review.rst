@@ -698,3 +698,15 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        ECO's second-round database), so the pin is learnt from the stop.
      - Run ``flow-13`` (``runs/flow-13.rst``); the list file's check fails
        on a pin that the database does not hold.
+   * - 52
+     - The fix stage's driver buffers (finding 48) go in after the pass's
+       hold repair, and a buffer that takes a long wire off a weak gate can
+       speed up a short path: on trial ``ecof`` (the fix stage straight
+       after ``flow-14``'s first ECO round, seven threads) six buffers took
+       hold at FF from +10.0 to -2.7 ps (one endpoint) before the pass's
+       route, and the last pass has no later hold repair.
+     - high
+     - Commit f808a11 repairs hold again once the driver buffers are in,
+       and reports slack after it.
+     - Trial ``ecof`` and run ``flow-14`` (``runs/flow-14.rst``): the fix
+       pass's line "after hold repair of the driver buffers" at FF.
