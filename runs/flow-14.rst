@@ -118,3 +118,48 @@ lines up to the route:
    eco: after hold repair      fast setup WNS    28.5 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     6 slew and   0 capacitance misses
    eco: 1558 instances new (0 delay cells), 160 resized, 0 moved, 3300 nets to route again, 0 of them clock nets
    eco: route from the guides, wires of 102012 more nets removed, every guide kept
+
+The round's detailed route, started again at 14:33, ended at 18:13 with 5
+violations at its limit (``detailed_route`` 13,166 s, 3 h 29 min of it in
+the iterations, peak 19.2 GB):
+
+=========  ============  ===========  ============  ==========
+Iteration  Kind          Violations   Minutes       CPU min.
+=========  ============  ===========  ============  ==========
+0          optimization  31,234       28            220
+1          optimization  5,743        36            283
+2          optimization  4,889        28            216
+3          optimization  319          19            143
+4          optimization  66           3             19
+5          guides tiles  62           19            27
+6          guides tiles  61           15            20
+7          guides tiles  61           17            24
+8          stubborn      10           31            230
+9          guides tiles  10           1             3
+10         guides tiles  10           2             3
+11         stubborn      5            9             58
+12         guides tiles  5            1             1
+=========  ============  ===========  ============  ==========
+
+.. code-block:: text
+
+   eco: 5 violations left by the detailed route (iteration 12)
+   eco: after repair, func     slow setup WNS   -11.6 ps TNS     -20.2 ps, hold WNS    24.5 ps TNS       0.0 ps,    30 slew and   0 capacitance misses
+   eco: after repair, func     fast setup WNS    28.3 ps TNS       0.0 ps, hold WNS     8.9 ps TNS       0.0 ps,     2 slew and   0 capacitance misses
+
+Against ``flow-13``'s round 2 (14 violations after 30 iterations, func
+setup -16.2 ps at SS, 26 slew misses, hold +7.1 ps at FF) the round ends
+with fewer violations at the lower limit and similar slack. Its route
+took four times round 1's, which removed every wire too but started from
+a global route: the first iteration on the kept guides counts 31,234
+violations against round 1's 24,870, and iterations 5 to 7, with 61 or 62
+violations left, each ran 15 to 19 minutes with about as much CPU time as
+elapsed time, that is, on one worker, as trials ``fix-b`` and ``fix-c``
+stalled in their guides tiles iterations (design review finding 49). The
+5 violations left are M6 metal spacing markers at x 21.5 to 35.0 um,
+y 84.0 to 91.7 um (``5_4_eco_2_drc.rpt``), the kind with which
+``flow-8``'s second round ended over the table memory; the fix stage's
+first pass names 4 signal nets for them. On this machine round 2
+alone takes longer than a full route of the block, so a second ``full``
+round in place of ``guides`` would likely save time; it is not tried
+here, since ``ECO_ROUNDS`` is in the ECO stage's stamp.
