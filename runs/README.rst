@@ -97,6 +97,7 @@ tree-13       clock tree, global route  --          --          --         --   
 tree-13b      clock tree, global route  --          --          --         --           --      --
 flow-14 drt   detailed route, 12 iter.  --          --          --         --           0       --
 flow-14 eco1  ECO round 1, full         -92.7       -990        -18.6      0            0       --
+flow-14 eco2  ECO round 2, guides       -11.6       -20.2       +8.9       --           5       --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
