@@ -163,3 +163,65 @@ first pass names 4 signal nets for them. On this machine round 2
 alone takes longer than a full route of the block, so a second ``full``
 round in place of ``guides`` would likely save time; it is not tried
 here, since ``ECO_ROUNDS`` is in the ECO stage's stamp.
+
+Trial ``ecof``: the fix stage straight after round 1
+----------------------------------------------------
+
+Since round 2 routes the whole block again, a trial asked whether the fix
+stage alone can take round 1's database to a clean route: a copy of the
+folder after round 1, the committed fix stage with ``flow-14``'s
+settings, seven threads, beside round 2 (script outside the repository,
+not part of the flow). Its first pass:
+
+.. code-block:: text
+
+   fix: before repair, func    slow setup WNS   -92.7 ps TNS    -989.6 ps, hold WNS    11.6 ps TNS       0.0 ps,   156 slew and   0 capacitance misses
+   fix: after hold repair, func slow setup WNS     1.0 ps TNS       0.0 ps, hold WNS    27.4 ps TNS       0.0 ps,    19 slew and   0 capacitance misses
+   fix: 6 driver buffers inserted
+   fix: after driver buffers   fast setup WNS    28.3 ps TNS       0.0 ps, hold WNS    -2.7 ps TNS      -2.7 ps,     6 slew and   0 capacitance misses
+   fix: 1159 instances new, 93 resized, 0 moved; 4242 nets to route again, 0 of them with the trunk rule
+
+The six driver buffers took hold at FF from +10.0 to -2.7 ps after the
+pass's hold repair, and the last pass has no later hold repair, so a
+buffer could leave a hold miss for sign-off (design review finding 52).
+Commit f808a11 repairs hold again after the buffers; the trial's second
+attempt read it and printed
+
+.. code-block:: text
+
+   fix: after hold repair of the driver buffers fast setup WNS    28.3 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     6 slew and   0 capacitance misses
+   fix: after hold repair of the driver buffers, func slow setup WNS     1.0 ps TNS       0.0 ps, hold WNS    27.4 ps TNS       0.0 ps,     6 slew and   0 capacitance misses
+
+with setup unchanged. The pass's route of 4,242 nets counted 14,190 and
+3,217 violations in its first two iterations (about an hour) and stopped
+in the third with DRT-1231 at ``u_csr/drop_count[5][18]``'s SE pin; the
+second attempt, with that pin's net routed again, counted 14,151 and
+3,346 and stopped the same way at ``u_owner/_4540_/A``. The third attempt
+was stopped by hand at 19:14 to leave the machine to the run. The trial
+decides nothing on the question it asked: after one ECO round the fix
+stage has about eight times the nets to route that it has after round 2
+(4,242 against 492, below), and two of its
+attempts stopped at pins without access points before they ended.
+
+Fix stage
+---------
+
+The stage read ``flow/eco_fix.tcl`` of commit f808a11 (the hold repair
+after the driver buffers), committed before the stage started, so its
+stamp matches that commit. Pass 1:
+
+.. code-block:: text
+
+   fix: 5 violations in the last route, on 4 signal nets
+   fix: after hold repair, func slow setup WNS     1.3 ps TNS       0.0 ps, hold WNS    24.5 ps TNS       0.0 ps,    10 slew and   0 capacitance misses
+   fix: after hold repair, func fast setup WNS    28.5 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     2 slew and   0 capacitance misses
+   fix: 4 signal nets still over the slew limit after the repairs, to be routed again
+   fix: 4 driver buffers inserted
+   fix: after hold repair of the driver buffers, func slow setup WNS     1.3 ps TNS       0.0 ps, hold WNS    24.5 ps TNS       0.0 ps,     3 slew and   0 capacitance misses
+   fix: after hold repair of the driver buffers, func fast setup WNS    28.5 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     2 slew and   0 capacitance misses
+   fix: 68 instances new, 41 resized, 0 moved; 492 nets to route again, 0 of them with the trunk rule
+
+Here the four buffers left hold as it was. The first attempt's route
+stopped with DRT-1231 at the D pin of ``u_combine/rel_q[14][0]``; the
+stage ran the pass again with that net routed again (493 nets), as
+commit 4104108 provides.
