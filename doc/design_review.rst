@@ -634,7 +634,11 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        off. That run decided against the 20% target, not against the
        driver buffers, which put in one cell there, so commit 70181ae
        turns the buffers on by default at the 10% target; run ``flow-14``
-       (``runs/flow-14.rst``) is the first with them. Still open.
+       (``runs/flow-14.rst``) is the first with them: its first fix pass
+       left 4 nets over the limit after its repairs and put in 4 driver
+       buffers, which took the slew misses at SS from 10 to 3 on the
+       estimate before the route. Still open until a sign-off reads the
+       routed result.
    * - 49
      - The fix stage's detailed route on guides that it draws itself (one
        rectangle a layer over each changed net's pins' span) stalls in its

@@ -476,9 +476,20 @@ the ECO's extraction, with every routed cell locked, and routes in detail
 only the nets that it changes, the nets still over the slew limit, the
 nets that the last route's violations name and the kept nets whose wires
 pass over a changed cell's pins, every other wire kept; it runs two
-passes, each on the extraction of the one before. On run ``flow-12`` the
-second pass ends with no violation, setup is +0.7 ps at SS and hold
-+10.8 ps at FF at sign-off, and 17 pins stay over the slew limit at SS.
+passes, each on the extraction of the one before. Each pass puts a buffer
+beside the driver of each net that its repairs leave over the slew limit,
+where the driver's path has 10 ps of setup slack, and then repairs hold
+again, since such a buffer can speed up a short path. On run ``flow-12``
+the second pass ends with no violation, setup is +0.7 ps at SS and hold
++10.8 ps at FF at sign-off, and 17 pins stay over the slew limit at SS
+(without the driver buffers, which run ``flow-14`` is the first to use).
+
+The ECO rounds' detailed routes end at iteration 12. On run ``flow-14``
+(``runs/flow-14.rst``) the first round's full route took 55 min and the
+second round's route from the guides 3 h 29 min on eight threads, so the
+second round costs more than a route of the whole block; a full pass from
+an empty folder took more than eight hours on that machine, against the
+three hours aimed at.
 
 Sizing
 ------

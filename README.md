@@ -115,8 +115,26 @@ a kept scan-enable wire ends on the M2 strip of a flip-flop's SE pin; a
 pass now runs again with that pin's net routed again (design review
 finding 51). On its second attempt the first pass ran through: 4
 violations and func setup -4.0 ps at SS with the defaults, against 72
-and -40.8 ps with the variant, so the defaults stay. Until a sign-off of `flow-13` is recorded, `flow-12` stays
-the latest recorded run.
+and -40.8 ps with the variant, so the defaults stay. The machine was
+replaced before its second pass ended, and its folder went with it, so
+`flow-13` has no final figures.
+
+Run `flow-14` (`runs/flow-14.rst`) builds the flow again in an empty
+folder, with the ECO rounds' route ended at iteration 12 and the fix
+stage's driver buffers on. Its global route has 924,393 um of wire
+against `flow-13`'s 924,428 um: a second global route on the same machine
+repeats it bit for bit, so the layouts part between machines (finding
+50). Its route ended clean after 12 iterations; ECO round 1 ended clean
+(func setup -92.7 ps at SS after its full route) and round 2 with 5 M6
+spacing markers and func setup -11.6 ps at SS. Trial `ecof` found that
+the fix stage's driver buffers can break hold after its hold repair
+(finding 52), which commit f808a11 repairs. On this machine the run is
+slow: the first route took 2 h 35 min and round 2's route 3 h 29 min,
+and a full pass from an empty folder takes more than eight hours on
+eight threads, so it does not fit in one working session; the stages'
+stamps let `make signoff RECORD=1` resume it in the kept folder. Until a
+sign-off of `flow-14` is recorded, `flow-12` stays the latest recorded
+run, and its figures below are the project's.
 
 ## Targets and results
 
