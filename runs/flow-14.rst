@@ -225,3 +225,19 @@ Here the four buffers left hold as it was. The first attempt's route
 stopped with DRT-1231 at the D pin of ``u_combine/rel_q[14][0]``; the
 stage ran the pass again with that net routed again (493 nets), as
 commit 4104108 provides.
+
+The second attempt's route of 493 nets counted 2,697 violations in its
+first iteration (about 30 minutes, with a CI run of commit 062c0da
+beside it), against 2,248 in ``flow-12``'s first pass.
+
+Where the run stands
+--------------------
+
+At 19:52 the run was in the first fix pass's detailed route, with the
+second pass, the final stage, sign-off and the project's checks still to
+run, and the working session ends before they could. The folder keeps
+every stage's stamp (``route.done``, ``eco_1.done``, ``eco_2.done``), so
+``make signoff RECORD=1`` in it goes on from the fix stage at the commit
+whose ``flow/eco_fix.tcl`` it read (f808a11 or later with the same
+stage inputs). No sign-off figure of ``flow-14`` exists yet, and
+``flow-12``'s record stands.
