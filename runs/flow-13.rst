@@ -78,7 +78,7 @@ Round 2 (guides), on round 1's extraction:
    eco: after hold repair      fast setup WNS    28.2 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     6 slew and   0 capacitance misses
    eco: 2137 instances new (0 delay cells), 170 resized, 0 moved, 4489 nets to route again, 0 of them clock nets
 
-The session that ran it stopped in iteration 27 of this route, before
+The run was stopped in iteration 27 of this route, before
 the stage ended. Commit 99baa3d makes each ECO round and fix pass leave a
 stamp when it ends (``eco_N.done``, ``fix_N.done``, holding the stage's
 input stamp), and a stage started again keeps the leading rounds whose

@@ -97,7 +97,7 @@ less hold at FF, but a worse setup slack at SS (-92.7 ps). The figures of
 the two rounds differ from the first repair on, since the routes they
 start from differ (the global-route wire above).
 
-The session that ran the stage stopped in iteration 2 of round 2's
+The run was stopped in iteration 2 of round 2's
 detailed route. The build folder was kept, round 1's stamp
 (``eco_1.done``) matched the stage's input stamp, and ``make signoff
 RECORD=1`` started again at commit 5a16393 kept round 1 and ran round 2
@@ -235,7 +235,7 @@ Where the run stands
 
 At 19:52 the run was in the first fix pass's detailed route, with the
 second pass, the final stage, sign-off and the project's checks still to
-run, and the working session ends before they could. The folder keeps
+run, and the machine's time for runs ended before they could. The folder keeps
 every stage's stamp (``route.done``, ``eco_1.done``, ``eco_2.done``), so
 ``make signoff RECORD=1`` in it goes on from the fix stage at the commit
 whose ``flow/eco_fix.tcl`` it read (f808a11 or later with the same

@@ -131,8 +131,8 @@ the fix stage's driver buffers can break hold after its hold repair
 (finding 52), which commit f808a11 repairs. On this machine the run is
 slow: the first route took 2 h 35 min and round 2's route 3 h 29 min,
 and a full pass from an empty folder takes more than eight hours on
-eight threads, so it does not fit in one working session; the stages'
-stamps let `make signoff RECORD=1` resume it in the kept folder. Until a
+eight threads, longer than the machine's runs are allowed to last; the
+stages' stamps let `make signoff RECORD=1` resume it in the kept folder. Until a
 sign-off of `flow-14` is recorded, `flow-12` stays the latest recorded
 run, and its figures below are the project's.
 
