@@ -41,8 +41,15 @@ set_timing_derate -net_delay -early 0.95
 
 # Derate the memories
 # The fakeram and fakeregfile views are typical only, so their delays carry
-# 10% both ways at every corner.
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+# 10% both ways at every corner. A lib-cell derate replaces the global one
+# rather than multiplying it, so at the slow corner the memories' late
+# derate carries the 5% aging as well: 1.10 x 1.05 = 1.155.
+if {$timing_role eq "slow"} {
+    set memory_late 1.155
+} else {
+    set memory_late 1.10
+}
+set_timing_derate -cell_delay -late $memory_late [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late $memory_late [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]

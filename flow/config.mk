@@ -31,7 +31,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                         $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 export GDS_ALLOW_EMPTY = fake.*
-export NUM_CORES = 8
+export NUM_CORES = 12
 export SKIP_REPORT_METRICS = 1
 
 # Synthesis

@@ -154,7 +154,8 @@ module norma_wcb #(
   // Retime the core reset
   // The port reset reaches every core register, so one flip-flop stage gives its buffer tree a whole
   // cycle. Logic behind a handshake or the sweep sees the reset one cycle after the port. The key
-  // register and the pass-through have no handshake, so they take the port reset directly.
+  // register has no handshake, so it takes the port reset directly, and the ready outputs are gated
+  // with the port reset. The pass-through has no reset.
   logic core_reset_n;
 
   always_ff @(posedge core_clk) begin
@@ -382,7 +383,6 @@ module norma_wcb #(
   // Read-return pass-through
   wcb_passthrough u_passthrough (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
     .in_data  (noc_rr_in_data),
     .in_ctrl  (noc_rr_in_ctrl),
     .out_data (noc_rr_out_data),
@@ -395,6 +395,7 @@ module norma_wcb #(
     .cfg_rst_n      (cfg_rst_n),
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
+    .core_port_rst_n (core_rst_n),
     .scan_enable    (scan_enable),
     .axil_awvalid   (axil_awvalid),
     .axil_awready   (axil_awready),

@@ -65,7 +65,8 @@ module wcb_combine (
   logic [Lines-1:0] allocated_q;
   logic [45:0]      entry_addr_q [Lines];
   logic [7:0]       entry_domain_q [Lines];
-  logic [15:0]      entry_stamp_q [Lines];
+  logic [16:0]      entry_stamp_q [Lines];
+  logic [Lines-1:0] entry_expired_next;
   logic [Groups-1:0] group_enable;
   logic [Groups-1:0] group_clk;
 
@@ -92,10 +93,12 @@ module wcb_combine (
   logic [5:0]       age_count_next;
   logic             any_open_q;
   logic             at_capacity_q;
-  logic [15:0]      now_q;
+  logic [16:0]      now_q;
+  logic             rollover_q;
   logic             oldest_valid_q;
   logic [4:0]       oldest_line_q;
-  logic [15:0]      oldest_stamp_q;
+  logic [16:0]      oldest_stamp_q;
+  logic             oldest_expired_q;
   logic             timeout_due_q;
   logic [4:0]       timeout_line_q;
 
@@ -160,7 +163,7 @@ module wcb_combine (
   logic [Lines-1:0] close_onehot;
   logic             s3_line_stays_open;
   logic [4:0]       oldest;
-  logic [15:0]      oldest_age;
+  logic [16:0]      oldest_age;
 
   logic [Lines-1:0] pos_s2;
   logic [Lines-1:0] pos_s3_q;
@@ -508,23 +511,34 @@ module wcb_combine (
   end
 
   // Timeout of the oldest line in two register stages: its stamp, then the
-  // age compare; the age is counted modulo 2^16
+  // age compare
+  // The age is counted modulo 2^17, which is exact while a line has seen at
+  // most one rollover of now_q[15:0] since its stamp. Each entry marks itself
+  // expired at its second rollover, when its age is above 65,536 and so above
+  // every TIMEOUT value; an expired line stays due, so its age never wraps
+  // below TIMEOUT however long it stays open or whenever TIMEOUT is written.
+  // rollover_q is high in the cycle in which now_q[15:0] is 16'hFFFF.
   assign oldest_age = now_q - oldest_stamp_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now_q <= 16'd0;
+      now_q <= 17'd0;
+      rollover_q <= 1'b0;
       oldest_valid_q <= 1'b0;
       oldest_line_q <= 5'd0;
-      oldest_stamp_q <= 16'd0;
+      oldest_stamp_q <= 17'd0;
+      oldest_expired_q <= 1'b0;
       timeout_due_q <= 1'b0;
       timeout_line_q <= 5'd0;
     end else begin
-      now_q <= now_q + 16'd1;
+      now_q <= now_q + 17'd1;
+      rollover_q <= now_q[15:0] == 16'hFFFE;
       oldest_valid_q <= any_open_q;
       oldest_line_q <= oldest;
       oldest_stamp_q <= entry_stamp_q[oldest];
-      timeout_due_q <= oldest_valid_q & (timeout != 16'd0) & (oldest_age > timeout);
+      oldest_expired_q <= entry_expired_next[oldest];
+      timeout_due_q <= oldest_valid_q & (timeout != 16'd0)
+                     & (oldest_expired_q | (oldest_age > {1'b0, timeout}));
       timeout_line_q <= oldest_line_q;
     end
   end
@@ -733,7 +747,8 @@ module wcb_combine (
                            | (full_close_q & (s4_line_q[4:3] == 2'(g)))
                            | ((flush_state_q == FlushClose) & flush_aim_q & (flush_aim_line_q[4:3] == 2'(g)))
                            | ((oldest_close | timeout_due_q) & (oldest[4:3] == 2'(g)))
-                           | (rel_pop & (rel_line[4:3] == 2'(g)));
+                           | (rel_pop & (rel_line[4:3] == 2'(g)))
+                           | rollover_q;
 
     wcb_clock_gate u_clock_gate (
       .clk         (clk),
@@ -747,7 +762,9 @@ module wcb_combine (
       logic        allocated_bit_q;
       logic [45:0] addr_q;
       logic [7:0]  domain_q;
-      logic [15:0] stamp_q;
+      logic [16:0] stamp_q;
+      logic        passed_bit_q;
+      logic        expired_bit_q;
 
       always_ff @(posedge group_clk[g]) begin
         if (!rst_n) begin
@@ -765,6 +782,24 @@ module wcb_combine (
           end
         end
       end
+
+      // Count the rollovers since the stamp: one passed, two expired
+      // A rollover in the cycle of the allocation comes after the stamp.
+      always_ff @(posedge group_clk[g]) begin
+        if (!rst_n) begin
+          passed_bit_q <= 1'b0;
+          expired_bit_q <= 1'b0;
+        end else if (group_alloc[i]) begin
+          passed_bit_q <= rollover_q;
+          expired_bit_q <= 1'b0;
+        end else if (rollover_q) begin
+          passed_bit_q <= 1'b1;
+          expired_bit_q <= expired_bit_q | passed_bit_q;
+        end
+      end
+
+      // The stage register takes the value that the bit has after this edge
+      assign entry_expired_next[8 * g + i] = expired_bit_q | (rollover_q & passed_bit_q & ~group_alloc[i]);
 
       always_ff @(posedge group_clk[g]) begin
         if (group_alloc[i]) begin

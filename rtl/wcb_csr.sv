@@ -4,6 +4,7 @@ module wcb_csr (
   input  logic        cfg_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_port_rst_n,
   input  logic        scan_enable,
 
   // AXI4-Lite slave
@@ -145,7 +146,10 @@ module wcb_csr (
   // Open the port only while the core can take a command
   // After a cfg reset the owner may still run a command whose request was cleared, so the port stays closed
   // until the owner reports neither busy nor ack, to avoid taking that completion for a new command.
-  assign core_open = core_ready & core_rst_n & (~core_drain | (~cmd_ack & ~cmd_busy));
+  // core_port_rst_n is the core reset at the port, a core cycle ahead of core_rst_n, so the first cfg_clk
+  // edge that samples the port low registers both readies low; core_ready then holds them low until the
+  // sweep has ended.
+  assign core_open = core_ready & core_port_rst_n & core_rst_n & (~core_drain | (~cmd_ack & ~cmd_busy));
 
   // Accept address and data together, answer from registers
   // Ready rises for one cycle after both valids are seen, so AW and W always complete at the same edge.

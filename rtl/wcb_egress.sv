@@ -31,6 +31,8 @@ module wcb_egress #(
   logic               read_index;
   logic               entry0_clk;
   logic               entry1_clk;
+  logic               tag0_clk;
+  logic               tag1_clk;
   logic [693:0]       entry0;
   logic [693:0]       entry1;
   logic [693:0]       head;
@@ -62,27 +64,51 @@ module wcb_egress #(
   assign test_clear = test_mode & !scan_unlock;
 
   // Gate each queue entry on its own write
+  // The line part of an entry (data, mask, address, domain) is loaded only on
+  // the entry's own push. The tag part has a gate of its own, which the test
+  // clear opens too, so that a capture edge clears the tags of the lines in
+  // the queue and keeps their lines.
   wcb_clock_gate u_entry0_gate (
     .clk         (clk),
-    .enable      ((push & !write_index) | test_clear),
+    .enable      (push & !write_index),
     .scan_enable (scan_enable),
     .gclk        (entry0_clk)
   );
 
   wcb_clock_gate u_entry1_gate (
     .clk         (clk),
-    .enable      ((push & write_index) | test_clear),
+    .enable      (push & write_index),
     .scan_enable (scan_enable),
     .gclk        (entry1_clk)
   );
 
+  wcb_clock_gate u_tag0_gate (
+    .clk         (clk),
+    .enable      ((push & !write_index) | test_clear),
+    .scan_enable (scan_enable),
+    .gclk        (tag0_clk)
+  );
+
+  wcb_clock_gate u_tag1_gate (
+    .clk         (clk),
+    .enable      ((push & write_index) | test_clear),
+    .scan_enable (scan_enable),
+    .gclk        (tag1_clk)
+  );
+
   always_ff @(posedge entry0_clk) begin
     entry0[629:0] <= chain[629:0];
-    entry0[693:630] <= test_clear ? 64'd0 : chain[693:630];
   end
 
   always_ff @(posedge entry1_clk) begin
     entry1[629:0] <= chain[629:0];
+  end
+
+  always_ff @(posedge tag0_clk) begin
+    entry0[693:630] <= test_clear ? 64'd0 : chain[693:630];
+  end
+
+  always_ff @(posedge tag1_clk) begin
     entry1[693:630] <= test_clear ? 64'd0 : chain[693:630];
   end
 

@@ -23,9 +23,10 @@ set parasitics [setting PARASITICS [expr {[file exists $spef_file] ? "spef" : "e
 
 # Set the expected derates
 # At the slow corner cells carry 5% on-chip variation plus 5% aging late,
-# nets 5% both ways, and the typical-only memory views 10% both ways.
+# nets 5% both ways, and the typical-only memory views 10% both ways with
+# the aging on top late (1.10 x 1.05).
 set expected {
-    max,cell 1.10 max,net 1.05 max,macro 1.10
+    max,cell 1.10 max,net 1.05 max,macro 1.155
     min,cell 0.95 min,net 0.95 min,macro 0.90
 }
 # Arcs under 1 ps are left out, because the timer keeps arrivals in single
@@ -217,7 +218,7 @@ foreach path $paths points $derated {
         puts $stream [format "%s\t%s\t%s\t%.6f\t%.6f\t%.6f" $side $kind $pin $delay $plain_delay $ratio]
         if {abs($ratio - [dict get $expected $key]) > $tolerance} {
             if {$faults < 10} {
-                puts [format "  %s %s arc to %s: %.4f ps against %.4f ps underated, ratio %.4f, expected %.2f" \
+                puts [format "  %s %s arc to %s: %.4f ps against %.4f ps underated, ratio %.4f, expected %.3f" \
                     $side $kind $pin $delay $plain_delay $ratio [dict get $expected $key]]
             }
             incr faults
@@ -233,12 +234,12 @@ set missing {}
 foreach key {max,cell max,net max,macro min,cell min,net min,macro} {
     lassign [split $key ,] side kind
     if {![dict exists $ratios $key]} {
-        puts [format "  %-5s %-6s %6d %9s %9s %9.2f" $side $kind 0 - - [dict get $expected $key]]
+        puts [format "  %-5s %-6s %6d %9s %9s %9.3f" $side $kind 0 - - [dict get $expected $key]]
         lappend missing $key
         continue
     }
     set values [dict get $ratios $key]
-    puts [format "  %-5s %-6s %6d %9.4f %9.4f %9.2f" $side $kind [llength $values] \
+    puts [format "  %-5s %-6s %6d %9.4f %9.4f %9.3f" $side $kind [llength $values] \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [dict get $expected $key]]
 }
 if {[llength $missing]} {

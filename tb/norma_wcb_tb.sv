@@ -178,7 +178,6 @@ module norma_wcb_tb;
   // Pass-through
   logic [511:0] passthrough_data_history [2];
   logic [15:0] passthrough_ctrl_history [2];
-  bit passthrough_reset_history [2];
   int passthrough_count = 0;
 
   // Key model
@@ -474,7 +473,8 @@ module norma_wcb_tb;
         passthrough_count = -1;
       end
       if (passthrough_count >= 2) begin
-        expected_ctrl = (passthrough_reset_history[0] && passthrough_reset_history[1]) ? passthrough_ctrl_history[1] : 16'h0;
+        // no stage has a reset, so the control word passes through every reset of the block
+        expected_ctrl = passthrough_ctrl_history[1];
         if (noc_rr_out_data !== passthrough_data_history[1]) begin
           fail($sformatf("pass-through data is not the input of two cycles before (word 0 seen %h expected %h)",
                          noc_rr_out_data[63:0], passthrough_data_history[1][63:0]));
@@ -486,10 +486,8 @@ module norma_wcb_tb;
       end
       passthrough_data_history[1] = passthrough_data_history[0];
       passthrough_ctrl_history[1] = passthrough_ctrl_history[0];
-      passthrough_reset_history[1] = passthrough_reset_history[0];
       passthrough_data_history[0] = noc_rr_in_data;
       passthrough_ctrl_history[0] = noc_rr_in_ctrl;
-      passthrough_reset_history[0] = core_rst_n;
       passthrough_count++;
     endfunction
 

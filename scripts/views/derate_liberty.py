@@ -80,7 +80,10 @@ CELL_FILES.append("asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz")
 MEMORY_FILES = ["fakeram_256x64.lib", "fakeregfile_64x64.lib"]
 CELL_FACTORS = {"SS": {"late": 1.10, "early": 0.95}, "TT": {"late": 1.05, "early": 0.95},
                 "FF": {"late": 1.05, "early": 0.95}}
-MEMORY_FACTORS = {"late": 1.10, "early": 0.90}
+# The memories' views are typical only: 10% both ways at every corner, and
+# at SS the 5% aging on top late (1.10 x 1.05)
+MEMORY_FACTORS = {"SS": {"late": 1.155, "early": 0.90}, "TT": {"late": 1.10, "early": 0.90},
+                  "FF": {"late": 1.10, "early": 0.90}}
 
 
 def main():
@@ -94,7 +97,7 @@ def main():
         os.makedirs(folder, exist_ok=True)
         jobs = [(name.format(corner=args.corner), CELL_FACTORS[args.corner].get(variant, 1.0))
                 for name in CELL_FILES]
-        jobs += [(name, MEMORY_FACTORS.get(variant, 1.0)) for name in MEMORY_FILES]
+        jobs += [(name, MEMORY_FACTORS[args.corner].get(variant, 1.0)) for name in MEMORY_FILES]
         for name, factor in jobs:
             if variant == "nominal" and "_SEQ_" not in name:
                 continue

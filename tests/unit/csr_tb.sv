@@ -99,6 +99,7 @@ module csr_tb;
     .cfg_rst_n      (cfg_rst_n),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .core_port_rst_n (core_rst_n),
     .scan_enable    (scan_enable),
     .axil_awvalid   (axil_awvalid),
     .axil_awready   (axil_awready),
@@ -143,7 +144,6 @@ module csr_tb;
 
   wcb_passthrough u_passthrough (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
     .in_data  (noc_in_data),
     .in_ctrl  (noc_in_ctrl),
     .out_data (noc_out_data),
@@ -312,8 +312,8 @@ module csr_tb;
     end
     data_history[1] = data_history[0];
     data_history[0] = noc_in_data;
-    ctrl_stage2 = core_rst_n ? ctrl_stage1 : 16'd0;
-    ctrl_stage1 = core_rst_n ? noc_in_ctrl : 16'd0;
+    ctrl_stage2 = ctrl_stage1;
+    ctrl_stage1 = noc_in_ctrl;
     passthrough_cycles++;
   end
 
