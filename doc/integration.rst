@@ -162,8 +162,7 @@ Reset           Minimum length         What follows its release
 At power-up you can assert both resets together for at least two
 ``cfg_clk`` cycles and release them. The AXI4-Lite ready outputs stay low
 while either reset is low and until the sweep has ended, so a write that
-the top issues early is held, not lost, and STATUS.CORE_READY shows when the
-core side is ready. Note that ``in_ready`` follows ``core_rst_n`` through one
+the top issues early is held, not lost. Note that ``in_ready`` follows ``core_rst_n`` through one
 gate in the same cycle, while the core registers take the reset one cycle
 after the pin through a retiming register. Each reset may also be applied
 alone in mid-traffic, with the outcome that ``doc/interface.rst`` gives.
@@ -172,7 +171,9 @@ Key sideband and test mode
 --------------------------
 
 ``key_load`` loads ``key_value`` into the key register at a rising edge of
-``core_clk``. A new key applies to lines dispatched after it, and the key
+``core_clk``. A line takes the key held when it is dispatched to an engine,
+which can be any time after its release while egress is held. Along egress
+order a line never carries an older key than the line before it. The key
 cannot be read back through any port or register. ``core_rst_n`` clears it,
 so the key manager must load it again after every core reset.
 

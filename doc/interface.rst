@@ -21,13 +21,14 @@ Signal                  Period     Notes
 ======================  =========  ==============================================
 
 The two clocks are synchronous, so signals pass between them without
-synchronizers. Every register has a synchronous reset, and each reset clears
-only its own domain.
+synchronizers. Both resets are synchronous, and each reset clears only its
+own domain.
 
 ``core_rst_n`` must be held low for at least 2 ``core_clk`` cycles and
 ``cfg_rst_n`` for at least 2 ``cfg_clk`` cycles. After ``core_rst_n`` rises the
 ownership table is swept invalid in 256 cycles, and the sweep counts as part of
-the core reset. ``in_ready`` is low in every cycle in which ``core_rst_n`` is
+the core reset. A beat can first be taken at the 258th rising edge after the
+first edge that samples ``core_rst_n`` high. ``in_ready`` is low in every cycle in which ``core_rst_n`` is
 low or the sweep runs. ``out_valid`` is low from the first rising edge that
 samples ``core_rst_n`` low until the sweep has ended, so a beat taken at that
 edge was offered before the reset and counts as delivered. The core registers
@@ -47,7 +48,9 @@ sweep.
 A core reset alone clears the combine buffer, the engines, the egress queue,
 the drop log, the counters and the table, and it ends any running command. A
 command that the control side still requests when the sweep ends is executed
-again. Every command is idempotent, so this is safe. A cfg reset alone clears
+again. A command requested when the sweep ends runs before any beat taken
+after the reset reaches the log, so a repeated LOG_POP finds the log empty. A
+cfg reset alone clears
 the control registers (CTRL, TIMEOUT and the command operands) and the request
 of a running command. The core side completes that command and drops its
 acknowledge without a report.
@@ -61,7 +64,8 @@ Ingress (west, ``core_clk``)
 =================  =====  ===  ======================================================
 Port               Width  Dir  Description
 =================  =====  ===  ======================================================
-``in_valid``       1      in   A beat is offered.
+``in_valid``       1      in   A beat is offered. An offered beat may be withdrawn before it is
+                                 taken.
 ``in_ready``       1      out  The beat is taken at the rising edge when both are high.
 ``in_data``        128    in   Byte j of the beat in bits ``8j+7:8j``.
 ``in_byte_en``     16     in   Bit j enables byte j.
@@ -102,8 +106,7 @@ Port                    Width  Dir  Description
 ``noc_rr_out_ctrl``     16     out  ``noc_rr_in_ctrl`` delayed by exactly 2 cycles.
 ======================  =====  ===  ================================================
 
-The control stages are cleared by ``core_rst_n``, so ``noc_rr_out_ctrl`` is zero
-for the two cycles after a core reset. The data stages have no reset.
+No stage of the pass-through has a reset.
 
 Key sideband (west, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -126,9 +129,10 @@ AXI4-Lite with a 12-bit address and 32-bit data: ``axil_awvalid``,
 ``axil_bresp[1:0]``, ``axil_arvalid``, ``axil_arready``, ``axil_araddr[11:0]``,
 ``axil_rvalid``, ``axil_rready``, ``axil_rdata[31:0]`` and ``axil_rresp[1:0]``.
 One write and one read can be outstanding. The write address and data are
-taken together. A write whose ``axil_wstrb`` is not ``4'hF`` is ignored and
-answered with SLVERR. Reads of unused addresses return zero with OKAY, and
-writes to them are ignored with OKAY.
+taken together. A write whose ``axil_wstrb`` is not ``4'hF`` is ignored at
+every address, CMD included, answered with SLVERR, and sets no flag. Writes to
+read-only registers are ignored with OKAY. Reads of unused addresses return
+zero with OKAY, and writes to them with a full strobe are ignored with OKAY.
 
 Test (west and east)
 ~~~~~~~~~~~~~~~~~~~~
@@ -163,7 +167,9 @@ Code  Reason       Condition
 ====  ===========  ==============================================================
 1     malformed    ``in_addr[3:0]`` is not zero.
 2     revoked      The beat read a table entry that a command cleared before the
-                   beat's verdict was registered.
+                   beat's verdict was registered. A beat's verdict counts as
+                   registered when it leaves S2, so a beat that a stall holds in S0
+                   to S2 can be dropped as revoked however long ago it was taken.
 3     parity       The word read from either way of the set has a parity error.
 4     miss         No valid way of the set has the beat's page tag.
 5     domain       The matching entry's domain differs from ``in_domain``.
@@ -200,7 +206,8 @@ Bits       Field        Meaning
 
 The parity bit is computed by the hardware on every table write. When
 CTRL.PARITY_INVERT is set, the written parity is inverted, so that the parity
-drop can be tested.
+drop can be tested. PARITY_INVERT applies to TABLE_WRITE only. The sweep and
+REVOKE write the entry as zero.
 
 Releases
 --------
@@ -258,11 +265,9 @@ in bits (``0x80``), the rate in bytes (``0x20``), the rounds of each permutation
 (``0x0C``, ``0x0C``) and the tag length in bits (``0x0040``).
 
 The key register is loaded at the edge that ends a cycle in which ``key_load``
-is high. A line takes the key register when its first half reaches its
-engine, one cycle after the line is read out of the combine buffer. That
-moment is not visible at the ports, so a key change applies to every line
-released after it, and the boundary for a line released within a few cycles
-of the change is free.
+is high. A line takes the key held when it is dispatched to an engine, which
+can be any time after its release while egress is held. Along egress order a
+line never carries an older key than the line before it.
 
 Registers
 ---------
@@ -275,11 +280,13 @@ Offset  Name                Access  Fields
 0x000   ID                  RO      ``32'h4E574342``
 0x004   CTRL                RW      [0] PARITY_INVERT, reset 0
 0x008   STATUS              RO      [0] CORE_READY, [1] CMD_BUSY, [2] CMD_DONE,
-                                    [3] LOG_VALID, [4] LOG_OVERFLOW, [5] CMD_ERROR
+                                    [3] LOG_VALID, [4] LOG_OVERFLOW, [5] CMD_ERROR.
+                                    CORE_READY reads as 1, since no read is taken
+                                    before the sweep ends.
 0x00C   TIMEOUT             RW      [15:0] cycles of ``core_clk``, reset 512
 0x010   TABLE_INDEX         RW      [7:0] set, [8] way
 0x014   TABLE_WDATA_LO      RW      Entry bits 31:0
-0x018   TABLE_WDATA_HI      RW      Entry bits 63:32. Bit 63 is ignored.
+0x018   TABLE_WDATA_HI      RW      [30:0] entry bits 62:32
 0x01C   REVOKE_PAGE_LO      RW      Page bits 31:0 (``in_addr[43:12]``)
 0x020   REVOKE_PAGE_HI      RW      [7:0] page bits 39:32 (``in_addr[51:44]``)
 0x024   CMD                 WO      [1:0] command
@@ -298,16 +305,19 @@ Offset  Name                Access  Fields
 0x05C   CNT_LINES_OUT       RO      Lines sent at egress
 ======  ==================  ======  ===================================================
 
-Every register written through AXI4-Lite is cleared by ``cfg_rst_n``. The
-counters are 32-bit, wrap, and are cleared by ``core_rst_n`` only. CMD_DONE is
-set when a command completes and cleared by the next write of CMD.
+CMD and every bit outside the listed fields read as zero, and bits outside the
+fields are ignored on write. Every register written through AXI4-Lite is
+cleared by ``cfg_rst_n``. The counters are 32-bit, wrap, and are cleared by
+``core_rst_n`` only. CMD_DONE is set when a command completes and cleared by
+the next write of CMD. CMD_DONE and CMD_ERROR are cleared by ``cfg_rst_n``.
 
 Commands
 ~~~~~~~~
 
 A write of CMD starts a command. CMD_BUSY is set until it completes. A write of
 CMD while CMD_BUSY is set is ignored, answered with SLVERR and sets CMD_ERROR,
-which the next accepted write of CMD clears.
+which the next accepted write of CMD clears. A command uses the operands held
+when CMD was written.
 
 ====  ============  ============================================================
 Code  Command       Action
@@ -330,6 +340,7 @@ table again, and its beats are dropped as misses.
 
 TABLE_WRITE writes the new entry first, in the same table cycle that marks the
 beats of the old and the new page that read the table before it as revoked.
+The old page is that of the entry's previous word, if that word was valid.
 It then releases the open lines of both pages while ingress is stopped, and
 completes, as REVOKE does, when every line released up to that point has left
 egress. Beats after the write are checked against the new entry, and a beat of
@@ -337,10 +348,17 @@ either page that fails its check before completion is logged as revoked. A
 page that changes owner therefore never has a line that holds bytes of two
 domains.
 
-Each table access of a command stops ingress for one or two cycles.
+A TABLE_READ stops ingress for one or two cycles. A TABLE_WRITE or REVOKE
+stops ingress for up to five cycles, and up to three more for each open line
+of the page that it flushes.
 
 Where requests meet
 -------------------
+
+A beat picks its line in the cycle after it is taken, or at the end of a stall
+of S0 to S2 that holds it (a command's table access or flush, a mask read, no
+free line, a fence). A line released before then is not joined, and the beat
+opens a new line.
 
 =====================================  =================================================================
 Case                                   Outcome
@@ -348,8 +366,8 @@ Case                                   Outcome
 Beats to one line                      Applied in arrival order. The later beat's bytes win.
 Beat and a full release of its line    A beat that found the line open writes it before the line is read.
                                        A beat that arrives after the release opens a new line.
-Beat and a timeout, capacity or        As for a full release. Which line a beat within two cycles of the
-fence release                          release joins is free, and every byte leaves exactly once.
+Beat and a timeout, capacity or        As for a full release, and every byte leaves exactly once.
+fence release
 Beat and REVOKE of its page            A beat whose verdict was registered before the entry was cleared
                                        is written, and its line is released by the command. A beat whose
                                        verdict was not yet registered is dropped as revoked, and so is
@@ -358,7 +376,10 @@ Beat and TABLE_WRITE of its set        As for REVOKE of the old and the new page
                                        command is checked against the new entry.
 Release read and mask read             A partial line's mask read takes the mask memory for one cycle,
                                        and ingress stops for that cycle. A full line needs no mask read.
-Key load and a line                    See MAC. The boundary is free within 2 cycles.
+Key load and a line                    A line takes the key held when it is dispatched to an engine, which
+                                       can be any time after its release while egress is held. Along
+                                       egress order a line never carries an older key than the line
+                                       before it.
 Egress back-pressure                   Lines wait in the engines and the release queue. When every line
                                        is held, ingress stops. No byte is lost.
 Core reset alone                       Open lines, queued lines and lines in the engines are discarded.
@@ -387,3 +408,7 @@ register and every tag register is cleared through its D input, and the
 engine and queue clock gates are held open until then, so an idle engine is
 cleared too. A tester must therefore raise ``test_mode``, apply one capture
 edge with ``scan_enable`` low, and only then shift.
+
+A line in the egress queue at that edge keeps its data, mask, address and
+domain and leaves with a zero tag. A line in an engine at that edge leaves
+with zero data, mask, address, domain and tag.
