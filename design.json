@@ -30,16 +30,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=timeout",
+      "+test=timeout,timeout_age",
       "+test=capacity",
       "+test=fence",
       "+test=revoke",
       "+test=drops",
       "+test=flush",
       "+test=backpressure",
-      "+test=resets",
-      "+test=resets +seed=2",
-      "+test=testmode",
+      "+test=resets,reset_readies",
+      "+test=resets,passthrough_reset +seed=2",
+      "+test=testmode,testmode_queue",
       "+test=random +seed=7"
     ]
   },

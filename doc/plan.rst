@@ -540,6 +540,24 @@ Run                 Content
 ``random``          Mixed random traffic
 ==================  ================================================================
 
+Four directed tests check the rules that four repaired faults broke:
+
+=======================  ===========================================================
+Test                     Content
+=======================  ===========================================================
+``timeout_age``          Lines open past 65,535 cycles, at TIMEOUT 65535 and under a
+                         TIMEOUT written late
+``reset_readies``        AXI4-Lite readies from the first ``cfg_clk`` edge of a core
+                         reset to the end of the sweep, with a transfer waiting
+``passthrough_reset``    Pass-through through core resets with ``cfg_rst_n`` high
+``testmode_queue``       Test-mode entry with lines queued in egress
+=======================  ===========================================================
+
+The sign-off tool takes at most twelve runs, so a run can name several tests
+(``+test=resets,reset_readies``), which then run in that order. Each directed
+test runs after the test of the same subject, so the stimulus of that test is
+unchanged.
+
 Pass-through latency, reset gating of the ready and valid outputs and payload
 stability are checked in every run. The unit benches in ``tests/unit`` test the
 engines, the CSR and the ingress pipeline alone.

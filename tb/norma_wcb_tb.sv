@@ -7,6 +7,9 @@ module norma_wcb_tb;
   localparam int SweepCycles = 256;
   localparam int TimeoutSlack = 80;
 
+  // Cycles from a timeout becoming due to the line's first egress beat, the dispatch and MAC of a full line included
+  localparam int AgeSlack = 64;
+
   // A beat's verdict is registered once this many younger beats have been taken, since the skid buffer, S0 and S1
   // hold four beats at most. The cycles cover the edge after that and the lag of STATUS behind the core.
   localparam int VerdictBeats = 8;
@@ -174,11 +177,14 @@ module norma_wcb_tb;
   int core_reset_rise = -1000000;
   int cfg_reset_fall = 0;
   int epoch = 0;
+  bit ready_watch = 1'b0;
 
   // Pass-through
   logic [511:0] passthrough_data_history [2];
   logic [15:0] passthrough_ctrl_history [2];
   int passthrough_count = 0;
+  bit passthrough_watch = 1'b0;
+  int passthrough_reset_cycles = 0;
 
   // Key model
   logic [127:0] key_register_model = '0;
@@ -269,6 +275,8 @@ module norma_wcb_tb;
   logic [63:0] egress_tag_previous;
   logic egress_last_previous;
   line_record_t egress_line;
+  bit egress_capture = 1'b0;
+  egress_beat_t captured[$];
 
   // AXI4-Lite master
   axi_op_t axi_queue[$];
@@ -389,7 +397,9 @@ module norma_wcb_tb;
       end
       reset_tracking();
       retry_resolved();
+      if (ready_watch) ready_reset_check();
       port_reset_checks();
+      if (passthrough_watch) passthrough_reset_check();
       passthrough_check();
       if (!monitors_paused) begin
         egress_sample();
@@ -398,6 +408,7 @@ module norma_wcb_tb;
           axi_sample();
         end
       end
+      if (egress_capture && out_valid === 1'b1 && out_ready) egress_record();
       key_sample();
     endfunction
 
@@ -455,13 +466,39 @@ module norma_wcb_tb;
       end
     endfunction
 
+    // Readies of the control port from the first cfg_clk edge that samples core_rst_n low to the end of the sweep
+    // A sample in an odd cycle comes before a cfg_clk edge. That first cfg_clk edge may still take a transfer,
+    // so the check starts with the cfg_clk edge after it.
+    static function void ready_reset_check();
+      if (cycle % 2 == 0 || cycle <= core_reset_fall + 1 || !(core_in_reset || core_sweeping())) return;
+      if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0) begin
+        fail($sformatf("AXI readies aw %b w %b ar %b at the cfg_clk edge %0d core cycles after the first edge that sampled core_rst_n low (%0s), before the table sweep ended",
+                       axil_awready, axil_wready, axil_arready, cycle - core_reset_fall,
+                       (core_reset_fall % 2 == 1) ? "a cfg_clk edge" : "a core_clk edge between cfg_clk edges"));
+      end
+    endfunction
+
+    // The control word is never zero, so that a stage cleared by a reset shows at the output
     static function void passthrough_drive();
       logic [31:0] word;
       for (int w = 0; w < 16; w++) begin
         noc_rr_in_data_drive[32*w +: 32] = random_word();
       end
       word = random_word();
-      noc_rr_in_ctrl_drive = word[15:0];
+      noc_rr_in_ctrl_drive = (word[15:0] == 16'h0) ? 16'h0001 : word[15:0];
+    endfunction
+
+    // Compare the pass-through for the directed reset test
+    // It runs ahead of the monitor below, which makes the same compare, so that the first failure is reported
+    // with the timing of the core reset.
+    static function void passthrough_reset_check();
+      if (passthrough_count < 2) return;
+      if (noc_rr_out_ctrl !== passthrough_ctrl_history[1] || noc_rr_out_data !== passthrough_data_history[1]) begin
+        fail($sformatf("pass-through across a core reset: noc_rr_out_ctrl %h (data word 0 %h) %0d cycles after core_rst_n fell in cycle %0d (cfg_rst_n %b), expected the input of two cycles before, %h (%h)",
+                       noc_rr_out_ctrl, noc_rr_out_data[63:0], cycle - core_reset_fall, core_reset_fall, cfg_rst_n,
+                       passthrough_ctrl_history[1], passthrough_data_history[1][63:0]));
+      end
+      if (core_in_reset && cfg_rst_n) passthrough_reset_cycles++;
     endfunction
 
     static function void passthrough_check();
@@ -1292,6 +1329,17 @@ module norma_wcb_tb;
       egress_last_previous = out_last;
     endfunction
 
+    static function void egress_record();
+      egress_beat_t beat;
+      beat.data = out_data;
+      beat.mask = out_mask;
+      beat.address = out_addr;
+      beat.domain = out_domain;
+      beat.tag = out_tag;
+      beat.last = out_last;
+      captured.push_back(beat);
+    endfunction
+
     static function void axi_abort_all();
       if (axi_active) begin
         axi_finished[axi_current.serial] = 1'b1;
@@ -2100,6 +2148,72 @@ module norma_wcb_tb;
         end
       end
       checkpoint("release stall");
+    endtask
+
+    // Open one partial line with TIMEOUT 0, and write a TIMEOUT below its age once it is that old
+    static task expect_prompt_timeout(int page_index, int age, int value);
+      static logic [45:0] address;
+      static int count, accept, serial, written;
+      note($sformatf("TIMEOUT %0d written under a line open for %0d cycles", value, age));
+      set_timeout(0);
+      count = lines.size();
+      address = page_address(pages[page_index], 9, 0) >> 6;
+      send(data_beat(page_address(pages[page_index], 9, 1), partial_enable(), domains[page_index]));
+      wait_ingress_idle();
+      accept = last_accept_cycle;
+      wait_until_cycle(accept + age);
+      if (lines.size() != count) begin
+        fail($sformatf("partial line %h left at cycle %0d while TIMEOUT is 0", address, lines[count].cycle));
+      end
+      align_cfg();
+      serial = axi_start(1'b1, RegTimeout, 32'(value));
+      axi_wait(serial);
+      written = axi_handshake_cycle[serial];
+      while (lines.size() == count && cycle <= written + AgeSlack) tick();
+      if (lines.size() == count) begin
+        fail($sformatf("partial line %h open for %0d cycles did not leave within %0d cycles of the write of TIMEOUT %0d at cycle %0d",
+                       address, written - accept, AgeSlack, value, written));
+      end else if (lines[count].cycle <= written) begin
+        fail($sformatf("partial line %h left at cycle %0d, before TIMEOUT %0d was written at cycle %0d", address, lines[count].cycle,
+                       value, written));
+      end else begin
+        note($sformatf("line left %0d cycles after the write of TIMEOUT", lines[count].cycle - written));
+      end
+    endtask
+
+    // Timeout of lines open for more than 65,535 cycles
+    static task test_timeout_age();
+      static logic [45:0] address;
+      static int count, accept;
+      bring_up(random_128());
+      grant_pages();
+
+      // TIMEOUT at its maximum: the line leaves once it has been open for 65,536 cycles
+      note("one partial line at TIMEOUT 65535");
+      set_timeout(65535);
+      count = lines.size();
+      address = page_address(pages[0], 7, 0) >> 6;
+      send(data_beat(page_address(pages[0], 7, 2), 16'h00FF, domains[0]));
+      wait_ingress_idle();
+      accept = last_accept_cycle;
+      while (lines.size() == count && cycle <= accept + 65536 + AgeSlack) tick();
+      if (lines.size() == count) begin
+        fail($sformatf("partial line %h, its beat taken at cycle %0d, had not left %0d cycles later with TIMEOUT 65535", address, accept,
+                       65536 + AgeSlack));
+      end else if (lines[count].cycle <= accept + 65535) begin
+        fail($sformatf("partial line %h left %0d cycles after its beat was taken, before its age passed TIMEOUT 65535", address,
+                       lines[count].cycle - accept));
+      end else begin
+        note($sformatf("line left %0d cycles after its beat was taken", lines[count].cycle - accept));
+      end
+
+      // Lines open past one, two and three wraps of a 16-bit age and one wrap of a 17-bit age. Each TIMEOUT
+      // lies above the wrapped age, so only the full age releases the line at once.
+      expect_prompt_timeout(1, 65581, 300);
+      expect_prompt_timeout(2, 131172, 300);
+      expect_prompt_timeout(3, 140000, 10000);
+      expect_prompt_timeout(4, 196700, 300);
+      checkpoint("timeout age");
     endtask
 
     // Capacity release
@@ -3392,6 +3506,95 @@ module norma_wcb_tb;
       checkpoint("resets");
     endtask
 
+    // Control port readies through a core reset, with a transfer waiting
+    static task test_reset_readies();
+      static logic [31:0] value;
+      static int serial, start, first_low, taken, last;
+      static string kind_name, edge_name, outcome;
+      bring_up(random_128());
+      ready_watch = 1'b1;
+      for (int kind = 0; kind < 2; kind++) begin
+        kind_name = (kind == 0) ? "read with axil_arvalid" : "write with axil_awvalid and axil_wvalid";
+        note($sformatf("%s held, core reset of 2 cycles from 3 cycles before to 3 after the valids rise", kind_name));
+
+        // raise the valids at the start of a cfg_clk cycle and drive core_rst_n low delta cycles from then
+        for (int delta = -3; delta <= 3; delta++) begin
+          value = random_word();
+          align_cfg();
+          start = cycle + 4;
+          last = (delta + 2 > 0) ? start + delta + 2 : start;
+          while (cycle < last) begin
+            tick();
+            if (cycle == start) serial = (kind == 0) ? axi_start(1'b0, RegId) : axi_start(1'b1, RegTimeout, value);
+            if (cycle == start + delta) core_rst_n_drive = 1'b0;
+            if (cycle == start + delta + 2) core_rst_n_drive = 1'b1;
+          end
+          load_key(random_128());
+          axi_wait(serial, 1000);
+
+          // check that no transfer was taken after the first cfg_clk edge of the reset until the sweep ended
+          first_low = (core_reset_fall % 2 == 1) ? core_reset_fall + 1 : core_reset_fall + 2;
+          taken = axi_handshake_cycle[serial] + 1;
+          if (taken > first_low && taken <= core_reset_rise + SweepCycles) begin
+            fail($sformatf("%s taken at the cfg_clk edge %0d core cycles after the first cfg_clk edge that sampled core_rst_n low, before the table sweep ended",
+                           kind_name, taken - first_low));
+          end
+          if (kind == 0 && axi_read_data[serial] !== IdValue) fail($sformatf("ID reads %h across a core reset", axi_read_data[serial]));
+          if (kind == 1) csr_expect(RegTimeout, value, 32'hFFFF);
+          edge_name = (core_reset_fall % 2 == 1) ? "a cfg_clk edge" : "a core_clk edge between cfg_clk edges";
+          outcome = (taken < first_low) ? "before the reset"
+                  : (taken == first_low) ? "at the first cfg_clk edge of the reset"
+                  : $sformatf("%0d cycles after the sweep", taken - (core_reset_rise + SweepCycles));
+          note($sformatf("core_rst_n low %0d cycles from the valids, first sampled at %s: transfer taken %s", delta, edge_name,
+                         outcome));
+          wait_core_ready();
+        end
+      end
+      ready_watch = 1'b0;
+
+      // send traffic after the last reset
+      grant_pages();
+      random_traffic(100, 8, 40, 0, 10);
+      wait_ingress_idle();
+      checkpoint("readies through core resets");
+    endtask
+
+    // Pass-through across core resets in mid-traffic
+    static task test_passthrough_reset();
+      static int length;
+      passthrough_watch = 1'b1;
+      passthrough_reset_cycles = 0;
+      bring_up(random_128());
+      grant_pages();
+      set_timeout(100);
+      for (int round = 0; round < 4; round++) begin
+        length = (round < 2) ? 2 : 5;
+        out_ready_mode = 2;
+        out_ready_percent = 60;
+        random_traffic(150, 8, 40, 0, 10);
+        wait_cycles(40 + random_below(60));
+        align_cfg();
+        if (round % 2 == 1) tick();
+        note($sformatf("core reset of %0d cycles from cycle %0d, cfg_rst_n high", length, cycle));
+        core_rst_n_drive = 1'b0;
+        ingress_flush();
+        wait_cycles(length);
+        core_rst_n_drive = 1'b1;
+        load_key(random_128());
+        wait_core_ready();
+        regrant_pages();
+        random_traffic(40, 8, 40, 0, 10);
+        wait_ingress_idle();
+        checkpoint("after a core reset");
+      end
+      passthrough_watch = 1'b0;
+
+      // check that every cycle of the core resets was compared
+      if (passthrough_reset_cycles != 2 + 2 + 5 + 5) begin
+        fail($sformatf("bench: pass-through compared in %0d cycles of core reset with cfg_rst_n high, expected 14", passthrough_reset_cycles));
+      end
+    endtask
+
     // Test mode
     static task test_testmode();
       static int count;
@@ -3467,6 +3670,129 @@ module norma_wcb_tb;
       random_traffic(40, 8, 30, 0, 10);
       wait_ingress_idle();
       checkpoint("after scan shift");
+    endtask
+
+    // Test-mode entry with lines queued in egress
+    // The capture edge clears out_tag under a beat that waits for out_ready, so the egress monitor is paused
+    // and the beats are checked here.
+    static task test_testmode_queue();
+      static logic [45:0] address [10];
+      static logic [511:0] data;
+      static logic [63:0] expected_tag;
+      static egress_beat_t first, second;
+      static int count, quiet, cleared, found;
+      static bit seen [10];
+      bring_up(random_128());
+      grant_pages();
+
+      note("ten full lines held by egress back-pressure");
+      out_ready_mode = 1;
+      for (int line = 0; line < 10; line++) begin
+        address[line] = page_address(pages[0], line, 0) >> 6;
+        seen[line] = 1'b0;
+        for (int q = 0; q < 4; q++) send(data_beat(page_address(pages[0], line, q), 16'hFFFF, domains[0]));
+      end
+      wait_ingress_idle();
+      wait_cycles(100);
+      if (out_valid !== 1'b1) fail("no egress beat waits for out_ready");
+
+      // one capture edge, then out_ready two cycles later
+      note("test mode entered with scan_enable low");
+      monitors_paused = 1'b1;
+      captured.delete();
+      egress_capture = 1'b1;
+      test_mode_drive = 1'b1;
+      wait_cycles(2);
+      out_ready_mode = 0;
+      count = 0;
+      quiet = 0;
+      while (quiet < 64 && count < 2000) begin
+        tick();
+        quiet = (captured.size() == 0 || out_valid === 1'b1) ? 0 : quiet + 1;
+        count++;
+      end
+      egress_capture = 1'b0;
+      note($sformatf("%0d egress beats after the capture edge", captured.size()));
+
+      // every line leaves as its two halves in order
+      if (captured.size() % 2 != 0) fail($sformatf("%0d egress beats after the capture edge, an odd number", captured.size()));
+      for (int i = 0; i + 1 < captured.size(); i += 2) begin
+        first = captured[i];
+        second = captured[i + 1];
+        if (first.last || first.address[5:0] != 6'h00 || !second.last || second.address != {first.address[51:6], 6'h20}) begin
+          fail($sformatf("egress beats %0d and %0d after the capture edge (address %h last %b, address %h last %b) are not the two halves of one line",
+                         i, i + 1, first.address, first.last, second.address, second.last));
+        end
+      end
+
+      // the two lines of the egress queue leave first, whole, with out_tag cleared
+      for (int line = 0; line < 2; line++) begin
+        if (captured.size() < 2 * line + 2) begin
+          fail($sformatf("line %h, queued in egress at the capture edge, never left", address[line]));
+          break;
+        end
+        first = captured[2 * line];
+        second = captured[2 * line + 1];
+        data = shadow0[address[line]];
+        if (first.address[51:6] != address[line] || second.address[51:6] != address[line] || {second.data, first.data} != data
+            || {second.mask, first.mask} != '1 || first.domain != domains[0] || second.domain != domains[0]) begin
+          fail($sformatf("line %0d after the capture edge left as %h and %h, not as line %h queued in egress with its data",
+                         line, first.address, second.address, address[line]));
+        end
+        if (first.tag != 64'h0 || second.tag != 64'h0) begin
+          fail($sformatf("line %h queued in egress left with out_tag %h and %h after the capture edge", address[line], first.tag, second.tag));
+        end
+        seen[line] = 1'b1;
+      end
+
+      // A later line that carries bytes is another of the ten, whole, with the tag of the zero key. A line
+      // that an engine held at the capture edge was cleared there, and may leave with no bytes.
+      cleared = 0;
+      for (int i = 4; i + 1 < captured.size(); i += 2) begin
+        first = captured[i];
+        second = captured[i + 1];
+        if ({second.mask, first.mask} == 64'h0) begin
+          if ({second.data, first.data} != '0) fail($sformatf("line %h left with no mask bit set and nonzero data", first.address[51:6]));
+          cleared++;
+          continue;
+        end
+        found = -1;
+        for (int line = 2; line < 10; line++) begin
+          if (address[line] == first.address[51:6]) found = line;
+        end
+        if (found < 0 || seen[found]) begin
+          fail($sformatf("line %h left after the capture edge, not one of the ten or not for the first time", first.address[51:6]));
+          break;
+        end
+        seen[found] = 1'b1;
+        data = shadow0[address[found]];
+        expected_tag = line_mac(128'h0, data, '1, address[found], domains[0]);
+        if ({second.data, first.data} != data || {second.mask, first.mask} != '1 || first.tag != expected_tag) begin
+          fail($sformatf("line %h left in test mode with mask %h and tag %h, expected its data, a full mask and tag %h",
+                         address[found], {second.mask, first.mask}, first.tag, expected_tag));
+        end
+      end
+      note($sformatf("the two queued lines left whole with out_tag 0, then %0d cleared and %0d whole lines", cleared,
+                     captured.size() / 2 - 2 - cleared));
+
+      // leave test mode through both resets
+      note("test mode left, both resets");
+      test_mode_drive = 1'b0;
+      wait_cycles(2);
+      align_cfg();
+      core_rst_n_drive = 1'b0;
+      cfg_rst_n_drive = 1'b0;
+      wait_cycles(4);
+      monitors_paused = 1'b0;
+      core_rst_n_drive = 1'b1;
+      cfg_rst_n_drive = 1'b1;
+      load_key(random_128());
+      wait_core_ready();
+      grant_pages();
+      stream_lines(2, 4, pages, domains, 0, stray_page);
+      random_traffic(40, 8, 30, 0, 10);
+      wait_ingress_idle();
+      checkpoint("after test-mode entry");
     endtask
 
     // Random mixed run
@@ -3610,12 +3936,17 @@ module norma_wcb_tb;
   endfunction
 
   // Run selection
+  // A run may name several tests, separated by commas. They run in that order, each from its own bring-up,
+  // so that a test added to a run leaves the stimulus of the tests before it unchanged.
 
   initial begin
     real period_ns;
+    string chain;
+    string names[$];
+    int start;
     period_ns = 0.943;
     if ($value$plusargs("period_ns=%f", period_ns)) period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", chain)) chain = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
     if (random_state == 64'h0) random_state = 64'h1;
@@ -3628,58 +3959,89 @@ module norma_wcb_tb;
       table_model[s][0] = '0;
       table_model[s][1] = '0;
     end
-    $display("norma_wcb_tb: test %s seed %0d core_clk period %0d ps", test_name, seed, period_ps);
+
+    // split the list of tests
+    start = 0;
+    for (int i = 0; i <= chain.len(); i++) begin
+      if (i == chain.len() || chain[i] == ",") begin
+        names.push_back(chain.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test_name = names[0];
+
+    $display("norma_wcb_tb: test %s seed %0d core_clk period %0d ps", chain, seed, period_ps);
     delays_ready = 1'b1;
     @(driven_event);
-    case (test_name)
-      "workload": begin
-        cycle_limit = 30000;
-        bench::test_workload();
-      end
-      "timeout": begin
-        cycle_limit = 60000;
-        bench::test_timeout();
-      end
-      "capacity": begin
-        cycle_limit = 40000;
-        bench::test_capacity();
-      end
-      "fence": begin
-        cycle_limit = 40000;
-        bench::test_fence();
-      end
-      "revoke": begin
-        cycle_limit = 80000;
-        bench::test_revoke();
-      end
-      "drops": begin
-        cycle_limit = 40000;
-        bench::test_drops();
-      end
-      "flush": begin
-        cycle_limit = 60000;
-        bench::test_flush();
-      end
-      "backpressure": begin
-        cycle_limit = 40000;
-        bench::test_backpressure();
-      end
-      "resets": begin
-        cycle_limit = 80000;
-        bench::test_resets();
-      end
-      "testmode": begin
-        cycle_limit = 20000;
-        bench::test_testmode();
-      end
-      "random": begin
-        cycle_limit = 80000;
-        bench::test_random();
-      end
-      default: bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[n]) begin
+      test_name = names[n];
+      case (test_name)
+        "workload": begin
+          cycle_limit = cycle + 30000;
+          bench::test_workload();
+        end
+        "timeout": begin
+          cycle_limit = cycle + 60000;
+          bench::test_timeout();
+        end
+        "timeout_age": begin
+          cycle_limit = cycle + 640000;
+          bench::test_timeout_age();
+        end
+        "capacity": begin
+          cycle_limit = cycle + 40000;
+          bench::test_capacity();
+        end
+        "fence": begin
+          cycle_limit = cycle + 40000;
+          bench::test_fence();
+        end
+        "revoke": begin
+          cycle_limit = cycle + 80000;
+          bench::test_revoke();
+        end
+        "drops": begin
+          cycle_limit = cycle + 40000;
+          bench::test_drops();
+        end
+        "flush": begin
+          cycle_limit = cycle + 60000;
+          bench::test_flush();
+        end
+        "backpressure": begin
+          cycle_limit = cycle + 40000;
+          bench::test_backpressure();
+        end
+        "resets": begin
+          cycle_limit = cycle + 80000;
+          bench::test_resets();
+        end
+        "reset_readies": begin
+          cycle_limit = cycle + 20000;
+          bench::test_reset_readies();
+        end
+        "passthrough_reset": begin
+          cycle_limit = cycle + 20000;
+          bench::test_passthrough_reset();
+        end
+        "testmode": begin
+          cycle_limit = cycle + 20000;
+          bench::test_testmode();
+        end
+        "testmode_queue": begin
+          cycle_limit = cycle + 10000;
+          bench::test_testmode_queue();
+        end
+        "random": begin
+          cycle_limit = cycle + 80000;
+          bench::test_random();
+        end
+        default: bench::fail($sformatf("unknown test %s", test_name));
+      endcase
+      if (failed) break;
+      bench::note($sformatf("passed at cycle %0d", cycle));
+    end
     if (!failed) begin
-      bench::note($sformatf("passed after %0d cycles", cycle));
       $display("BENCH PASS");
     end
     $finish;

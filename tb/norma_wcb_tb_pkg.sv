@@ -137,6 +137,16 @@ package norma_wcb_tb_pkg;
     int           timeout_check;
   } line_record_t;
 
+  // Beat taken at egress
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0]  mask;
+    logic [51:0]  address;
+    logic [7:0]   domain;
+    logic [63:0]  tag;
+    logic         last;
+  } egress_beat_t;
+
   typedef struct {
     bit          write;
     logic [11:0] address;
