@@ -267,8 +267,8 @@ TT      typical, fresh               cells 1.05 and 0.95                  1.05 a
 FF      fast, fresh                  cells 1.05 and 0.95                  1.05 and 0.95
 ======  ===========================  ===================================  =================
 
-The memories carry 1.10 and 0.90 at every corner, because their views are
-typical only. ASAP7 has one set of extraction rules, so the three SPEF files
+The memories carry 1.10 and 0.90 at TT and FF, because their views are
+typical only, and 1.155 (1.10 with the 5% aging on top) and 0.90 at SS. ASAP7 has one set of extraction rules, so the three SPEF files
 hold the same extraction, the one that sign-off reads.
 
 Each Liberty model was written by ``write_timing_model`` in an OpenROAD

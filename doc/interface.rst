@@ -92,7 +92,7 @@ Port               Width  Dir  Description
 =================  =====  ===  ======================================================
 
 Every egress output is stable while ``out_valid`` is high and ``out_ready`` is
-low.
+low, except ``out_tag``, which a test-mode capture edge clears (see Test mode).
 
 Pass-through (south to north, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -144,8 +144,8 @@ Instance                           Macro                 Size (um)     Use
 Each macro sits behind a wrapper with the project's own simulation model in
 ``rtl/models``. The platform's fakeregfile model has the wrong ports and its
 fakeram model ORs writes. The macros have typical timing views only, so their
-timing carries a 10% derate, and every figure that rests on them is an
-estimate.
+timing carries a 10% derate both ways, with the 5% aging on top late at SS
+(1.155), and every figure that rests on them is an estimate.
 
 Clocks
 ------

@@ -256,7 +256,7 @@ the first one missing.
 | `make clock-wire-report` | clock wire per layer, trunk wire off M6 and M7 only at pin access |
 | `make check-vt-mix` | SLVT at most 28% of instances |
 | `make check-outline` | outline and utilization of the final layout against `doc/plan.rst` |
-| `make check-aging-derate` | the SS timing of each mode carries the 1.10 late cell derate |
+| `make check-aging-derate` | the SS timing of each mode carries the 1.10 late cell derate and 1.155 on the memories |
 
 Each of these is seen to fail on a bad input by `make checks-bad`, and
 `make check-floorplan-bad` does the same for the scan items of
