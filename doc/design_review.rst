@@ -570,7 +570,10 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        the incremental global router's guides and keeps the drawn guide
        over the memory for the named nets only (finding 49); its second
        pass ends clean and sign-off counts 0 routing violations, 0 drc
-       markers, and lvs passes.
+       markers, and lvs passes. The route stage of run ``flow-15`` ends
+       its tail on the same kind of marker over a line memory
+       (``u_combine/u_line_data2``, 13 after iteration 9); the ECO
+       rounds route every net again after it.
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
        ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup
        at SS -56.2 and -49.7 ps after the route); trial ``cl-8`` (97 to 7
@@ -578,7 +581,8 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        Trial ``cl-10`` and run ``flow-11`` (``runs/flow-11.rst``).
        Trial ``fix-w`` (the 5 named nets alone, memory-wide guides: 160,
        13, 4, 0 violations) and run ``flow-12``'s recorded sign-off
-       (``runs/flow-12.rst``).
+       (``runs/flow-12.rst``). The route of run ``flow-15``
+       (``runs/flow-15.rst``).
    * - 47
      - The ECO's setup repair stops at the output ``in_ready`` (RSZ-0062,
        +0.7 ps on a path from the input ``core_rst_n`` that it does not

@@ -540,7 +540,7 @@ Run                 Content
 ``random``          Mixed random traffic
 ==================  ================================================================
 
-Four directed tests check the rules that four repaired faults broke:
+Four directed tests check rules that the other tests reach only rarely:
 
 =======================  ===========================================================
 Test                     Content
@@ -571,7 +571,11 @@ model and the bench only.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a6be5f9. From then on an RTL change needs a reason
+The RTL was frozen at commit a6be5f9. From then on an RTL change needs a reason
 from a report, a review or a failing test, and the outline stays as
-``flow/config.mk`` fixes it. CI runs the bench, the mutants and the coverage
+``flow/config.mk`` fixes it. Commit b548bd4 is the one change since: the
+timeout age of ``wcb_combine`` no longer wraps, the AXI4-Lite readies are
+registered with the port's core reset, the egress queue keeps its lines at a
+test-mode capture edge, and the pass-through has no reset. Each has a
+directed test (Verification). CI runs the bench, the mutants and the coverage
 check (90% of lines and branches) at every landing.

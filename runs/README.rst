@@ -98,6 +98,8 @@ tree-13b      clock tree, global route  --          --          --         --   
 flow-14 drt   detailed route, 12 iter.  --          --          --         --           0       --
 flow-14 eco1  ECO round 1, full         -92.7       -990        -18.6      0            0       --
 flow-14 eco2  ECO round 2, guides       -11.6       -20.2       +8.9       --           5       --
+flow-15       clock tree                +1.9        0           +10.0      --           --      --
+flow-15 grt   global route              --          --          --         0            --      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -294,3 +296,15 @@ Records:
   the global router's estimate: ``tree-13`` 7 pins over 45 ps (worst
   45.8 ps) against 14 (50.9 ps) on ``flow-13``'s tree, ``tree-13b`` (leaf
   target 1 ps lower) 18 (53.1 ps); neither goes into the flow.
+- ``flow-14.rst``: the whole flow again in an empty folder at commit
+  70181ae, with the ECO rounds' detailed route ended at iteration 12 and
+  the fix stage's driver buffers on. Its ``drt`` row is the route, clean
+  after 12 iterations; its ``eco1`` and ``eco2`` rows are the ECO's func
+  readings after each round's route (setup at SS, hold at FF). The run
+  was stopped in the first fix pass, and its folder was lost, so it has
+  no sign-off figure. Trial ``ecof`` (the fix stage straight after round
+  1) decided nothing and has no row.
+- ``flow-15.rst``: the repaired RTL of commit b548bd4 and the memories'
+  aging derate at SS, laid out from an empty folder on twelve threads,
+  with each repair's failing and passing test. Its ``flow-15`` row is the
+  tree step's repair on the placement estimate.

@@ -230,14 +230,12 @@ The second attempt's route of 493 nets counted 2,697 violations in its
 first iteration (about 30 minutes, with a CI run of commit 062c0da
 beside it), against 2,248 in ``flow-12``'s first pass.
 
-Where the run stands
---------------------
+End of the run
+--------------
 
-At 19:52 the run was in the first fix pass's detailed route, with the
+The run was stopped in the first fix pass's detailed route, with the
 second pass, the final stage, sign-off and the project's checks still to
-run, and the machine's time for runs ended before they could. The folder keeps
-every stage's stamp (``route.done``, ``eco_1.done``, ``eco_2.done``), so
-``make signoff RECORD=1`` in it goes on from the fix stage at the commit
-whose ``flow/eco_fix.tcl`` it read (f808a11 or later with the same
-stage inputs). No sign-off figure of ``flow-14`` exists yet, and
-``flow-12``'s record stands.
+run, and the build folder did not survive the stop, so ``flow-14`` has no
+sign-off figure. Commit b548bd4 then changed the RTL and the constraints,
+so no later run could have resumed it; ``flow-15`` lays out the repaired
+design from an empty folder.

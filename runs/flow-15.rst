@@ -1,0 +1,111 @@
+Fifteenth pass: the repaired RTL and the memories' aging derate, laid out from an empty folder
+===============================================================================================
+
+Run ``flow-15`` is one ``make signoff RECORD=1`` in an empty
+``build/norma_wcb`` on twelve threads, started at commit b548bd4. That
+commit repairs four faults of the RTL and gives the memories the aging
+derate at SS; the commits after it up to the record change documents,
+the bench and the aging check's bad input, none of which is an input of
+a flow stage, so every stage's stamp holds b548bd4's inputs.
+
+Repairs
+-------
+
+==========================  =====================================================  ==========================================
+Unit                        Fault                                                  Repair
+==========================  =====================================================  ==========================================
+``wcb_combine``             The age of the oldest line was counted modulo 2^16,    ``now_q`` and the stamps are 17 bits, and
+                            so a line at TIMEOUT 65535 never timed out and a       each entry marks itself expired at its
+                            line open for 65,536 cycles or more read as young.     second rollover of ``now_q[15:0]``.
+``wcb_csr``                 The AXI4-Lite readies were registered with the         They are registered with the port's core
+                            retimed core reset, so they could rise for one         reset as well.
+                            ``cfg_clk`` cycle into a core reset.
+``wcb_egress``              A test-mode capture edge loaded the engine merge       The line bits load on the entry's own push;
+                            chain into both queue entries.                         the tag bits have gates of their own.
+``wcb_passthrough``         A core reset cleared the control stages, dropping      No stage has a reset.
+                            read returns of other requesters.
+``environment.sdc``         The memories carried 1.10 late at SS, since a          1.155 late at SS (1.10 x 1.05), 1.10 at TT
+                            lib-cell derate replaces the global 1.10 rather than   and FF.
+                            multiplying it.
+==========================  =====================================================  ==========================================
+
+Each RTL repair has a directed bench test that fails with only that
+repair undone (the file of commit 886acda, or the one connection in
+``norma_wcb.sv``) and passes on the repaired RTL:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 66169 test timeout_age: partial line 0437b7d54407, its beat taken at cycle 568, had not left 65600 cycles later with TIMEOUT 65535
+   BENCH FAIL cycle 1365 test reset_readies: AXI readies aw 0 w 0 ar 1 at the cfg_clk edge 2 core cycles after the first edge that sampled core_rst_n low (a cfg_clk edge), before the table sweep ended
+   BENCH FAIL cycle 799 test testmode_queue: egress beats 0 and 1 after the capture edge (address 10dedf5510000 last 0, address 10dedf55100a0 last 1) are not the two halves of one line
+   BENCH FAIL cycle 2 test passthrough_reset: pass-through across a core reset: noc_rr_out_ctrl 0000 (data word 0 24a9044558ca0d6a) 2 cycles after core_rst_n fell in cycle 0 (cfg_rst_n 0), expected the input of two cycles before, dabd
+
+The last fails at the power-up reset, where both resets are low; with
+its check armed after bring-up it fails at the mid-traffic reset too (1
+cycle after ``core_rst_n`` fell with ``cfg_rst_n`` high). The aging
+check, run on this run's placed database with placement parasitics,
+fails on the constraints of commit 886acda and passes on the repaired
+ones:
+
+.. code-block:: text
+
+   max macro arc to u_owner/u_table_way0/u_macro/rd_out[5]: 239.8000 ps against 218.0001 ps underated, ratio 1.1000, expected 1.155
+   check_aging_derate: FAIL func slow: 1 arcs do not carry the expected derate
+   ...
+   max   macro       1    1.1550    1.1550     1.155
+   check_aging_derate: PASS func slow: late cell derate 1.1000 on 74 arcs, early cell 0.9500, nets 1.0501 and 0.9500
+
+``signoff run --only lock,design,bench,coverage,mutants`` passes on the
+repaired RTL: 16 bench items, coverage, and 28 of 30 mutants killed
+(the two survivors of ``flow-12``'s sign-off, in ``eng_free`` and
+``rel_held``).
+
+Through the global route
+------------------------
+
+Synthesis gives 70,212 cells (12,220.0 um2), 406 more than ``flow-12``'s
+69,806: the 17-bit stamps, the rollover bits and the two tag clock
+gates. The stages up to the global route took 36 minutes, the tree step
+13 min 33 s of it. The tree step's repair ends at +1.9 ps setup
+(``in_ready``) and +10.0 ps hold on the placement estimate, with 5,461
+design-repair buffers in 2,463 nets and 6,638 hold buffers; ``core_clk``
+sinks arrive at 261.5 to 292.4 ps behind a buffer and 267.0 to 309.7 ps
+behind a gate. The global route has 955,619 um of wire (``flow-14``:
+924,393 um) and no overflow; its busiest layers are M2 (63.4%) and M3
+(63.3%).
+
+Detailed route
+--------------
+
+=========  ===========  ===========  ==========================
+Iteration  ``flow-14``  ``flow-15``  ``flow-15`` minutes
+=========  ===========  ===========  ==========================
+0          27,577       31,711       12
+1          4,413        5,628        13
+2          3,244        4,378        12
+3          110          273          7
+4          9            64           2
+5          9            42           8
+6          2            42           6
+7          2            15           12
+8          1            15           2
+9          1            13           8
+10         1            13           2
+=========  ===========  ===========  ==========================
+
+The first five iterations took 44 minutes on twelve threads, against
+2 h 3 min for ``flow-14``'s on eight. From iteration 5 on, the last
+violations are M6 metal spacing markers between signal wires and the
+0.51 um M6 landings of the memory grid's supply stacks over the line
+memory ``u_combine/u_line_data2`` (x 76.6 to 83.0 um, y 18.1 to 27.5 um,
+``5_route_drc.rpt-10.rpt``), the kind that design review finding 46
+records over the table memories. The stubborn-tiles iterations (7, 9)
+run on about ten threads for 8 to 12 minutes, and the guides-tiles ones
+on about one thread, for 6 to 8 minutes (5, 6) or 2 (8, 10).
+
+Where the run stands
+--------------------
+
+The detailed route was in its iteration 11 at 05:30, with the ECO stage
+(two rounds), the fix stage (two passes), the final stage, sign-off and
+the project's checks still to run.

@@ -19,127 +19,42 @@ four MAC engines (blue), egress (orange) and the pass-through rows along
 the north and south edges, with the clock trunks on M6 and M7 in red and
 trunk wire below M6 in orange.
 
-The design is **not signed off**. The RTL is frozen at commit a6be5f9
-(`doc/plan.rst`, RTL freeze). Release 1.0 comes from run `flow-6`, one
-`make signoff RECORD=1` on a clean checkout, from synthesis through the
-tree step, a detailed route with no violation and an ECO stage that
-repairs the routed wires and routes the block again, to the GDS, the
-sign-off, the project's checks and the views. The run started at commit
-2c5bfb8; its ECO stage read `flow/eco.tcl` of commit 58c585a, which
-changes no earlier stage's input, so every stage's stamp matches 58c585a.
-`signoff` gives SIGNOFF OPEN: 26 checks pass, routing, drc, lvs, ir,
-clocks, equiv and rtl among them, and slack (setup -20.6 ps at SS on 15
-clock-gate enables, hold -0.6 ps at FF on one memory address pin) and
-electrical (468 slew misses at SS, the worst 228.1 ps on the `core_clk`
-port net) stand in `signoff/pending`. Of the project's own checks, Vt mix,
-outline, aging derate, four-state and scan shift pass, and clock slew
-(228.1 ps, the same port net) and clock wire layers fail. Release 1.0
-(below) is made from this run and is not signed off.
+The design is **not signed off**. The RTL was frozen at commit a6be5f9
+(`doc/plan.rst`, RTL freeze), and commit b548bd4 is the one RTL change
+since. It repairs four faults, each with a directed bench test: the
+timeout age wrapped at 65,536 cycles, so a line at TIMEOUT 65535 never
+timed out; the AXI4-Lite readies could take a transfer one `cfg_clk`
+cycle into a core reset; a test-mode capture edge overwrote the lines in
+the egress queue; and a core reset cleared the pass-through's control
+stages. The same commit gives the memories the 5% aging on top of their
+10% typical-view allowance at SS (1.155 late), which the constraints
+missed, since a lib-cell derate replaces the global one.
 
-Since release 1.0 the ECO stage runs in two rounds, and the tree step
-places trunk clones apart from their drivers and off the macros. Run
-`flow-8` (`runs/flow-8.rst`), one `make signoff RECORD=1` at commit
-d6ad4c6 that resumed at the tree step, was recorded with these results;
-release 1.0 stays on `flow-6`, and no release has been made since:
+Run `flow-15` (`runs/flow-15.rst`) lays out the repaired design from an
+empty folder with `make signoff RECORD=1` on twelve threads. Its stages
+through the global route took 36 minutes (no overflow, 955,619 um of
+wire), and its detailed route was still in its tail iterations, at 13 M6
+spacing violations over the line memory `u_combine/u_line_data2`, when
+this was written. No layout of the repaired design has been signed off
+yet.
 
-- `signoff` gives SIGNOFF FAIL: routing fails on 8 M6 spacing violations
-  over the table memory `u_owner/u_table_way1`, with which the ECO's
-  second round, routed in detail from the kept guides, ended at its 30
-  iteration limit (finding 46). Its first round ended clean, and so did
-  the route stage, after nine iterations.
-- slack stays open at -10.9 ps at SS on 10 endpoints (TNS -58.4 ps); hold
-  passes at every corner (+8.3 ps at FF); electrical stays open with 52
-  slew misses at SS, 5 at TT and 8 at FF, worst 91.1 ps.
-- The clocks improve: port-register skew 26.9 ps at SS, clock-pin slew
-  38.5 ps at TT, and the project's clock slew check fails at 50.3 ps on
-  10 tree pins at SS (228.1 ps on `flow-6`). Trunk wire off M6 and M7 is
-  1,079.6 um on 385 nets.
-- The cause of `flow-7`'s stalled route was read on its markers: trunk
-  clones aimed over `u_owner/u_table_way0` were stacked by the legalizer
-  in one column beside it (finding 45). The tree step now passes over
-  points above a macro.
-
-Run `flow-9` (`runs/flow-9.rst`) resumed `flow-8`'s folder at the ECO
-stage with the second round's changed nets routed globally within the
-capacity that the kept nets leave; its routes end clean but setup falls
-to -49.7 ps at SS, so commit cce6603 routes that round without the limit
-again (finding 47). Run `flow-10` (`runs/flow-10.rst`) ended SIGNOFF
-FAIL on 5 M6 spacing violations over the table memory, with slack open
-at -0.9 ps and 35 slew misses. The fix stage (`flow/eco_fix.tcl`) then
-repairs those misses on the ECO's extraction and routes only the nets
-that it changes; on run `flow-11` (`runs/flow-11.rst`) its detailed route
-on guides that it drew itself did not end in four attempts.
-
-Run `flow-12` (`runs/flow-12.rst`) is the latest recorded run: one
-`make signoff RECORD=1` that resumed `flow-10`'s folder after its ECO
-stage at commit 60c1011, with the fix stage routing the changed nets on
-the incremental global router's guides, routing again the kept nets that
-pass over a changed cell's pins, and running two passes (finding 49),
-signed off again at a94b863 once the pending slack row, under which
-nothing failed, was removed:
-
-- `signoff` gives SIGNOFF OPEN: 27 checks pass, and only electrical is
-  open, in `signoff/pending`. Routing has 0 violations and 0 shorts, drc
-  has no marker and lvs passes (finding 46 closed); slack passes at every
-  corner in both modes.
-- Setup at SS is +0.7 ps on the output `in_ready` and +4.3 ps on the
-  worst register path; hold is +26.1 ps at SS, +18.3 ps at TT and
-  +10.8 ps at FF. Every TNS is 0.
-- Electrical: 17 slew misses at SS in each mode, none at TT or FF; the
-  worst are 91.9 ps and 85.4 ps on two 16 and 17 um nets in `u_combine`
-  driven by an OA211x2 and an XNOR2x2, which both fix passes leave over
-  the limit, and the rest 70 to 73 ps on nets that the second pass
-  buffered 10% under the limit on its wire estimate (finding 48). Three
-  repairs on routed wires have missed the item.
-- Port-register skew 27.7 ps at SS; clock-pin slew 38.3 ps at TT; IR drop
-  1.40% on VSS; utilization 70.82% as sign-off reads it.
-- Of the project's own checks, Vt mix (SLVT 16.65%), outline (70.33%),
-  aging derate and four-state pass; clock slew (49.9 ps at SS, 9 pins
-  over 45 ps) and clock wire layers (1,096.1 um of trunk wire off M6 and
-  M7 on 388 of 1,027 trunk nets) fail and stand in `signoff/pending`
-  with three attempts each. The scan-shift check's result on this run was
-  not read before its build folder was lost.
-
-Run `flow-13` (`runs/flow-13.rst`) builds the flow again in an empty
-folder from the committed files. Through the global route it repeats
-`flow-8` in every figure compared (the tree step's report lines, the
-global route's wire), but its detailed route counts other violations
-from the first iteration on (28,275 against 27,512; 0 after seven
-iterations against nine), so its later stages differ from `flow-12`'s.
-Its ECO stage ended with 14 violations after round 2's route (2 h 25 min
-for 30 iterations, seven violations gained after iteration 11) and func
-setup -16.2 ps at SS. Both its fix stage and the variant with
-`FIX_SLEW_MARGIN=20` and `FIX_DRIVER_BUFFERS=1` then stopped in the first
-pass's detailed route with DRT-1231, a pin without an access point, where
-a kept scan-enable wire ends on the M2 strip of a flip-flop's SE pin; a
-pass now runs again with that pin's net routed again (design review
-finding 51). On its second attempt the first pass ran through: 4
-violations and func setup -4.0 ps at SS with the defaults, against 72
-and -40.8 ps with the variant, so the defaults stay. The machine was
-replaced before its second pass ended, and its folder went with it, so
-`flow-13` has no final figures.
-
-Run `flow-14` (`runs/flow-14.rst`) builds the flow again in an empty
-folder, with the ECO rounds' route ended at iteration 12 and the fix
-stage's driver buffers on. Its global route has 924,393 um of wire
-against `flow-13`'s 924,428 um: a second global route on the same machine
-repeats it bit for bit, so the layouts part between machines (finding
-50). Its route ended clean after 12 iterations; ECO round 1 ended clean
-(func setup -92.7 ps at SS after its full route) and round 2 with 5 M6
-spacing markers and func setup -11.6 ps at SS. Trial `ecof` found that
-the fix stage's driver buffers can break hold after its hold repair
-(finding 52), which commit f808a11 repairs. On this machine the run is
-slow: the first route took 2 h 35 min and round 2's route 3 h 29 min,
-and a full pass from an empty folder takes more than eight hours on
-eight threads, longer than the machine's runs are allowed to last; the
-stages' stamps let `make signoff RECORD=1` resume it in the kept folder. Until a
-sign-off of `flow-14` is recorded, `flow-12` stays the latest recorded
-run, and its figures below are the project's.
+Run `flow-12` (`runs/flow-12.rst`) is the latest recorded run, and the
+figures below are its own. It was built before commit b548bd4, so its
+layout holds none of the four repairs and its SS slacks through the
+memories were timed at 1.10 late, about 11 ps short on a memory read.
+`signoff` gave SIGNOFF OPEN on it: 27 checks pass, and electrical is
+open (17 slew misses at SS, worst 91.9 ps). Of the project's own checks,
+clock slew (49.9 ps at SS on 9 tree pins) and clock wire layers
+(1,096.1 um of trunk wire off M6 and M7) fail. The three stand in
+`signoff/pending`, each with three attempts. `runs/README.rst` lists
+every run, with what each decided.
 
 ## Targets and results
 
 Figures are from the whole `signoff` run of `flow-12` and the project's
-checks on its final layout, except where another run is named. Every
+checks on its final layout, except where another run is named. That
+layout predates commit b548bd4, so its SS slacks carry the memories at
+1.10 late, not 1.155. Every
 slack rests on the typical-only memory views, so slacks through the
 memories are estimates.
 
@@ -192,9 +107,8 @@ Open in release 1.0, each in `signoff/pending`:
   check (1,025.1 um of trunk wire off M6 and M7 on 404 nets; three
   attempts, so it stands with its best figure).
 
-After release 1.0 the tree step and the ECO stage changed (above), so
-`make signoff` at a later commit rebuilds from the tree step and does not
-repeat `flow-6`.
+The tree step, the ECO stage and the RTL have changed since release 1.0,
+so `make signoff` at a later commit does not repeat `flow-6`.
 
 ## Using the repository
 
@@ -223,7 +137,7 @@ from `flow/variants/NAME.mk`. `RECORD=1` writes the figures to
 `runs/signoff.csv` and marks the folder as a run of record, whose stages are
 then never rebuilt. The stages are redone when the content of their inputs
 changes (a copied run folder keeps its stamps), and the committed thread
-count (8) and any count given on the command line are part of every
+count (12) and any count given on the command line are part of every
 stage's stamp, since runs repeat exactly only at a fixed count.
 `ECO_ROUNDS` names the ECO stage's rounds and how each routes (`full`,
 `guides` or `incremental`, `flow/flow.mk`); the default is `full guides`.
