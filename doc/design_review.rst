@@ -572,7 +572,7 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        pass ends clean and sign-off counts 0 routing violations, 0 drc
        markers, and lvs passes. The route stage of run ``flow-15`` ends
        its tail on the same kind of marker over a line memory
-       (``u_combine/u_line_data2``, 13 after iteration 9); the ECO
+       (``u_combine/u_line_data2``, 9 at its limit of 30 iterations); the ECO
        rounds route every net again after it.
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
        ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup

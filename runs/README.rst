@@ -100,6 +100,8 @@ flow-14 eco1  ECO round 1, full         -92.7       -990        -18.6      0    
 flow-14 eco2  ECO round 2, guides       -11.6       -20.2       +8.9       --           5       --
 flow-15       clock tree                +1.9        0           +10.0      --           --      --
 flow-15 grt   global route              --          --          --         0            --      --
+flow-15 drt   detailed route, 30 iter.  --          --          --         --           9       --
+flow-15 eco1  ECO round 1, full         -122.0      -2,468      -4.7       --           3       --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -307,4 +309,8 @@ Records:
 - ``flow-15.rst``: the repaired RTL of commit b548bd4 and the memories'
   aging derate at SS, laid out from an empty folder on twelve threads,
   with each repair's failing and passing test. Its ``flow-15`` row is the
-  tree step's repair on the placement estimate.
+  tree step's repair on the placement estimate, its ``drt`` row the route
+  (9 M6 spacing violations over ``u_line_data2`` at the limit of 30
+  iterations) and its ``eco1`` row the ECO's func reading after the first
+  round's route (setup at SS, hold at FF). The run was stopped in round
+  2's detailed route, so it has no sign-off figure.

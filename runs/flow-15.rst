@@ -91,7 +91,14 @@ Iteration  ``flow-14``  ``flow-15``  ``flow-15`` minutes
 8          1            15           2
 9          1            13           8
 10         1            13           2
+11 to 15   0            11 to 10     --
+16 to 29                9            --
 =========  ===========  ===========  ==========================
+
+The route ended at its limit of 30 iterations with 9 violations; the
+stage took 2 h 19 min (``detailed_route`` 2 h 14 min, peak 17.1 GB),
+against 2 h 35 min for ``flow-14``'s on eight threads. The last 14
+iterations changed nothing, and took about 1 h 15 min.
 
 The first five iterations took 44 minutes on twelve threads, against
 2 h 3 min for ``flow-14``'s on eight. From iteration 5 on, the last
@@ -99,13 +106,69 @@ violations are M6 metal spacing markers between signal wires and the
 0.51 um M6 landings of the memory grid's supply stacks over the line
 memory ``u_combine/u_line_data2`` (x 76.6 to 83.0 um, y 18.1 to 27.5 um,
 ``5_route_drc.rpt-10.rpt``), the kind that design review finding 46
-records over the table memories. The stubborn-tiles iterations (7, 9)
+records over the table memories (all 9 at the end, ``5_route_drc.rpt``). The stubborn-tiles iterations (7, 9)
 run on about ten threads for 8 to 12 minutes, and the guides-tiles ones
 on about one thread, for 6 to 8 minutes (5, 6) or 2 (8, 10).
 
+ECO stage
+---------
+
+Round 1 (full route) read the route stage's extraction. Its readings
+before the round's route:
+
+.. code-block:: text
+
+   eco: before repair          slow setup WNS  -104.8 ps TNS   -3574.9 ps, hold WNS    18.4 ps TNS       0.0 ps,  1599 slew and   0 capacitance misses
+   eco: before repair          fast setup WNS    28.9 ps TNS       0.0 ps, hold WNS    -7.2 ps TNS    -216.4 ps,   187 slew and   0 capacitance misses
+   eco: after setup repair, func slow setup WNS     2.0 ps TNS       0.0 ps, hold WNS    15.8 ps TNS       0.0 ps,     9 slew and   0 capacitance misses
+   eco: after hold repair      fast setup WNS    28.9 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     3 slew and   0 capacitance misses
+   eco: 3083 instances new (0 delay cells), 467 resized, 0 moved, 6581 nets to route again, 0 of them clock nets
+
+Against ``flow-14``'s first round (-48.3 ps and 1,142 slew misses at SS
+before repair; 2,983 new cells and 339 resized) the routed layout starts
+56.5 ps further behind at SS and the repairs still reach +2.0 ps. The
+memories' late derate adds about 11 ps to a memory read (218 ps), but
+the worst paths before repair were not read, so how much of the 56.5 ps
+it gives is not known.
+
+The round's detailed route counted 27,612, 5,360, 4,471, 221, 20, 17,
+17, 5, 5, 3, 3 and 3 violations and ended at its limit of 12 iterations
+with 3 (the first five took about 44 minutes); the round ended at 07:09,
+44 minutes after the stage started:
+
+.. code-block:: text
+
+   eco: 3 violations left by the detailed route (iteration 12)
+   eco: after repair, func     slow setup WNS  -122.0 ps TNS   -2467.8 ps, hold WNS    22.7 ps TNS       0.0 ps,   532 slew and   0 capacitance misses
+   eco: after repair, func     fast setup WNS    29.1 ps TNS       0.0 ps, hold WNS    -4.7 ps TNS    -114.2 ps,    55 slew and   0 capacitance misses
+
+As on ``flow-14`` (-92.7 ps, 156 slew misses, hold -18.6 ps at FF), the
+full route takes back what the repairs gained, here further at SS and
+less at FF. The worst paths after the route were not read.
+
+Round 2 (guides) read round 1's extraction:
+
+.. code-block:: text
+
+   eco: after setup repair, func slow setup WNS     2.3 ps TNS       0.0 ps, hold WNS    22.7 ps TNS       0.0 ps,    16 slew and   0 capacitance misses
+   eco: after hold repair      fast setup WNS    29.1 ps TNS       0.0 ps, hold WNS    10.0 ps TNS       0.0 ps,     0 slew and   0 capacitance misses
+   eco: 1760 instances new (0 delay cells), 306 resized, 0 moved, 3886 nets to route again, 0 of them clock nets
+   eco: route from the guides, wires of 102982 more nets removed, every guide kept
+
+Its detailed route counted 44,614, 14,378, 12,177 and 5,486 violations in
+its first four iterations, 12 to 15 minutes each, against ``flow-14``'s
+31,234, 5,743, 4,889 and 319: more changed nets (3,886 against 3,300)
+and many more violations left after the third iteration.
 Where the run stands
 --------------------
 
-The detailed route was in its iteration 11 at 05:30, with the ECO stage
-(two rounds), the fix stage (two passes), the final stage, sign-off and
-the project's checks still to run.
+At 08:20 the run was in round 2's detailed route (iteration 4 of 12), with
+the fix stage (two passes), the final stage, sign-off and the project's
+checks still to run, and the machine's time for runs ended before they
+could. No layout of the repaired design has sign-off figures, so
+``flow-12``'s record stands as the latest, for the design before commit
+b548bd4. The folder keeps the stamps ``route.done`` and ``eco_1.done``,
+so ``make signoff RECORD=1`` in it goes on from round 2 at any commit
+with the same stage inputs. From an empty folder the run took 3 h 42 min
+to the end of round 1 on this machine (03:27 to 07:09), 1 h 15 min of it
+in the route's last 14 iterations, which changed nothing.

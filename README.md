@@ -31,12 +31,14 @@ stages. The same commit gives the memories the 5% aging on top of their
 missed, since a lib-cell derate replaces the global one.
 
 Run `flow-15` (`runs/flow-15.rst`) lays out the repaired design from an
-empty folder with `make signoff RECORD=1` on twelve threads. Its stages
-through the global route took 36 minutes (no overflow, 955,619 um of
-wire), and its detailed route was still in its tail iterations, at 13 M6
-spacing violations over the line memory `u_combine/u_line_data2`, when
-this was written. No layout of the repaired design has been signed off
-yet.
+empty folder with `make signoff RECORD=1` on twelve threads. It reached
+the second ECO round: the route ended with 9 M6 spacing violations over
+the line memory `u_combine/u_line_data2` after 30 iterations, and the
+first ECO round's full route with 3 violations and func setup -122.0 ps
+at SS (TNS -2,467.8 ps), hold -4.7 ps at FF. The run was stopped in the
+second round's detailed route, so no layout of the repaired design has
+sign-off figures, and the repairs are not yet in any signed-off or
+released layout.
 
 Run `flow-12` (`runs/flow-12.rst`) is the latest recorded run, and the
 figures below are its own. It was built before commit b548bd4, so its
@@ -128,10 +130,10 @@ runs `signoff --early` on it. It takes about 15 minutes on eight threads.
 the ECO stage, the fix stage and the final stage with the GDS) in
 `build/norma_wcb`, then
 runs `signoff` in full and, beside it, the project's own checks, which
-`signoff` does not make, and `make views`. On eight threads run `flow-6`
-took 3 h 27 min: 44 min to global routing, 1 h 34 min of detailed routing
-(shared with other runs), 45 min of ECO, 4 min for the final stage and
-23 min for `signoff`, with the checks and views in its shadow. `FLOW_WORK=build/NAME` builds in
+`signoff` does not make, and `make views`. On twelve threads run
+`flow-15` took 36 min to global routing, 2 h 19 min of detailed routing
+and 44 min for the first ECO round; its later stages were not reached
+(`runs/flow-15.rst`). `FLOW_WORK=build/NAME` builds in
 another folder, and `VARIANT=NAME` reads the settings in which a run differs
 from `flow/variants/NAME.mk`. `RECORD=1` writes the figures to
 `runs/signoff.csv` and marks the folder as a run of record, whose stages are
