@@ -155,14 +155,17 @@ Round 2 (guides) read round 1's extraction:
    eco: 1760 instances new (0 delay cells), 306 resized, 0 moved, 3886 nets to route again, 0 of them clock nets
    eco: route from the guides, wires of 102982 more nets removed, every guide kept
 
-Its detailed route counted 44,614, 14,378, 12,177 and 5,486 violations in
-its first four iterations, 12 to 15 minutes each, against ``flow-14``'s
-31,234, 5,743, 4,889 and 319: more changed nets (3,886 against 3,300)
-and many more violations left after the third iteration.
+Its detailed route counted 44,614, 14,378, 12,177, 5,486, 4,242 and
+3,581 violations in its first six iterations, 12 to 15 minutes each,
+against ``flow-14``'s 31,234, 5,743, 4,889, 319, 66 and 62: more changed
+nets (3,886 against 3,300), and thousands of violations where
+``flow-14`` had tens. At that rate the round would not end near clean
+at its limit of 12 iterations, and the fix stage that follows routes
+again every net that a violation names.
 Where the run stands
 --------------------
 
-At 08:20 the run was in round 2's detailed route (iteration 4 of 12), with
+At 08:48 the run was in round 2's detailed route (iteration 6 of 12), with
 the fix stage (two passes), the final stage, sign-off and the project's
 checks still to run, and the machine's time for runs ended before they
 could. No layout of the repaired design has sign-off figures, so
