@@ -11,8 +11,8 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 
-# CI: function with coverage, model tests and the flow through global placement
-ci: lock model-test recorded-guard function-full place check-floorplan check-placed early
+# CI: function with coverage, model tests, unit benches and the flow through global placement
+ci: lock model-test unit recorded-guard function-full place check-floorplan check-placed early
 	@echo "ci: every step passed"
 
 lock:
@@ -34,6 +34,7 @@ model-test:
 unit:
 	tests/unit/run_engine_tb.sh
 	tests/unit/run_core_tb.sh
+	tests/unit/run_csr_tb.sh
 
 # Bench, design rules and mutants on the RTL
 function:

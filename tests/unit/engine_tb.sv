@@ -150,7 +150,10 @@ module engine_tb;
     end
   endfunction
 
-  // Dispatch one line, the key loaded either with half 0 or some cycles ahead
+  // Dispatch one line, the key loaded either in the cycle before half 0 or some cycles ahead
+  // A line takes the key that the key register holds when it is dispatched (the specification's
+  // interface, Key sideband), so with key_with_line the key is loaded in the last cycle that
+  // reaches the line, and another key loaded in the dispatch and absorb cycles must not reach it.
   task automatic dispatch(input int line, input bit key_with_line, input bit load_key);
     int e;
     e = next_engine;
@@ -165,6 +168,8 @@ module engine_tb;
     while (!eng_free[e]) begin
       @(negedge clk);
     end
+    key_load <= load_key && key_with_line;
+    key_value <= vec_key[line];
     @(negedge clk);
     line_load <= ENGINES'(1) << e;
     line_half <= 1'b0;
@@ -172,8 +177,9 @@ module engine_tb;
     line_mask <= vec_mask[line];
     line_addr <= vec_addr[line];
     line_domain <= vec_domain[line];
+    // A key loaded in the dispatch cycle must not reach this line
     key_load <= load_key && key_with_line;
-    key_value <= vec_key[line];
+    key_value <= ~vec_key[line];
     expect_queue.push_back(line);
     @(negedge clk);
     line_half <= 1'b1;
@@ -306,7 +312,7 @@ module engine_tb;
     string path;
     int normal_lines;
     if (!$value$plusargs("vectors=%s", path)) begin
-      path = "tests/cases/mac_vectors.txt";
+      path = "tests/cases/engine_vectors.txt";
     end
     read_vectors(path);
     normal_lines = vec_count - 2;

@@ -73,6 +73,30 @@ def crosscheck(count, rng):
     return True
 
 
+def model_check(path):
+    """Recompute the tags of the reference model's vectors with line_tag"""
+    count = 0
+    with open(path) as vectors:
+        for number, line in enumerate(vectors, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                print(f"FAIL: {path} line {number} has {len(fields)} fields, expected 6")
+                return False
+            key, addr, domain, mask, data, tag = (int(f, 16) for f in fields)
+            got = line_tag(key, data.to_bytes(64, "little"), mask, addr, domain)
+            if got != tag:
+                print(f"FAIL: {path} line {number}: tag {got:016x}, the model's file gives {tag:016x}")
+                return False
+            count += 1
+    if count == 0:
+        print(f"FAIL: {path} holds no vectors")
+        return False
+    print(f"model check: {count} tags of {path} equal this generator's")
+    return True
+
+
 def random_mask(rng):
     kind = rng.randrange(6)
     if kind == 0:
@@ -87,16 +111,20 @@ def random_mask(rng):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="tests/cases/mac_vectors.txt")
+    parser.add_argument("--out", default="tests/cases/engine_vectors.txt")
     parser.add_argument("--lines", type=int, default=48)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--crosscheck", type=int, default=0, metavar="N",
                         help="compare N random permutations with the ascon package and stop")
+    parser.add_argument("--model-vectors", metavar="FILE",
+                        help="compare this file's tags with those of model/vectors.py's file FILE and stop")
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
     if args.crosscheck:
         sys.exit(0 if crosscheck(args.crosscheck, rng) else 1)
+    if args.model_vectors:
+        sys.exit(0 if model_check(args.model_vectors) else 1)
 
     # Draw lines, the key changing every few lines, then two lines under a zero key
     rows = []

@@ -27,4 +27,13 @@ verilator --binary --timing --assert -j 4 --build-jobs 4 -CFLAGS -O1 -Wno-fatal 
 echo "core_tb: running"
 $out/obj/Vcore_tb +verilator+seed+${SEED:-1} +verilator+rand+reset+2 >$out/run.log 2>&1 || true
 cat $out/run.log
-tail -1 $out/run.log | grep -qx "BENCH PASS"
+# The simulator prints its report after $finish, so the verdict is the bench's
+# own BENCH PASS line, with no error or fatal line anywhere in the log
+if ! grep -qx "BENCH PASS" $out/run.log; then
+  echo "core_tb: no BENCH PASS line in $out/run.log"
+  exit 1
+fi
+if grep -q "%Error\|%Fatal\|BENCH FAIL" $out/run.log; then
+  echo "core_tb: error lines in $out/run.log"
+  exit 1
+fi

@@ -5,12 +5,17 @@ cd "$(dirname "$0")/../.."
 out=build/engine/unit
 mkdir -p $out
 
-# Check the reference permutation and the committed vectors
+# Check the reference permutation, the model's tags and the committed vectors
+# tests/cases/engine_vectors.txt is this bench's file, written by
+# tests/unit/mac_vectors.py; tests/cases/mac_vectors.txt is the reference
+# model's (model/vectors.py), in another column order.
 echo "engine_tb: checking the reference Ascon-p"
 python3 tests/unit/mac_vectors.py --crosscheck 200
+echo "engine_tb: checking the tags against the reference model's vectors"
+python3 tests/unit/mac_vectors.py --model-vectors tests/cases/mac_vectors.txt
 echo "engine_tb: regenerating MAC vectors"
-python3 tests/unit/mac_vectors.py --out $out/mac_vectors.txt
-cmp tests/cases/mac_vectors.txt $out/mac_vectors.txt
+python3 tests/unit/mac_vectors.py --out $out/engine_vectors.txt
+cmp tests/cases/engine_vectors.txt $out/engine_vectors.txt
 
 # Copy the kit's clock gate model under the LVT cell name
 cell=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -28,4 +33,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   $out/icg_lvt.v >$out/build.log 2>&1
 
 echo "engine_tb: running"
-$out/obj/Vengine_tb +verilator+error+limit+20 +vectors=${VECTORS:-tests/cases/mac_vectors.txt}
+$out/obj/Vengine_tb +verilator+error+limit+20 +vectors=${VECTORS:-tests/cases/engine_vectors.txt}

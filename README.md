@@ -118,7 +118,9 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the locked limits, runs the Python model tests, checks that the
+It checks the locked limits, runs the Python model tests and the unit
+benches (`make unit`: the MAC engines with the egress queue, the ingress
+pipeline, and the CSR with the pass-through), checks that the
 stage rules refuse to rebuild a recorded run, runs the bench, design rules,
 coverage and mutants under `signoff`, takes the block through synthesis,
 floorplan with the scan swap and global placement with the chain stitch,
@@ -178,7 +180,7 @@ Each of these is seen to fail on a bad input by `make checks-bad`, and
 `make check-floorplan-bad` does the same for the scan items of
 `scripts/check_floorplan.py`. `make views-bad` does the same for the
 abstract's pin check and the comparison of the Liberty models. `make model`
-runs the Murphi models (outside CI), and `make unit` the unit benches.
+runs the Murphi models (outside CI).
 `make cell-classes` counts the cells and their area by the stage that added
 them, and `runs/final.png` draws the final layout by unit with the clock
 trunks.
