@@ -104,6 +104,26 @@ proc note {line} {
     flush $report
 }
 
+# Wire estimate of the nets that the repairs make or change
+# The repairs see every kept net through the extraction, and each net that
+# they make or change through the placement estimate. On run flow-15 the
+# 783 nets on the paths of the 300 worst setup endpoints at SS after the
+# second ECO round carried 1.38 times the estimate's wire capacitance in
+# the extraction (1.41 on nets of 2 to 8 fF), against 1.13 to 1.19 on a
+# sample of every 20th signal net of over 10 um of the route stage's
+# database, so the nets that the repairs made on those paths came out of
+# the route slower than the repairs saw them. The estimate's signal wire
+# capacitance per micron is therefore scaled by FIX_WIRE_CAP_SCALE (1.35
+# by default); its resistance stays, since on that sample the extracted
+# resistance of nets of over 20 um was 0.8 to 0.9 times the estimate's.
+set wire_cap_scale [fix_env FIX_WIRE_CAP_SCALE 1.35]
+set scene [sta::find_scene slow]
+set wire_res [expr {[est::wire_signal_resistance $scene] / [sta::unit_scale resistance] * [sta::unit_scale distance]}]
+set wire_cap [expr {[est::wire_signal_capacitance $scene] / [sta::unit_scale capacitance] * [sta::unit_scale distance]}]
+set_wire_rc -signal -resistance $wire_res -capacitance [expr {$wire_cap * $wire_cap_scale}]
+puts [format "fix: signal wire estimate %.4f kohm/um and %.4f fF/um (%.2f times the platform's %.4f fF/um)" \
+    $wire_res [expr {$wire_cap * $wire_cap_scale}] $wire_cap_scale $wire_cap]
+
 # Fillers out first, then the extracted wires (flow/eco.tcl gives the reasons)
 remove_fillers
 estimate_parasitics -placement
