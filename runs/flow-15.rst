@@ -128,8 +128,8 @@ Against ``flow-14``'s first round (-48.3 ps and 1,142 slew misses at SS
 before repair; 2,983 new cells and 339 resized) the routed layout starts
 56.5 ps further behind at SS and the repairs still reach +2.0 ps. The
 memories' late derate adds about 11 ps to a memory read (218 ps), but
-the worst paths before repair were not read, so how much of the 56.5 ps
-it gives is not known.
+the worst paths (below) start from registers and clock-gate enables, not
+from memory reads, so the derate is not what sets the 56.5 ps.
 
 The round's detailed route counted 27,612, 5,360, 4,471, 221, 20, 17,
 17, 5, 5, 3, 3 and 3 violations and ended at its limit of 12 iterations
@@ -144,7 +144,7 @@ with 3 (the first five took about 44 minutes); the round ended at 07:09,
 
 As on ``flow-14`` (-92.7 ps, 156 slew misses, hold -18.6 ps at FF), the
 full route takes back what the repairs gained, here further at SS and
-less at FF. The worst paths after the route were not read.
+less at FF. Its worst paths are read below.
 
 Round 2 (guides) read round 1's extraction:
 
@@ -162,6 +162,95 @@ nets (3,886 against 3,300), and thousands of violations where
 ``flow-14`` had tens. At that rate the round would not end near clean
 at its limit of 12 iterations, and the fix stage that follows routes
 again every net that a violation names.
+Worst paths on the routed databases
+-----------------------------------
+
+After the run stopped, OpenSTA read three of its databases in a flow
+session (``make``'s ``$(ORFS) run`` with a probe script outside the
+repository) with the flow's SDC, first on the placement estimate of the
+same database and then on the extraction that the next stage read. Func
+setup at SS:
+
+=====================  ==========  ==========  ==========================================
+Database               Estimate    Extraction  Worst endpoint on the extraction
+=====================  ==========  ==========  ==========================================
+``5_route_noeco``      -45.4 ps    -104.8 ps   ``u_combine/_26188__copy_4/ENA``
+``5_4_eco_1``          -31.7 ps    -122.0 ps   ``u_combine/s1_hit_q[26]``
+``5_4_eco_2``          -29.2 ps    -117.4 ps   ``u_dispatch/line_addr[15]``
+=====================  ==========  ==========  ==========================================
+
+The estimate's worst endpoints are in ``cfg_clk``'s group
+(``u_csr/axil_rdata``, launched from ``core_clk``); on the extraction the
+``core_clk`` group is far worse. Of its 40 worst endpoints on the route
+stage's database, 29 are enable pins of clock-gate copies in
+``u_combine`` (the entry gates ``_26188_``, ``_26193_``, ``_26199_``,
+``_26204_``, ``_26169_`` and the group gate of ``gen_group[3]``), one is a
+gate copy in ``u_ingress``, 6 are ``u_combine/s1_hit_q``, 2
+``u_dispatch/line_addr`` and one each ``oldest_expired_q`` and
+``flush_vec_q``. After the ECO rounds the gate enables give way to
+``s1_hit_q`` (12 of 40 after round 1) and ``u_dispatch/line_addr`` (18 of
+40 after round 2).
+
+The worst path of the route stage's database, from
+``u_dispatch/disp_steal`` to ``u_combine/_26188__copy_4/ENA``, a copy of an
+entry gate clocked by a copy of its group's gate:
+
+=====================================  ===========  ==========
+Part                                   Estimate     Extraction
+=====================================  ===========  ==========
+Launch clock at ``disp_steal``         381.0 ps     327.4 ps
+Capture clock at the copy's ``CLK``    277.4 ps     229.2 ps
+Data path                              801.7 ps     909.3 ps
+Clock reconvergence pessimism          35.7 ps      28.1 ps
+Setup of the gate                      39.8 ps      40.3 ps
+Slack                                  +5.6 ps      -104.8 ps
+=====================================  ===========  ==========
+
+The gate copy's clock runs about 100 ps ahead of the launching register on
+both, so the path has about 840 ps, and the data path takes 107.6 ps more on
+the extraction. It leaves ``u_dispatch`` (x about 90 um) for the enable
+logic of ``u_combine`` (x 8 to 48 um) and reaches gate copies over x 8 to
+122 um through a chain of eight buffers on nets of 26 to 34 um span, each
+4 to 5 pins: the chain takes 283 ps on the estimate and 347 ps on the
+extraction, and the two-pin net of 18.8 um span out of
+``u_dispatch/wire51827`` drives 3.8 fF on the estimate and 11.3 fF on the
+extraction. The worst path of round 2's database, from
+``u_dispatch/disp_line[2]`` through the entry select of ``u_combine`` to
+``u_dispatch/line_addr[15]``, takes 857.6 ps of data on the estimate and
+948.8 ps on the extraction, spread over all of its 23 stages.
+
+Wire capacitance, extraction over estimate:
+
+==============================================  =======  =============
+Nets                                            Nets     Ratio
+==============================================  =======  =============
+every 20th signal net of the route stage's      2,405    0.95
+database, under 2 um span
+the same, 2 to 5 um                             865      1.03
+the same, 5 to 10 um                            587      1.08
+the same, 10 to 20 um                           492      1.13
+the same, 20 to 40 um                           420      1.17
+the same, over 40 um                            98       1.19
+nets on the paths of the 300 worst setup        783      1.38
+endpoints at SS, round 2's database
+the same, 2 to 8 fF on the estimate             358      1.41
+==============================================  =======  =============
+
+On the same sample the extracted resistance of nets over 20 um is 0.8 to
+0.9 times the estimate's, and 1.3 to 3.5 times it on short nets, whose
+vias dominate. The routed wires of the nets on the failing paths carry
+about 1.4 times the estimate's capacitance, and each repair builds its new
+nets on the estimate, so each route takes back what the repairs gained
+there. The global route's guides with the platform's layer values
+(``estimate_parasitics -global_routing`` on ``5_1_grt.odb`` and its
+``route.guide``) read +0.8 ps, further from the extraction than the
+placement estimate.
+
+The fix stage therefore estimates the nets that its repairs make or change
+at 1.35 times the platform's signal wire capacitance per micron (commit
+05075cd, ``FIX_WIRE_CAP_SCALE``); the ECO stage's estimate is unchanged,
+so that this run's ECO rounds stand.
+
 Where the run stands
 --------------------
 
