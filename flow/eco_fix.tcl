@@ -71,6 +71,16 @@ set setup_margin 10
 # after the repairs gets a buffer of this cell beside its driver (see
 # below), where its driver's path has at least this setup slack in ps.
 set driver_buffers [fix_env FIX_DRIVER_BUFFERS 0]
+# With FIX_REPAIRS at 0 a pass makes no repair and routes again only the
+# nets that the last route's violations name (and any pin's net without an
+# access point). On run flow-15 the first pass's repairs on the second ECO
+# round's database (509 new cells, 155 resized) gave 3,006 nets to route
+# again, 1,267 of them kept nets over the changed cells' pins, and the
+# detailed route ran 44,213, 14,211, 11,678 and 10,345 violations in its
+# first four iterations, the pattern of that round's own route, so the
+# repairs' cells in the dense rows of u_combine cost more route than the
+# pass could end.
+set fix_repairs [fix_env FIX_REPAIRS 1]
 set driver_buffer_cell BUFx4f_ASAP7_75t_L
 set driver_buffer_slack 10
 # Guides: margin around a net's pins, and the keep-out around a marker on
@@ -242,8 +252,8 @@ proc misses {} {
     unset_case_analysis [get_ports {test_mode scan_enable}]
     return $count
 }
-if {$listed == 0 && $access_nets == 0 && [misses] == 0} {
-    note "fix: no route violation, slack or electrical miss, the database is kept"
+if {$listed == 0 && $access_nets == 0 && (!$fix_repairs || [misses] == 0)} {
+    note [expr {$fix_repairs ? "fix: no route violation, slack or electrical miss, the database is kept" : "fix: no route violation and no repairs, the database is kept"}]
     close $report
     file copy -force $::env(RESULTS_DIR)/$eco_in.odb $::env(RESULTS_DIR)/$eco_out.odb
     file copy -force $drc_in $::env(REPORTS_DIR)/${eco_log}_drc.rpt
@@ -301,6 +311,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
 }
 
+if {$fix_repairs} {
 set ::env(SLEW_MARGIN) $slew_margin
 repair_design_helper
 unset ::env(SLEW_MARGIN)
@@ -337,6 +348,10 @@ foreach corner {slow fast} {
     }
 }
 note "fix: [dict size $detoured] signal nets still over the slew limit after the repairs, to be routed again"
+} else {
+    set detoured {}
+    note "fix: no repairs (FIX_REPAIRS 0), only the nets that the last route's violations name are routed again"
+}
 
 # Buffers at the drivers of those nets
 # On run flow-12, two nets of u_combine of 16 and 17 um span, driven by an
@@ -348,7 +363,7 @@ note "fix: [dict size $detoured] signal nets still over the slew limit after the
 # wire off the weak gate. A driver whose path has less setup slack than
 # driver_buffer_slack keeps its net as it is, since the buffer adds its
 # delay there.
-if {$driver_buffers} {
+if {$fix_repairs && $driver_buffers} {
     set buffer_master [[ord::get_db] findMaster $driver_buffer_cell]
     if {$buffer_master eq "NULL"} {
         error "fix: no master $driver_buffer_cell for the driver buffers"

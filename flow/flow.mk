@@ -97,6 +97,9 @@ export FIX_DRIVER_BUFFERS ?= 1
 # Scale of the fix stage's signal wire capacitance estimate for the nets
 # that its repairs make or change (flow/eco_fix.tcl gives the measurement)
 export FIX_WIRE_CAP_SCALE ?= 1.35
+# Repairs in the fix stage's passes (1 on, 0 off: each pass only routes
+# again the nets that the last route's violations name; flow/eco_fix.tcl)
+export FIX_REPAIRS ?= 1
 # Attempts of a fix pass after its detailed route stops at a pin without an
 # access point (DRT-1231); each adds the pin's net to the nets routed again
 # (flow/eco_fix.tcl)
@@ -141,7 +144,7 @@ $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/fix.in: $(FLOW_STAMPS)/eco.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) fix_slew_margin=$(FIX_SLEW_MARGIN) fix_driver_buffers=$(FIX_DRIVER_BUFFERS) fix_wire_cap_scale=$(FIX_WIRE_CAP_SCALE) fix_access_retries=$(FIX_ACCESS_RETRIES) $(FLOW_KNOBS)
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) fix_slew_margin=$(FIX_SLEW_MARGIN) fix_driver_buffers=$(FIX_DRIVER_BUFFERS) fix_wire_cap_scale=$(FIX_WIRE_CAP_SCALE) fix_repairs=$(FIX_REPAIRS) fix_access_retries=$(FIX_ACCESS_RETRIES) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/fix.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/fix.in flow/final_rc.tcl -- $(FLOW_KNOBS)
