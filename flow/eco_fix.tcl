@@ -74,12 +74,12 @@ set driver_buffers [fix_env FIX_DRIVER_BUFFERS 0]
 # With FIX_REPAIRS at 0 a pass makes no repair and routes again only the
 # nets that the last route's violations name (and any pin's net without an
 # access point). On run flow-15 the first pass's repairs on the second ECO
-# round's database (509 new cells, 155 resized) gave 3,006 nets to route
-# again, 1,267 of them kept nets over the changed cells' pins, and the
-# detailed route ran 44,213, 14,211, 11,678 and 10,345 violations in its
-# first four iterations, the pattern of that round's own route, so the
-# repairs' cells in the dense rows of u_combine cost more route than the
-# pass could end.
+# round's database, with the wire estimate scaled by 1.35 (718 new cells,
+# 261 resized), gave 3,966 nets to route again, 1,878 of them kept nets
+# over the changed cells' pins, and the detailed route ran 44,213, 14,211,
+# 11,678 and 10,345 violations in its first four iterations, the pattern
+# of that round's own route, so the repairs' cells in the dense rows of
+# u_combine cost more route than the pass could end.
 set fix_repairs [fix_env FIX_REPAIRS 1]
 set driver_buffer_cell BUFx4f_ASAP7_75t_L
 set driver_buffer_slack 10
