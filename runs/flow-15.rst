@@ -159,9 +159,16 @@ Its detailed route counted 44,614, 14,378, 12,177, 5,486, 4,242 and
 3,581 violations in its first six iterations, 12 to 15 minutes each,
 against ``flow-14``'s 31,234, 5,743, 4,889, 319, 66 and 62: more changed
 nets (3,886 against 3,300), and thousands of violations where
-``flow-14`` had tens. At that rate the round would not end near clean
-at its limit of 12 iterations, and the fix stage that follows routes
-again every net that a violation names.
+``flow-14`` had tens. The run went on past the record above: the route
+counted 3,298, 3,113, 2,852, 2,438, 2,086, 1,731 and 1,485 in its
+iterations 6 to 12, and the round ended at 11:29:
+
+.. code-block:: text
+
+   eco: 1485 violations left by the detailed route (iteration 12)
+   eco: after repair, func     slow setup WNS  -117.4 ps TNS   -2545.7 ps, hold WNS    24.6 ps TNS       0.0 ps,   385 slew and   0 capacitance misses
+   eco: after repair, func     fast setup WNS    29.0 ps TNS       0.0 ps, hold WNS     7.4 ps TNS       0.0 ps,    43 slew and   0 capacitance misses
+
 Worst paths on the routed databases
 -----------------------------------
 
@@ -250,6 +257,62 @@ The fix stage therefore estimates the nets that its repairs make or change
 at 1.35 times the platform's signal wire capacitance per micron (commit
 05075cd, ``FIX_WIRE_CAP_SCALE``); the ECO stage's estimate is unchanged,
 so that this run's ECO rounds stand.
+
+Fix stage on round 2's database
+-------------------------------
+
+Four attempts of the fix stage's first pass read round 2's database; each
+was stopped before its pass ended.
+
+#. At 11:30, in the same ``make signoff RECORD=1``: its repairs (509 new
+   cells, 155 resized) gave 3,005 nets to route again, 1,267 of them kept
+   nets over the changed cells' pins, and the route stopped with DRT-1231
+   at ``u_combine/gen_group[2].gen_entry[2].stamp_q[15]$_DFFE_PP_/D`` at
+   40% of its first iteration. The retry that adds the pin's net was
+   under way when the machine's runs stopped at 11:50.
+#. ``make signoff RECORD=1`` again at 15:24, on the same folder and
+   stamps: the same repairs and nets; stopped at 15:50 in the route's
+   first iteration so that the next attempt could carry the wire estimate
+   of the section above.
+#. Commit 05075cd (the repairs' new nets at 1.35 times the signal wire
+   capacitance): repair_design took func setup at SS to -164.8 ps with 3
+   slew misses, the setup repair to +2.3 ps, and with 718 new cells and
+   261 resized (1,878 kept nets over their pins) 3,966 nets were to be
+   routed again. After a DRT-1231 stop at the same pin and the retry, the
+   route counted 44,213, 14,211, 11,678 and 10,345 violations in its first
+   four iterations (1 h 20 min) and was stopped, since it repeated round
+   2's pattern.
+#. Commit 0254319 with ``FIX_REPAIRS=0``: no repair, and only the 654
+   nets that round 2's violations name routed again on drawn guides
+   (8,041 of them, 107 widened to a memory), every other net kept. After
+   the same DRT-1231 stop and retry the route counted 19,767, 5,456 and
+   4,516 violations in its first three iterations, three times round 2's
+   1,485, and was stopped at 18:00.
+
+Round 2's route over the whole block and each attempt to repair or route
+again within it pile violations into the same rows, so round 2's
+database has no route to sign off.
+
+Round 1 alone, and the database signed off
+------------------------------------------
+
+At 18:00 ``make signoff RECORD=1 ECO_ROUNDS=full FIX_PASSES=1
+FIX_REPAIRS=0`` ran the ECO stage again with round 1 only, from the
+route stage's database on twelve threads. It repeated round 1's figures
+exactly: 3,083 new cells and 467 resized, the route's violations 27,612,
+5,360, 4,471, 221, 20, 17, 17, 5, 5, 3, 3 and 3, and func setup
+-122.0 ps at SS (TNS -2,467.8 ps) with 532 slew misses, hold -4.7 ps at
+FF in the flow's view. Its single route-only fix pass was to route the 3
+nets named by the violations; it stopped twice with DRT-1231 (at
+``u_owner/log_q[3][15]$_DFFE_PP_/SI`` and at
+``gen_engine[3].u_engine/_12388_/A``), and with those nets added its
+detailed route counted 3,135 and 3,077 violations in its first two
+iterations, on 4 nets, and was stopped at 19:37.
+
+``make signoff RECORD=1 ECO_ROUNDS=full FIX_PASSES=0 FIX_REPAIRS=0`` then
+took round 1's database, with its 3 route violations and its timing as
+routed, through the final stage to sign-off. This is the layout of the
+repaired design that this run records.
 
 Where the run stands
 --------------------
