@@ -9,7 +9,19 @@ the top level needs in order to place it, clock it, feed it power, reset and
 test it, and time it. Ports and behaviour are specified in
 ``doc/interface.rst``, and the implementation in ``doc/plan.rst``.
 
-The block is **not signed off**. Every layout and timing figure on this page
+The block is **not signed off**. The latest layout, run ``flow-15``
+(``runs/flow-15.rst``, recorded at commit 7a799f1), holds the RTL repairs
+of commit b548bd4 (the timeout age, the AXI4-Lite readies in a core reset,
+the egress queue at test-mode entry, and a pass-through without reset) and
+was timed with the memories at 1.155 late at SS. Its sign-off fails: func
+setup -122.0 ps at SS (+21.7 ps at TT, +30.5 ps at FF), hold +1.3 ps at
+FF, 3 M6 spacing violations, 532 slew misses at SS and clock-pin slew
+49.8 ps at TT. Its mean clock arrival at the port registers is 312.7 ps
+(``core_clk``) and 266.5 ps (``cfg_clk``) at SS, 234.4 and 190.4 ps at TT,
+194.1 and 150.3 ps at FF, with port-register skew 37.8 ps at SS; IR drop
+1.38% (9.68 mV) at 96.37 mW. Its views were written, but the comparison
+of its Liberty models with flat timing failed at ``core_rst_n``, so no
+view of it is handed off. Every other layout and timing figure on this page
 comes from run ``flow-6`` (``runs/flow-6.rst``), release 1.0, whose route is
 clean and repaired by the ECO stage but which misses setup by 20.6 ps and
 the data slew limit on 468 pins at SS, and from the views that ``make
@@ -335,7 +347,11 @@ installed ``signoff`` command present, set ``TIMING_ROLE`` to ``slow``,
 Open items
 ----------
 
-- The block is not signed off. On flow-6 func setup is |func_setup_ss| at SS,
+- The block is not signed off. On flow-15, the layout of the repaired RTL,
+  func setup is -122.0 ps at SS, 3 route violations remain, 532 pins miss
+  the data slew limit at SS, and the model comparison fails at
+  ``core_rst_n``, so its views are not handed off (``signoff/pending``,
+  ``runs/flow-15.rst``). On flow-6 func setup is |func_setup_ss| at SS,
   on the enables of clock-gate copies, hold misses by |shift_hold_ff| at FF
   on one memory address pin, and 468 pins miss the data slew limit at SS,
   the worst on the ``core_clk`` port net, since the ECO's full route moved

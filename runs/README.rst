@@ -102,6 +102,7 @@ flow-15       clock tree                +1.9        0           +10.0      --   
 flow-15 grt   global route              --          --          --         0            --      --
 flow-15 drt   detailed route, 30 iter.  --          --          --         --           9       --
 flow-15 eco1  ECO round 1, full         -122.0      -2,468      -4.7       --           3       --
+flow-15 so    sign-off, round 1 only    -122.0      -2,468      +1.3       --           3       14,159.0
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -312,5 +313,8 @@ Records:
   tree step's repair on the placement estimate, its ``drt`` row the route
   (9 M6 spacing violations over ``u_line_data2`` at the limit of 30
   iterations) and its ``eco1`` row the ECO's func reading after the first
-  round's route (setup at SS, hold at FF). The run was stopped in round
-  2's detailed route, so it has no sign-off figure.
+  round's route (setup at SS, hold at FF). Round 2 ended with 1,485
+  violations, four fix-stage attempts on it and a route-only pass on
+  round 1 were stopped, and its ``so`` row is the sign-off of round 1's
+  database with ``FIX_PASSES=0`` (SIGNOFF FAIL: slack, routing, clocks;
+  electrical open; hold at FF).

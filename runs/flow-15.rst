@@ -314,16 +314,75 @@ took round 1's database, with its 3 route violations and its timing as
 routed, through the final stage to sign-off. This is the layout of the
 repaired design that this run records.
 
+Sign-off
+--------
+
+``make signoff RECORD=1 ECO_ROUNDS=full FIX_PASSES=0 FIX_REPAIRS=0`` at
+commit 7a799f1 (the folder's ``recorded`` file; the stage inputs are those
+of b548bd4 with the fix stage's settings above) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL norma_wcb (not signed off): 24 passed; failed: routing, slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========  ======  =================  ==========  ====================
+Mode       Corner  Setup              Hold        Slew misses (70 ps)
+=========  ======  =================  ==========  ====================
+func       SS      -122.0 ps          +23.7 ps    532
+func       TT      +21.7 ps           +17.6 ps    111
+func       FF      +30.5 ps           +1.3 ps     55
+shift      SS      +4,717.2 ps        +23.7 ps    532
+shift      TT      +4,827.4 ps        +17.6 ps    111
+shift      FF      +4,874.1 ps        +1.3 ps     55
+=========  ======  =================  ==========  ====================
+
+The items that failed:
+
+- slack: setup at SS, worst ``u_combine/gen_key_select[1].select_q`` to
+  ``u_combine/s1_hit_q[26]``, 85 of 27,953 endpoints, 2,468 ps in all;
+- routing: 3 M6 spacing violations between VDD and
+  ``u_combine/net42877``, ``net65438`` and ``net65718`` at x 82.850 um,
+  y 19.7 to 21.3 um, over ``u_line_data2`` (design review finding 46);
+- clocks: clock-pin slew 49.8 ps at TT at ``u_combine/s3_line_q[1]/CLK``
+  (2 of 12,837 pins over 45 ps); port-register skew passes, 37.8 ps at
+  SS on ``core_clk`` (limit 47.15 ps), 31.6 at TT, 28.2 at FF;
+- electrical (open on its pending row): worst slew 222.1 ps at SS at
+  ``u_combine/load_slew66046/A``.
+
+drc (0 markers judged) and lvs pass; IR drop 1.38% (9.68 mV); 103,736
+cells, 14,159.0 um2, utilization 71.16% as sign-off reads it; wire
+799,898 um with 1,121,061 vias; power 96.37 mW on the workload; mean
+``core_clk`` arrival at the port registers 312.7 ps at SS, 234.4 at TT,
+194.1 at FF (``cfg_clk`` 266.5, 190.4, 150.3); coverage 99.76% lines and
+99.74% branches; mutants 29 of 30 and 19 of 20, the same two survivors.
+``signoff/pending`` was rewritten after the run with rows for slack,
+routing and clocks and the run's figures in the others; sign-off has not
+been run again with it.
+
+The project's own checks on the same database: clock slew FAIL (65.8 ps
+at ``clkbuf_clone_44/A`` at SS, 32 of 18,353 tree pins over 45 ps), clock
+wire layers FAIL (1,092.0 um of trunk wire off M6 and M7 on 432 of 1,074
+trunk nets), aging derate PASS in func and shift, and the scan shift
+PASS. ``make views`` wrote and read back the abstract, the netlists and
+the SDC (func at SS reads setup -122.0 ps, hold +23.7 ps; shift at FF
+hold +1.3 ps), but the comparison of the Liberty models with flat timing
+failed with 3 problems, at ``core_rst_n`` (setup; -877.9 ps at TT and
+-897.2 ps at FF), so no view of this run is complete and the hand-off
+views stay those of release 1.0. The cause of the ``core_rst_n``
+difference was not read.
+
+The picture is ``runs/flow-15.png`` (``scripts/layout_picture.py``).
+
 Where the run stands
 --------------------
 
-At 08:48 the run was in round 2's detailed route (iteration 6 of 12), with
-the fix stage (two passes), the final stage, sign-off and the project's
-checks still to run, and the machine's time for runs ended before they
-could. No layout of the repaired design has sign-off figures, so
-``flow-12``'s record stands as the latest, for the design before commit
-b548bd4. The folder keeps the stamps ``route.done`` and ``eco_1.done``,
-so ``make signoff RECORD=1`` in it goes on from round 2 at any commit
-with the same stage inputs. From an empty folder the run took 3 h 42 min
-to the end of round 1 on this machine (03:27 to 07:09), 1 h 15 min of it
-in the route's last 14 iterations, which changed nothing.
+The repaired design has a routed, signed-off layout that fails: setup
+misses by 122.0 ps at SS, 3 M6 spacing violations remain, and 532 pins
+miss the slew limit at SS. The cause read here is that every repair on
+the routed wires is taken back by the next route, since the failing
+paths' routed wires carry about 1.38 times the placement estimate's
+capacitance, while the rounds that route the whole block again do not
+converge in the dense rows of ``u_combine``. The next layout needs the
+calibrated estimate before routing (the tree step's repair and the ECO
+rounds), not only in the fix stage. From an empty folder this run took
+3 h 42 min to the end of round 1 on this machine.

@@ -10,9 +10,9 @@ two register stages. The block is hardened flat on ASAP7 at 1.06 GHz (943 ps)
 under a 10-year aging grade, with two fakeram_256x64 and five
 fakeregfile_64x64 macros and four MAC engines.
 
-<img src="runs/flow-12.png" width="480" alt="Final layout of norma_wcb by unit, run flow-12">
+<img src="runs/flow-15.png" width="480" alt="Final layout of norma_wcb by unit, run flow-15">
 
-The picture is the final layout of run `flow-12` (`runs/flow-12.rst`),
+The picture is the final layout of run `flow-15` (`runs/flow-15.rst`),
 drawn by `scripts/layout_picture.py`: the two table ways and the five line
 memories (dark blue) in the west, the owner (purple), combine (green), the
 four MAC engines (blue), egress (orange) and the pass-through rows along
@@ -31,56 +31,56 @@ stages. The same commit gives the memories the 5% aging on top of their
 missed, since a lib-cell derate replaces the global one.
 
 Run `flow-15` (`runs/flow-15.rst`) lays out the repaired design from an
-empty folder with `make signoff RECORD=1` on twelve threads. It reached
-the second ECO round: the route ended with 9 M6 spacing violations over
-the line memory `u_combine/u_line_data2` after 30 iterations, and the
-first ECO round's full route with 3 violations and func setup -122.0 ps
-at SS (TNS -2,467.8 ps), hold -4.7 ps at FF. The run was stopped in the
-second round's detailed route, so no layout of the repaired design has
-sign-off figures, and the repairs are not yet in any signed-off or
-released layout.
+empty folder on twelve threads and is recorded at commit 7a799f1 (stage
+inputs of b548bd4; `make signoff RECORD=1 ECO_ROUNDS=full FIX_PASSES=0
+FIX_REPAIRS=0`, since the second ECO round and every fix pass on it ran
+to thousands of route violations and were stopped). `signoff` gave
+SIGNOFF FAIL: 24 checks pass; slack fails (func setup -122.0 ps at SS,
++21.7 ps at TT, +30.5 ps at FF; hold +1.3 ps at FF), routing fails (3 M6
+spacing violations over the line memory `u_line_data2`), clocks fail
+(clock-pin slew 49.8 ps at TT), and electrical is open (532 slew misses
+at SS). Each now has its row in `signoff/pending`, written after the
+run, so the verdict with those rows has not been read. The cause found
+is that the routed wires of the failing paths carry about 1.38 times the
+placement estimate's capacitance, so each repair is taken back by the
+route after it (`runs/flow-15.rst`, Worst paths on the routed databases).
+The repairs are in no signed-off or released layout.
 
-Run `flow-12` (`runs/flow-12.rst`) is the latest recorded run, and the
-figures below are its own. It was built before commit b548bd4, so its
-layout holds none of the four repairs and its SS slacks through the
-memories were timed at 1.10 late, about 11 ps short on a memory read.
-`signoff` gave SIGNOFF OPEN on it: 27 checks pass, and electrical is
-open (17 slew misses at SS, worst 91.9 ps). Of the project's own checks,
-clock slew (49.9 ps at SS on 9 tree pins) and clock wire layers
-(1,096.1 um of trunk wire off M6 and M7) fail. The three stand in
-`signoff/pending`, each with three attempts. `runs/README.rst` lists
-every run, with what each decided.
+Run `flow-12` (`runs/flow-12.rst`), before the repairs, is the last run
+that met setup: SIGNOFF OPEN with 27 checks passed and electrical open,
+its SS slacks through the memories timed at 1.10 late, about 11 ps short.
+`runs/README.rst` lists every run, with what each decided.
 
 ## Targets and results
 
-Figures are from the whole `signoff` run of `flow-12` and the project's
-checks on its final layout, except where another run is named. That
-layout predates commit b548bd4, so its SS slacks carry the memories at
-1.10 late, not 1.155. Every
+Figures are from the whole `signoff` run of `flow-15` (the repaired RTL,
+memories at 1.155 late at SS) and the project's checks on its final
+layout, except where another run is named; `flow-12` predates commit
+b548bd4. Every
 slack rests on the typical-only memory views, so slacks through the
 memories are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 5% OCV and 5% aging | func setup +0.7 ps at SS on the output `in_ready`, +4.3 ps on the worst register path, TNS 0; +20.5 ps (output) and +135.7 ps (register) at TT, +29.6 and +185.8 ps at FF; shift +4,690.4 ps at SS | `flow-12` |
-| Hold | 8 ps uncertainty, FF and SS | +26.1 ps at SS, +18.3 ps at TT, +10.8 ps at FF in func and shift | `flow-12` |
-| Detailed route | no violation | 0 violations at the end of the fix stage's second pass; routing (0 violations, 0 shorts), drc (no marker) and lvs pass | `flow-12` |
-| Port-register skew | 5% of the period (47.15 ps) | 27.7 ps at SS, 24.7 at TT, 22.7 at FF | `flow-12` |
-| Clock-pin slew | sign-off's figure at TT | 38.3 ps at TT (limit 45) | `flow-12` |
+| Clock | 943 ps at SS, 5% OCV and 5% aging | **fails**: func setup -122.0 ps at SS (`u_combine/s1_hit_q[26]`), 85 endpoints, TNS -2,468 ps; +21.7 ps at TT, +30.5 ps at FF; shift +4,717.2 ps at SS. `flow-12` (before the repairs, memories at 1.10): +0.7 ps | `flow-15` |
+| Hold | 8 ps uncertainty, FF and SS | +23.7 ps at SS, +17.6 ps at TT, +1.3 ps at FF in func and shift | `flow-15` |
+| Detailed route | no violation | **fails**: 3 M6 spacing violations over `u_line_data2` after the first ECO round; drc (no marker) and lvs pass | `flow-15` |
+| Port-register skew | 5% of the period (47.15 ps) | 37.8 ps at SS, 31.6 at TT, 28.2 at FF | `flow-15` |
+| Clock-pin slew | sign-off's figure at TT | **fails**: 49.8 ps at TT (limit 45), 2 pins | `flow-15` |
 | Throughput | 3.2 B/cycle per engine | 12.8 B/cycle with 4 engines, 3.2 per engine | bench `test=workload` |
 | Engines | 4 to 6, placed count nearest 50,000 | 4 (86,558 placed instances before scan; 5 engines synthesize to 78,254 cells) | `place-5`, `synth-5` |
-| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 69,806 | `flow-12` |
-| Starting utilization | 52% | 51.62% at floorplan; 70.82% on the final layout as sign-off reads it (70.33% by `make check-outline`) | `flow-1`, `flow-12` |
+| Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 70,205 | `flow-15` |
+| Starting utilization | 52% | 51.62% at floorplan; 71.16% on the final layout as sign-off reads it | `flow-1`, `flow-15` |
 | Outline | 1.6:1, north and south long, at most 24,370 um2 | 197.478 x 123.390 um (1.6004:1, 24,366.8 um2), fixed at RTL freeze | `flow-1` |
-| SLVT share | at most 28% of instances | 16.65% of 103,606 | `flow-12` |
-| Max transition | 70 ps data, 45 ps clock | 17 pins over at SS (worst 91.9 ps), none at TT or FF; clock tree: 49.9 ps worst at SS, 9 tree pins over (`make check-clock-slew`) | `flow-12` |
-| Static IR drop | 2% per rail | 1.40% (9.77 mV) on VSS, 1.35% on VDD | `flow-12` |
-| Clock wires | trunks on M6 and M7 only | 1,096.1 um of trunk wire off M6 and M7 on 388 of 1,027 trunk nets; best 996.5 um on `flow-5` | `flow-12` |
+| SLVT share | at most 28% of instances | 16.65% of 103,606 | `flow-12` (not read on `flow-15`) |
+| Max transition | 70 ps data, 45 ps clock | **fails**: 532 pins over at SS (worst 222.1 ps), 111 at TT, 55 at FF; clock tree: 65.8 ps worst at SS, 32 tree pins over (`make check-clock-slew`) | `flow-15` |
+| Static IR drop | 2% per rail | 1.38% (9.68 mV) | `flow-15` |
+| Clock wires | trunks on M6 and M7 only | 1,092.0 um of trunk wire off M6 and M7 on 432 of 1,074 trunk nets; best 996.5 um on `flow-5` | `flow-15` |
 | Scan | 16 balanced chains | 16 chains of 787 or 788 flip-flops, one lockup latch, 1,472 key-derived flip-flops in gated segments, each ending in an AND gate on scan_enable and a buffer; the shift simulation passes on the final netlist | `flow-6` |
-| Coverage | 90% of lines and branches | 99.75% lines, 99.74% branches | `flow-12` sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 on the frozen RTL; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) change no behaviour that `doc/interface.rst` fixes | `flow-12` sign-off |
-| Bench | every run passes | every bench item passes | `flow-12` sign-off |
-| Power | reported | 96.55 mW on the workload | `flow-12` sign-off |
+| Coverage | 90% of lines and branches | 99.76% lines, 99.74% branches | `flow-15` sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 on the frozen RTL; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) change no behaviour that `doc/interface.rst` fixes | `flow-15` sign-off |
+| Bench | every run passes | every bench item passes, with the four directed tests of the repairs | `flow-15` sign-off |
+| Power | reported | 96.37 mW on the workload | `flow-15` sign-off |
 
 The runs are listed in `runs/README.rst`.
 
@@ -134,8 +134,10 @@ the ECO stage, the fix stage and the final stage with the GDS) in
 runs `signoff` in full and, beside it, the project's own checks, which
 `signoff` does not make, and `make views`. On twelve threads run
 `flow-15` took 36 min to global routing, 2 h 19 min of detailed routing
-and 44 min for the first ECO round; its later stages were not reached
-(`runs/flow-15.rst`). `FLOW_WORK=build/NAME` builds in
+and 44 min for the first ECO round (`runs/flow-15.rst`); its final stage
+and sign-off, with the project's checks and views beside it, took about
+40 minutes. The recorded layout of `flow-15` comes from
+`make signoff RECORD=1 ECO_ROUNDS=full FIX_PASSES=0 FIX_REPAIRS=0`. `FLOW_WORK=build/NAME` builds in
 another folder, and `VARIANT=NAME` reads the settings in which a run differs
 from `flow/variants/NAME.mk`. `RECORD=1` writes the figures to
 `runs/signoff.csv` and marks the folder as a run of record, whose stages are
@@ -159,7 +161,11 @@ nothing to fix keeps its database. On run `flow-12` pass 1 took about
 limit, and `FIX_DRIVER_BUFFERS=1` (the default since run `flow-14`; 0
 turns it off) puts a buffer beside the driver of each net that its
 repairs leave over the slew limit, where the driver's path has 10 ps of
-setup slack; both are part of the stage's stamp. A pass whose detailed route stops with DRT-1231
+setup slack. `FIX_WIRE_CAP_SCALE` (default 1.35, since run `flow-15`)
+scales the placement estimate's signal wire capacitance for the nets
+that its repairs make or change, and `FIX_REPAIRS=0` makes each pass
+repair nothing and route again only the nets that the last route's
+violations name. All of these are part of the stage's stamp. A pass whose detailed route stops with DRT-1231
 (a pin without an access point) runs again with the net of the named pin
 routed again, up to `FIX_ACCESS_RETRIES` (default 3) times. The ECO and
 fix stages keep each round or pass that ended (`stamps/eco_N.done`,
