@@ -573,7 +573,11 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        markers, and lvs passes. The route stage of run ``flow-15`` ends
        its tail on the same kind of marker over a line memory
        (``u_combine/u_line_data2``, 9 at its limit of 30 iterations); the ECO
-       rounds route every net again after it.
+       rounds route every net again after it. Open again on run
+       ``flow-15``'s sign-off: its first ECO round's route leaves 3 M6
+       spacing violations between VDD and signal nets at x 82.850 um over
+       ``u_line_data2``, and its route-only fix pass on those nets ran to
+       3,077 violations and was stopped (``signoff/pending``, routing).
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
        ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup
        at SS -56.2 and -49.7 ps after the route); trial ``cl-8`` (97 to 7
@@ -581,7 +585,7 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        Trial ``cl-10`` and run ``flow-11`` (``runs/flow-11.rst``).
        Trial ``fix-w`` (the 5 named nets alone, memory-wide guides: 160,
        13, 4, 0 violations) and run ``flow-12``'s recorded sign-off
-       (``runs/flow-12.rst``). The route of run ``flow-15``
+       (``runs/flow-12.rst``). The route and sign-off of run ``flow-15``
        (``runs/flow-15.rst``).
    * - 47
      - The ECO's setup repair stops at the output ``in_ready`` (RSZ-0062,
