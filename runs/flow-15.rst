@@ -356,8 +356,19 @@ cells, 14,159.0 um2, utilization 71.16% as sign-off reads it; wire
 194.1 at FF (``cfg_clk`` 266.5, 190.4, 150.3); coverage 99.76% lines and
 99.74% branches; mutants 29 of 30 and 19 of 20, the same two survivors.
 ``signoff/pending`` was rewritten after the run with rows for slack,
-routing and clocks and the run's figures in the others; sign-off has not
-been run again with it.
+routing and clocks and the run's figures in the others. ``signoff run
+--only routing,slack,clocks,electrical`` on the same database with those
+rows (commit dda35cc) gives:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 200 s
+   OPEN  slack        35 of 36 items passed, 201 s
+   OPEN  routing      5 of 6 items passed, 545 s
+   OPEN  clocks       14 of 16 items passed, 951 s
+   SIGNOFF PARTIAL norma_wcb (not signed off): 0 passed; open: routing, slack, clocks, electrical; not run: ...
+
+The whole run with these rows was not repeated.
 
 The project's own checks on the same database: clock slew FAIL (65.8 ps
 at ``clkbuf_clone_44/A`` at SS, 32 of 18,353 tree pins over 45 ps), clock

@@ -40,7 +40,9 @@ SIGNOFF FAIL: 24 checks pass; slack fails (func setup -122.0 ps at SS,
 spacing violations over the line memory `u_line_data2`), clocks fail
 (clock-pin slew 49.8 ps at TT), and electrical is open (532 slew misses
 at SS). Each now has its row in `signoff/pending`, written after the
-run, so the verdict with those rows has not been read. The cause found
+run; `signoff run --only routing,slack,clocks,electrical` with those rows
+reads all four as open (SIGNOFF PARTIAL), and the whole run was not
+repeated with them. The cause found
 is that the routed wires of the failing paths carry about 1.38 times the
 placement estimate's capacitance, so each repair is taken back by the
 route after it (`runs/flow-15.rst`, Worst paths on the routed databases).
