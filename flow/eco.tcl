@@ -42,6 +42,14 @@ remove_fillers
 # Note that the flow's SDC carries the aged late derate (1.10) at both
 # corners, because this OpenROAD keeps one SDC mode a session. Hold at FF is
 # therefore repaired about 12 ps more pessimistically than sign-off reads it.
+# The nets that the repairs make or change are estimated at
+# ECO_WIRE_CAP_SCALE times the platform's signal wire capacitance, which is
+# the tree step's scale (flow/post_cts.tcl gives the measurement).
+set wire_cap_scale [eco_env ECO_WIRE_CAP_SCALE 1.35]
+set scene [sta::find_scene slow]
+set wire_res [expr {[est::wire_signal_resistance $scene] / [sta::unit_scale resistance] * [sta::unit_scale distance]}]
+set wire_cap [expr {[est::wire_signal_capacitance $scene] / [sta::unit_scale capacitance] * [sta::unit_scale distance]}]
+set_wire_rc -signal -resistance $wire_res -capacitance [expr {$wire_cap * $wire_cap_scale}]
 estimate_parasitics -placement
 set spef $::env(RESULTS_DIR)/$eco_in.spef
 read_spef -corner slow $spef

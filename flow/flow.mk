@@ -75,8 +75,14 @@ export ECO_DETAILED_ROUTE_END_ITERATION ?= 12
 # the kept guides. The first round's full route moves the wires of every
 # net, and on run flow-6 it took setup from +1.3 to -26.5 ps and left 468
 # slew misses, so a second round repairs on that route's extraction and
-# routes again within the first round's guides.
-ECO_ROUNDS ?= full guides
+# routes again within the first round's guides. On run flow-15 that second
+# round ran 4 h 8 min to 1,485 violations and the fix stage could not
+# route on it, so a single full round now leads into the fix stage, whose
+# passes route only the nets that they change.
+ECO_ROUNDS ?= full
+# Scale of the ECO rounds' signal wire capacitance estimate for the nets
+# that their repairs make or change (flow/post_cts.tcl gives the reason)
+export ECO_WIRE_CAP_SCALE ?= 1.35
 # Passes of the fix stage after the ECO (flow/eco_fix.tcl)
 # The second pass routes again the nets that the first pass's route left
 # with violations, and repairs what its extraction still shows. With 0 the
@@ -141,7 +147,7 @@ $(FLOW_STAMPS)/route.in: $(FLOW_STAMPS)/grt.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/grt.in flow/pre_detail_route.tcl -- $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_wire_cap_scale=$(ECO_WIRE_CAP_SCALE) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/fix.in: $(FLOW_STAMPS)/eco.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) fix_slew_margin=$(FIX_SLEW_MARGIN) fix_driver_buffers=$(FIX_DRIVER_BUFFERS) fix_wire_cap_scale=$(FIX_WIRE_CAP_SCALE) fix_repairs=$(FIX_REPAIRS) fix_access_retries=$(FIX_ACCESS_RETRIES) $(FLOW_KNOBS)
