@@ -180,6 +180,8 @@ $(VIEWS_DIR)/clock_wire/summary.txt: $(VIEWS_ODB) scripts/clock_wire_report.py
 	@tail -3 $(VIEWS_WORK)/clock_wire.log
 	cp $(VIEWS_WORK)/checks/clock_wire/* $(@D)/
 
-# Bad views, each of which must fail its check
-views-bad: $(VIEWS_WORK)/norma_wcb_raw.lef $(VIEWS_WORK)/compare/block_SS.tsv $(VIEWS_WORK)/compare/model_SS.tsv
-	tests/views/views_bad.sh $(VIEWS_ODB) $(VIEWS_WORK)/norma_wcb_raw.lef $(VIEWS_WORK)/compare $(VIEWS_WORK)/bad
+# Bad views, each of which must fail its check, and a clock crossing case that must pass
+views-bad: $(VIEWS_WORK)/norma_wcb_raw.lef $(VIEWS_WORK)/compare/block_SS.tsv $(VIEWS_WORK)/compare/model_SS.tsv \
+		$(VIEWS_WORK)/liberty/TT/done tests/cases/views_crossing.v tests/cases/views_crossing.sdc
+	tests/views/views_bad.sh $(VIEWS_ODB) $(VIEWS_WORK)/norma_wcb_raw.lef $(VIEWS_WORK)/compare $(VIEWS_WORK)/bad \
+		TT $(VIEWS_MODEL_LIMIT_PS) $(call views_libraries,TT)

@@ -59,10 +59,25 @@ proc ps {seconds} {
     return [format %.2f [expr {$seconds * $::picoseconds}]]
 }
 
-# Return the arrival at the first point of a path end in seconds
-proc start_arrival {path_end} {
-    set first [lindex [get_property $path_end points] 0]
-    return [expr {[get_property $first arrival] / $::picoseconds}]
+# Return a path's delay from its start point in seconds
+# The path end's data arrival counts from time zero, so it holds the launching
+# edge where that is not the clock's first (943 ps for a core_clk input into a
+# cfg_clk register). Both delays are read from the path itself, which times
+# the edge in the clock's first period.
+proc start_delay {path_end} {
+    set path [$path_end path]
+    return [expr {[$path arrival] - [[$path start_path] arrival]}]
+}
+
+# Return a path's delay from its launching clock edge in seconds
+# Only the path's tag names that edge (core_clk ^).
+proc clock_delay {path_end} {
+    set path [$path_end path]
+    if {![regexp { (\S+) ([\^v]) clk_src } [$path tag] -> clock edge]} {
+        error "no launching clock edge in path tag [$path tag]"
+    }
+    set edge_time [[get_clocks $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]
+    return [expr {[$path arrival] - $edge_time}]
 }
 
 set table [open $::env(OUT) w]
@@ -77,7 +92,7 @@ foreach port $inputs {
         set worst_output ""
         foreach path_end [find_timing_paths -from $port -path_delay $side \
                 -group_path_count 1000000 -endpoint_path_count 1] {
-            set delay [expr {[$path_end data_arrival_time] - [start_arrival $path_end]}]
+            set delay [start_delay $path_end]
             if {[$path_end is_output_delay]} {
                 if {$side eq "max" && ($worst_output eq "" || $delay > [lindex $worst_output 0])} {
                     set worst_output [list $delay [get_full_name [get_property $path_end endpoint]]]
@@ -121,7 +136,7 @@ foreach port $outputs {
             # Leave out paths that start at an input port
             set start [get_property $path_end startpoint]
             if {[string first / [get_full_name $start]] < 0} continue
-            set delay [$path_end data_arrival_time]
+            set delay [clock_delay $path_end]
             set kind [expr {$side eq "max" ? "clock_to_output" : "clock_to_output_min"}]
             puts $table "$kind\t$name\t[ps $delay]\t[get_name [get_property $path_end startpoint_clock]]\t[get_full_name $start]\t"
         }
