@@ -19,9 +19,10 @@ FF, 3 M6 spacing violations, 532 slew misses at SS and clock-pin slew
 49.8 ps at TT. Its mean clock arrival at the port registers is 312.7 ps
 (``core_clk``) and 266.5 ps (``cfg_clk``) at SS, 234.4 and 190.4 ps at TT,
 194.1 and 150.3 ps at FF, with port-register skew 37.8 ps at SS; IR drop
-1.38% (9.68 mV) at 96.37 mW. Its views were written, but the comparison
-of its Liberty models with flat timing failed at ``core_rst_n``, so no
-view of it is handed off. Every other layout and timing figure on this page
+1.38% (9.68 mV) at 96.37 mW. Its views are complete, and its Liberty
+models agree with flat timing within 3.9 ps at every corner (commit
+88ac790), but they are views of a layout that misses setup, so release
+1.0 stays the hand-off. Every other layout and timing figure on this page
 comes from run ``flow-6`` (``runs/flow-6.rst``), release 1.0, whose route is
 clean and repaired by the ECO stage but which misses setup by 20.6 ps and
 the data slew limit on 468 pins at SS, and from the views that ``make
@@ -349,9 +350,8 @@ Open items
 
 - The block is not signed off. On flow-15, the layout of the repaired RTL,
   func setup is -122.0 ps at SS, 3 route violations remain, 532 pins miss
-  the data slew limit at SS, and the model comparison fails at
-  ``core_rst_n``, so its views are not handed off (``signoff/pending``,
-  ``runs/flow-15.rst``). On flow-6 func setup is |func_setup_ss| at SS,
+  the data slew limit at SS, so its views are not handed off
+  (``signoff/pending``, ``runs/flow-15.rst``). On flow-6 func setup is |func_setup_ss| at SS,
   on the enables of clock-gate copies, hold misses by |shift_hold_ff| at FF
   on one memory address pin, and 468 pins miss the data slew limit at SS,
   the worst on the ``core_clk`` port net, since the ECO's full route moved

@@ -379,8 +379,12 @@ the SDC (func at SS reads setup -122.0 ps, hold +23.7 ps; shift at FF
 hold +1.3 ps), but the comparison of the Liberty models with flat timing
 failed with 3 problems, at ``core_rst_n`` (setup; -877.9 ps at TT and
 -897.2 ps at FF), so no view of this run is complete and the hand-off
-views stay those of release 1.0. The cause of the ``core_rst_n``
-difference was not read.
+views stay those of release 1.0. The ``core_rst_n`` difference was the
+comparison's own: its flat figure counted the launching ``core_clk`` edge
+at 943 ps as delay on the path into the ``cfg_clk`` registers
+``u_csr/read_ready`` and ``write_ready``. With that taken out (commit
+88ac790) the same views compare within 2.6 ps at SS, 3.1 at TT and 3.9
+at FF.
 
 The picture is ``runs/flow-15.png`` (``scripts/layout_picture.py``).
 

@@ -46,7 +46,11 @@ repeated with them. The cause found
 is that the routed wires of the failing paths carry about 1.38 times the
 placement estimate's capacitance, so each repair is taken back by the
 route after it (`runs/flow-15.rst`, Worst paths on the routed databases).
-The repairs are in no signed-off or released layout.
+The repairs are in no signed-off or released layout. The views of
+`flow-15` are complete, and their Liberty models agree with flat timing
+within 3.9 ps at every corner since commit 88ac790, which takes the
+launching clock edge out of the flat figures of a `core_clk` input into a
+`cfg_clk` register.
 
 Run `flow-12` (`runs/flow-12.rst`), before the repairs, is the last run
 that met setup: SIGNOFF OPEN with 27 checks passed and electrical open,
