@@ -103,6 +103,10 @@ flow-15 grt   global route              --          --          --         0    
 flow-15 drt   detailed route, 30 iter.  --          --          --         --           9       --
 flow-15 eco1  ECO round 1, full         -122.0      -2,468      -4.7       --           3       --
 flow-15 so    sign-off, round 1 only    -122.0      -2,468      +1.3       --           3       14,159.0
+flow-16       clock tree, scaled est.   +1.9        --          +10.0      --           --      --
+flow-16 grt   global route              --          --          --         0            --      --
+flow-16 drt   detailed route, 12 iter.  -99.1       -2,206      -21.3      --           2       --
+flow-16 eco1  ECO round 1, stopped      --          --          --         68 edges     1,007   --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -318,3 +322,9 @@ Records:
   round 1 were stopped, and its ``so`` row is the sign-off of round 1's
   database with ``FIX_PASSES=0`` (SIGNOFF FAIL: slack, routing, clocks;
   electrical open; hold at FF).
+- ``flow-16.rst``: the tree step's repairs on a wire estimate scaled by
+  1.35 (commit b42bcd9), from ``flow-15``'s placement. Its ``flow-16``
+  row is the tree step on the platform's estimate, its ``drt`` row the
+  route's extraction as the ECO read it (setup at SS, hold at FF), and
+  its ``eco1`` row the stopped first round (global-route overflow and the
+  detailed route's violations after iteration 10). It has no sign-off.

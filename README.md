@@ -52,6 +52,15 @@ within 3.9 ps at every corner since commit 88ac790, which takes the
 launching clock edge out of the flat figures of a `core_clk` input into a
 `cfg_clk` register.
 
+Run `flow-16` (`runs/flow-16.rst`) repeats the stages from the tree on
+`flow-15`'s placement, with the tree step's repairs made on a wire
+estimate scaled to match the extraction (commit b42bcd9). Its route
+reads -99.1 ps at SS on the extraction (`flow-15`: -104.8 ps) with twice
+the slew buffers, and its ECO round's full route of 3,022 more cells
+overflowed and stalled near 1,000 violations, so it was stopped and the
+run has no sign-off. The failing paths stay in the busiest rows of
+`u_combine`.
+
 Run `flow-12` (`runs/flow-12.rst`), before the repairs, is the last run
 that met setup: SIGNOFF OPEN with 27 checks passed and electrical open,
 its SS slacks through the memories timed at 1.10 late, about 11 ps short.
@@ -152,7 +161,14 @@ changes (a copied run folder keeps its stamps), and the committed thread
 count (12) and any count given on the command line are part of every
 stage's stamp, since runs repeat exactly only at a fixed count.
 `ECO_ROUNDS` names the ECO stage's rounds and how each routes (`full`,
-`guides` or `incremental`, `flow/flow.mk`); the default is `full guides`.
+`guides` or `incremental`, `flow/flow.mk`); the default is `full` since
+run `flow-16` (`full guides` before), and `ECO_WIRE_CAP_SCALE` (default
+1.35) scales the signal wire capacitance of the nets that its repairs
+make or change. The tree step repairs slew and setup on a signal wire
+capacitance scaled by `CTS_WIRE_CAP_SCALE` (1.35, `flow/cts.mk`), and
+the route stage ends at iteration 12. These settings come from run
+`flow-16`, whose ECO round was stopped, so no layout has yet been made
+with them from start to end.
 `ECO_DETAILED_ROUTE_END_ITERATION` (default 12 since run `flow-14`, 30
 before) ends each round's detailed route.
 The fix stage (`flow/eco_fix.tcl`) repairs the last slew and setup misses
