@@ -26,7 +26,3 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 # Repair runs in POST_CTS_TCL, after the SDC is read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-
-# Wire estimate and margin of the repairs after the tree (flow/post_cts.tcl)
-export CTS_WIRE_CAP_SCALE = 1.35
-export CTS_SETUP_MARGIN = 15

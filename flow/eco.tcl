@@ -42,14 +42,6 @@ remove_fillers
 # Note that the flow's SDC carries the aged late derate (1.10) at both
 # corners, because this OpenROAD keeps one SDC mode a session. Hold at FF is
 # therefore repaired about 12 ps more pessimistically than sign-off reads it.
-# The nets that the repairs make or change are estimated at
-# ECO_WIRE_CAP_SCALE times the platform's signal wire capacitance, which is
-# the tree step's scale (flow/post_cts.tcl gives the measurement).
-set wire_cap_scale [eco_env ECO_WIRE_CAP_SCALE 1.35]
-set scene [sta::find_scene slow]
-set wire_res [expr {[est::wire_signal_resistance $scene] / [sta::unit_scale resistance] * [sta::unit_scale distance]}]
-set wire_cap [expr {[est::wire_signal_capacitance $scene] / [sta::unit_scale capacitance] * [sta::unit_scale distance]}]
-set_wire_rc -signal -resistance $wire_res -capacitance [expr {$wire_cap * $wire_cap_scale}]
 estimate_parasitics -placement
 set spef $::env(RESULTS_DIR)/$eco_in.spef
 read_spef -corner slow $spef
@@ -376,13 +368,10 @@ if {$eco_route eq "full"} {
     set line "eco: full route, wires and guides of $cleared routed nets removed"
     puts $line
     puts $report $line
-    # Go on to the detailed route with a few overflowing edges. On run
-    # flow-16 this route stopped with GRT-0116 at 96 of them after 30
-    # congestion iterations, 58 on M6, where the route stage had none.
     source [file join [file dirname [info script]] pre_route.tcl]
     log_cmd pin_access
     log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-        -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+        -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 } else {
     log_cmd global_route -end_incremental -infinite_cap -allow_congestion -verbose
 }

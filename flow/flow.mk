@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route eco fix final cell-classes check-floorplan check-floorplan-bad scan-shift scan-shift-bad FORCE
+.PHONY: synth floorplan place cts grt route eco fix swap final cell-classes check-floorplan check-floorplan-bad scan-shift scan-shift-bad FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -52,6 +52,7 @@ grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
 eco: $(FLOW_STAMPS)/eco.done
 fix: $(FLOW_STAMPS)/fix.done
+swap: $(FLOW_STAMPS)/swap.done
 final: $(FLOW_STAMPS)/final.done
 
 # Repairs of the ECO stage, in order (flow/eco.tcl)
@@ -74,20 +75,19 @@ export ECO_DETAILED_ROUTE_END_ITERATION ?= 12
 # routes the touched nets globally and then the whole block in detail from
 # the kept guides. The first round's full route moves the wires of every
 # net, and on run flow-6 it took setup from +1.3 to -26.5 ps and left 468
-# slew misses, so a second round repairs on that route's extraction and
-# routes again within the first round's guides. On run flow-15 that second
-# round ran 4 h 8 min to 1,485 violations and the fix stage could not
-# route on it, so a single full round now leads into the fix stage, whose
-# passes route only the nets that they change.
+# slew misses, so a second round repaired on that route's extraction. On
+# run flow-15 that second round ran 4 h 8 min to 1,485 violations, and on
+# run flow-16 a first round on twice the tree step's repair buffers
+# overflowed and stalled near 1,000, so a single full round is run.
 ECO_ROUNDS ?= full
-# Scale of the ECO rounds' signal wire capacitance estimate for the nets
-# that their repairs make or change (flow/post_cts.tcl gives the reason)
-export ECO_WIRE_CAP_SCALE ?= 1.35
 # Passes of the fix stage after the ECO (flow/eco_fix.tcl)
 # The second pass routes again the nets that the first pass's route left
 # with violations, and repairs what its extraction still shows. With 0 the
-# last ECO round's database goes to the final stage, as on run flow-10.
-FIX_PASSES ?= 2
+# last ECO round's database goes on, as on run flow-10. On run flow-15 every
+# pass on the first round's database, with or without repairs, ran to
+# thousands of violations in the dense rows of u_combine, so none is run
+# and the swap stage closes setup without routing.
+FIX_PASSES ?= 0
 # Slew target of the fix stage's repairs, in percent under the limit, and
 # buffers beside the drivers of the nets that the repairs leave over it
 # (1 on, 0 off; flow/eco_fix.tcl)
@@ -105,11 +105,13 @@ export FIX_DRIVER_BUFFERS ?= 1
 export FIX_WIRE_CAP_SCALE ?= 1.35
 # Repairs in the fix stage's passes (1 on, 0 off: each pass only routes
 # again the nets that the last route's violations name; flow/eco_fix.tcl)
-export FIX_REPAIRS ?= 1
+export FIX_REPAIRS ?= 0
 # Attempts of a fix pass after its detailed route stops at a pin without an
 # access point (DRT-1231); each adds the pin's net to the nets routed again
 # (flow/eco_fix.tcl)
 FIX_ACCESS_RETRIES ?= 3
+# Setup target of the swap stage in ps (flow/eco_swap.tcl)
+export SWAP_SETUP_MARGIN ?= 3
 
 # Settings given on the command line
 # These reach the stages without passing through a committed file, so each
@@ -147,13 +149,16 @@ $(FLOW_STAMPS)/route.in: $(FLOW_STAMPS)/grt.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/grt.in flow/pre_detail_route.tcl -- $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_wire_cap_scale=$(ECO_WIRE_CAP_SCALE) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/fix.in: $(FLOW_STAMPS)/eco.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) fix_slew_margin=$(FIX_SLEW_MARGIN) fix_driver_buffers=$(FIX_DRIVER_BUFFERS) fix_wire_cap_scale=$(FIX_WIRE_CAP_SCALE) fix_repairs=$(FIX_REPAIRS) fix_access_retries=$(FIX_ACCESS_RETRIES) $(FLOW_KNOBS)
 
-$(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/fix.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/fix.in flow/final_rc.tcl -- $(FLOW_KNOBS)
+$(FLOW_STAMPS)/swap.in: $(FLOW_STAMPS)/fix.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/fix.in flow/eco_extract.tcl flow/eco_swap.tcl -- swap_setup_margin=$(SWAP_SETUP_MARGIN) $(FLOW_KNOBS)
+
+$(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/swap.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/swap.in flow/final_rc.tcl -- $(FLOW_KNOBS)
 
 # Stages
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.in
@@ -260,6 +265,18 @@ $(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.in
 		in=$$out; \
 	done; \
 	cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_route.odb
+	test -f $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
+# The swap stage reads the last fix pass's database, or the last ECO round's
+# without a fix pass, extracts it and writes 5_route.odb for the final stage
+# with threshold-voltage swaps alone (flow/eco_swap.tcl), so every wire stays.
+FIX_LAST = $(if $(filter 0,$(FIX_PASSES)),$(ECO_LAST),5_5_fix_$(FIX_PASSES))
+$(FLOW_STAMPS)/swap.done: $(FLOW_STAMPS)/swap.in
+	$(FLOW_GUARD)
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/$(FIX_LAST).spef
+	ECO_IN=$(FIX_LAST) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_swap_extract
+	SWAP_IN=$(FIX_LAST) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_swap
 	test -f $(FLOW_RESULTS)/5_route.odb
 	touch $@
 

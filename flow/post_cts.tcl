@@ -950,59 +950,23 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
-# Scale the signal wire estimate for the repairs
-# On run flow-15 the route stage's extraction read func setup at SS 104.8 ps
-# short, where the platform's estimate read 45.4 ps short on the same
-# placement, and the extracted wire capacitance of the failing paths' nets
-# was 1.38 times the estimate's. With the signal capacitance per micron
-# scaled by 1.35 the estimate read 99.0 ps short, so slew and setup are
-# repaired on that scale. Hold is repaired on the platform's estimate,
-# because short nets, which make up most hold paths, extracted at 0.95 to
-# 1.03 times it.
-set ::wire_cap_scale $::env(CTS_WIRE_CAP_SCALE)
-set scene [sta::find_scene slow]
-set ::wire_res [expr {[est::wire_signal_resistance $scene] / [sta::unit_scale resistance] * [sta::unit_scale distance]}]
-set ::wire_cap [expr {[est::wire_signal_capacitance $scene] / [sta::unit_scale capacitance] * [sta::unit_scale distance]}]
-puts [format "post_cts: signal wire estimate %.4f fF/um for slew and setup, %.4f fF/um for hold" \
-    [expr {$::wire_cap * $::wire_cap_scale}] $::wire_cap]
-
-proc use_wire_estimate {scale} {
-    set_wire_rc -signal -resistance $::wire_res -capacitance [expr {$::wire_cap * $scale}]
-    estimate_parasitics -placement
-}
-
-proc report_repair {label} {
-    use_wire_estimate $::wire_cap_scale
-    set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
-    use_wire_estimate 1.0
-    set hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
-    puts [format "post_cts: %s, setup WNS at SS %.1f ps on the scaled estimate, hold WNS at FF %.1f ps" $label $setup $hold]
-}
-
 # Repair slew and capacitance
 # The gate copies share their original's enable and test-enable nets, so
 # those nets now reach every leaf cluster of the gate. Unbuffered, they
 # gave 7,424 slew misses at sign-off (worst 1.232 ns on copy SE pins) and
 # the worst setup path, into a copy's ENA (run flow-5). repair_design
 # buffers them here, ahead of timing repair; the tree is FIRM and its nets
-# are clock nets, which repair_design leaves alone. The repair aims 15%
-# under the slew limit and 10% under the capacitance limit; the placement
-# stage's repair keeps the platform's margins.
-use_wire_estimate $::wire_cap_scale
+# are clock nets, which repair_design leaves alone. Routed wires came out
+# slower than this estimate, so the repair aims 15% under the slew limit
+# and 10% under the capacitance limit; the placement stage's repair keeps
+# the platform's margins.
 set ::env(SLEW_MARGIN) 15
 set ::env(CAP_MARGIN) 10
 repair_design_helper
 unset ::env(SLEW_MARGIN) ::env(CAP_MARGIN)
 
-# Repair setup on the scaled estimate, then hold
-set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
-proc repair_setup_and_hold {} {
-    use_wire_estimate $::wire_cap_scale
-    repair_timing_helper -setup
-    use_wire_estimate 1.0
-    repair_timing_helper -hold
-}
-repair_setup_and_hold
+# Repair timing
+repair_timing_helper
 
 # Let repair cells into the pass-through fences
 # The stage registers already sit in their rows, and the hold buffers of the
@@ -1019,44 +983,22 @@ puts "post_cts: [llength [$block getRegions]] fences made inclusive"
 # the fence rows there, so they may move past the memories (up to 108 um
 # across and 108 um up) while the tree stays where it was balanced. The tree
 # is freed only if that fails too.
-proc legalize {} {
-    set displacement {2000 400}
-    if {![catch {detailed_placement} message]} {
-        return
-    }
+set displacement {2000 400}
+if {[catch {detailed_placement} message]} {
     puts "post_cts: legalization failed with the default displacement ($message), so hold buffers may move further"
-    if {![catch {detailed_placement -max_displacement $displacement} message]} {
-        return
-    }
-    puts "post_cts: legalization failed with the tree fixed ($message), so the tree may move"
-    foreach clock {core_clk cfg_clk} {
-        foreach inst [tree_cells_below [root_net $clock]] {
-            $inst setPlacementStatus PLACED
-        }
-    }
     if {[catch {detailed_placement -max_displacement $displacement} message]} {
-        write_db $::env(RESULTS_DIR)/4_1_cts_failed.odb
-        error "post_cts: legalization failed with the tree free ($message)"
+        puts "post_cts: legalization failed with the tree fixed ($message), so the tree may move"
+        foreach clock {core_clk cfg_clk} {
+            foreach inst [tree_cells_below [root_net $clock]] {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        if {[catch {detailed_placement -max_displacement $displacement} message]} {
+            write_db $::env(RESULTS_DIR)/4_1_cts_failed.odb
+            error "post_cts: legalization failed with the tree free ($message)"
+        }
+        estimate_parasitics -placement
+        repair_tree_slew
+        detailed_placement -max_displacement $displacement
     }
-    estimate_parasitics -placement
-    repair_tree_slew
-    detailed_placement -max_displacement $displacement
 }
-legalize
-report_repair "legal placement, repair pass 1"
-
-# Repair again on the legal placement
-# On run flow-15 hold repair and legalization took func setup at SS from
-# +1.9 ps to -45.4 ps on the platform's estimate, so the repairs run again
-# on the legal placement, at most twice more.
-for {set pass 2} {$pass <= 3} {incr pass} {
-    use_wire_estimate $::wire_cap_scale
-    if {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 >= $::env(CTS_SETUP_MARGIN) - 10.0} {
-        break
-    }
-    repair_setup_and_hold
-    legalize
-    report_repair "legal placement, repair pass $pass"
-}
-unset ::env(SETUP_SLACK_MARGIN)
-use_wire_estimate 1.0

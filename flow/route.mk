@@ -15,10 +15,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_detail_route.tcl
 
 # Detailed routing
-# The router stops after 12 iterations, as the ECO rounds do, so that a
-# pass that does not converge still ends in a database with its violations
-# listed. The ECO round routes every wire again, so this route serves only
-# its extraction. On run flow-15 the route had 13 violations after
-# iteration 10, and its last 14 of 30 iterations took 75 minutes and
-# changed nothing.
-export DETAILED_ROUTE_END_ITERATION = 12
+# The router stops after 30 iterations, so that a pass that does not
+# converge still ends in a database, with the violations left listed in
+# its report.
+export DETAILED_ROUTE_END_ITERATION = 30
