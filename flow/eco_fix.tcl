@@ -590,8 +590,19 @@ dict for {name net} $touched {
 }
 note "fix: $listed_nets named or detoured nets added to the incremental global route"
 log_cmd global_route -end_incremental -infinite_cap -allow_congestion -verbose
+
+# Give the trunk rule back only to the trunk nets routed again
+# A kept trunk net keeps its wires as drawn, and the detailed router then
+# checks them with the default spacing. With the rule back on every trunk
+# net, the route-only pass on run flow-15's first-round database counted
+# 3,135 violations after its first iteration, 3,075 of them metal spacing on
+# M6 and M7 beside the kept trunk wires, and the pass could not end. With
+# the rule left off, the same pass counted 61 after its first iteration, 2 of
+# them spacing on M6.
 dict for {name rule} $trunk_rules {
-    [$block findNet $name] setNonDefaultRule $rule
+    if {[dict exists $touched $name]} {
+        [$block findNet $name] setNonDefaultRule $rule
+    }
 }
 
 set trunk 0
@@ -727,7 +738,10 @@ foreach net [$block getNets] {
 note "fix: [dict size $touched] nets to route: $global_guides on the global router's guides, $guides guides drawn for the rest, $widened times widened to a memory; $kept nets keep their wires"
 
 # Route the nets in detail
-source [file join [file dirname [info script]] pre_detail_route.tcl]
+# The clock nets stay on M6 and M7 as flow/pre_detail_route.tcl keeps them,
+# without its trunk rule on every trunk net (see above).
+set ::clock_nets_rule 0
+source [file join [file dirname [info script]] clock_nets.tcl]
 set drc_report $::env(REPORTS_DIR)/${eco_log}_drc.rpt
 set route_end [expr {min($route_end, $::env(DETAILED_ROUTE_END_ITERATION))}]
 log_cmd detailed_route -output_drc $drc_report \

@@ -6,9 +6,10 @@
 # flow-15 every repair that added or resized cells was taken back by the
 # route that followed it (runs/flow-15.rst).
 #   SWAP_IN   stem of the database read, with its SPEF SWAP_IN.spef
-# The stage writes 5_route.odb for the final stage.
+#   SWAP_OUT  stem of the database written
 
 set swap_in $::env(SWAP_IN)
+set swap_out $::env(SWAP_OUT)
 set setup_margin $::env(SWAP_SETUP_MARGIN)
 set max_rounds 60
 set paths_per_round 300
@@ -19,7 +20,7 @@ load_design $swap_in.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
-set report_file $::env(REPORTS_DIR)/5_6_swap.rpt
+set report_file $::env(REPORTS_DIR)/$swap_out.rpt
 set report [open $report_file w]
 proc note {line} {
     global report
@@ -258,7 +259,7 @@ unset_case_analysis [get_ports {test_mode scan_enable}]
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$swap_out.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 close $report
 puts "swap: wrote $report_file"

@@ -80,14 +80,11 @@ export ECO_DETAILED_ROUTE_END_ITERATION ?= 12
 # run flow-16 a first round on twice the tree step's repair buffers
 # overflowed and stalled near 1,000, so a single full round is run.
 ECO_ROUNDS ?= full
-# Passes of the fix stage after the ECO (flow/eco_fix.tcl)
+# Passes of the fix stage after the swap stage (flow/eco_fix.tcl)
 # The second pass routes again the nets that the first pass's route left
 # with violations, and repairs what its extraction still shows. With 0 the
-# last ECO round's database goes on, as on run flow-10. On run flow-15 every
-# pass on the first round's database, with or without repairs, ran to
-# thousands of violations in the dense rows of u_combine, so none is run
-# and the swap stage closes setup without routing.
-FIX_PASSES ?= 0
+# swap stage's database goes to the final stage.
+FIX_PASSES ?= 2
 # Slew target of the fix stage's repairs, in percent under the limit, and
 # buffers beside the drivers of the nets that the repairs leave over it
 # (1 on, 0 off; flow/eco_fix.tcl)
@@ -105,7 +102,7 @@ export FIX_DRIVER_BUFFERS ?= 1
 export FIX_WIRE_CAP_SCALE ?= 1.35
 # Repairs in the fix stage's passes (1 on, 0 off: each pass only routes
 # again the nets that the last route's violations name; flow/eco_fix.tcl)
-export FIX_REPAIRS ?= 0
+export FIX_REPAIRS ?= 1
 # Attempts of a fix pass after its detailed route stops at a pin without an
 # access point (DRT-1231); each adds the pin's net to the nets routed again
 # (flow/eco_fix.tcl)
@@ -151,14 +148,14 @@ $(FLOW_STAMPS)/route.in: $(FLOW_STAMPS)/grt.done FORCE
 $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
-$(FLOW_STAMPS)/fix.in: $(FLOW_STAMPS)/eco.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) fix_slew_margin=$(FIX_SLEW_MARGIN) fix_driver_buffers=$(FIX_DRIVER_BUFFERS) fix_wire_cap_scale=$(FIX_WIRE_CAP_SCALE) fix_repairs=$(FIX_REPAIRS) fix_access_retries=$(FIX_ACCESS_RETRIES) $(FLOW_KNOBS)
+$(FLOW_STAMPS)/swap.in: $(FLOW_STAMPS)/eco.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_swap.tcl -- swap_setup_margin=$(SWAP_SETUP_MARGIN) $(FLOW_KNOBS)
 
-$(FLOW_STAMPS)/swap.in: $(FLOW_STAMPS)/fix.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/fix.in flow/eco_extract.tcl flow/eco_swap.tcl -- swap_setup_margin=$(SWAP_SETUP_MARGIN) $(FLOW_KNOBS)
+$(FLOW_STAMPS)/fix.in: $(FLOW_STAMPS)/swap.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/swap.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) fix_slew_margin=$(FIX_SLEW_MARGIN) fix_driver_buffers=$(FIX_DRIVER_BUFFERS) fix_wire_cap_scale=$(FIX_WIRE_CAP_SCALE) fix_repairs=$(FIX_REPAIRS) fix_access_retries=$(FIX_ACCESS_RETRIES) $(FLOW_KNOBS)
 
-$(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/swap.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/swap.in flow/final_rc.tcl -- $(FLOW_KNOBS)
+$(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/fix.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/fix.in flow/final_rc.tcl -- $(FLOW_KNOBS)
 
 # Stages
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.in
@@ -229,17 +226,30 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.in
 	test -f $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
-# The fix stage reads the last ECO round's database, its SPEF and its
-# detailed-route report, and writes 5_route.odb for the final stage
+# The swap stage reads the last ECO round's database, extracts it and writes
+# 5_4_swap.odb with threshold-voltage swaps alone (flow/eco_swap.tcl), so
+# every wire stays and the SPEF of its input serves its output.
+ECO_LAST = 5_4_eco_$(words $(ECO_ROUNDS))
+$(FLOW_STAMPS)/swap.done: $(FLOW_STAMPS)/swap.in
+	$(FLOW_GUARD)
+	rm -f $(FLOW_RESULTS)/5_4_swap.odb $(FLOW_RESULTS)/5_4_swap.spef $(FLOW_RESULTS)/$(ECO_LAST).spef
+	ECO_IN=$(ECO_LAST) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_swap_extract
+	SWAP_IN=$(ECO_LAST) SWAP_OUT=5_4_swap $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
+	test -f $(FLOW_RESULTS)/5_4_swap.odb
+	cp $(FLOW_RESULTS)/$(ECO_LAST).spef $(FLOW_RESULTS)/5_4_swap.spef
+	cp $(FLOW_REPORTS)/$(ECO_LAST)_drc.rpt $(FLOW_REPORTS)/5_4_swap_drc.rpt
+	touch $@
+
+# The fix stage reads the swap stage's database, its SPEF and the last ECO
+# round's detailed-route report, and writes 5_route.odb for the final stage
 # (flow/eco_fix.tcl). Pass N reads what pass N-1 wrote, extracted in a
 # session of its own, as the ECO rounds do. A pass that ends writes
 # fix_N.done, and a stage started again keeps its leading passes as the ECO
 # stage keeps its rounds.
-ECO_LAST = 5_4_eco_$(words $(ECO_ROUNDS))
 $(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.in
 	$(FLOW_GUARD)
 	rm -f $(FLOW_RESULTS)/5_route.odb
-	in=$(ECO_LAST); keep=1; for n in $$(seq 1 $(FIX_PASSES)); do \
+	in=5_4_swap; keep=1; for n in $$(seq 1 $(FIX_PASSES)); do \
 		out=5_5_fix_$$n; \
 		if [ $$keep = 1 ] && cmp -s $< $(FLOW_STAMPS)/fix_$$n.done && [ -f $(FLOW_RESULTS)/$$out.odb ]; then \
 			echo "flow.mk: fix pass $$n kept ($$out.odb, stamp fix_$$n.done matches)"; \
@@ -265,18 +275,6 @@ $(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.in
 		in=$$out; \
 	done; \
 	cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_route.odb
-	test -f $(FLOW_RESULTS)/5_route.odb
-	touch $@
-
-# The swap stage reads the last fix pass's database, or the last ECO round's
-# without a fix pass, extracts it and writes 5_route.odb for the final stage
-# with threshold-voltage swaps alone (flow/eco_swap.tcl), so every wire stays.
-FIX_LAST = $(if $(filter 0,$(FIX_PASSES)),$(ECO_LAST),5_5_fix_$(FIX_PASSES))
-$(FLOW_STAMPS)/swap.done: $(FLOW_STAMPS)/swap.in
-	$(FLOW_GUARD)
-	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/$(FIX_LAST).spef
-	ECO_IN=$(FIX_LAST) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_swap_extract
-	SWAP_IN=$(FIX_LAST) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_swap
 	test -f $(FLOW_RESULTS)/5_route.odb
 	touch $@
 

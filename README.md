@@ -144,7 +144,7 @@ runs `signoff --early` on it. It takes about 15 minutes on eight threads.
 
 `make signoff` runs outside CI. It rebuilds every stage from the checkout
 (synthesis, floorplan, placement, clock tree, global and detailed routing,
-the ECO stage, the fix stage, the swap stage and the final stage with the
+the ECO stage, the swap stage, the fix stage and the final stage with the
 GDS) in
 `build/norma_wcb`, then
 runs `signoff` in full and, beside it, the project's own checks, which
@@ -166,33 +166,33 @@ stage's stamp, since runs repeat exactly only at a fixed count.
 run `flow-15` (`full guides` before).
 `ECO_DETAILED_ROUTE_END_ITERATION` (default 12 since run `flow-14`, 30
 before) ends each round's detailed route.
-The fix stage (`flow/eco_fix.tcl`) repairs the last slew and setup misses
-on the ECO's extraction and routes again, in detail only and with every
-other wire kept, the nets that its repairs change, the nets still over the
-slew limit, the nets that the last route's violations name and the kept
-nets whose wires pass over a changed cell's pins. `FIX_PASSES` sets its
-passes, each on the extraction of the one before. The default is 0 since
-run `flow-17`, because every pass on `flow-15`'s ECO database ran to
-thousands of route violations; on run `flow-12` pass 1 took about 1 h and
-pass 2 about 35 min. `FIX_SLEW_MARGIN` (default 10) sets the slew target
-of its repairs in percent under the limit, `FIX_DRIVER_BUFFERS=1` (the
-default) puts a buffer beside the driver of each net that its repairs
-leave over the slew limit, `FIX_WIRE_CAP_SCALE` (default 1.35) scales the
-placement estimate's signal wire capacitance for the nets that its repairs
-make or change, and `FIX_REPAIRS=0` (the default since run `flow-17`)
-makes each pass repair nothing and route again only the nets that the
-last route's violations name. A pass whose detailed route stops with
-DRT-1231 (a pin without an access point) runs again with the net of the
-named pin routed again, up to `FIX_ACCESS_RETRIES` (default 3) times.
-
-The swap stage (`flow/eco_swap.tcl`) comes last before the final stage.
-It extracts the last database and swaps cells on the failing setup paths
-from LVT to their SLVT twins, which have the same footprint and pins, so
-no wire is routed again. Each round swaps the two slowest LVT cells of the
+The swap stage (`flow/eco_swap.tcl`) follows the ECO stage. It extracts
+the last round's database and swaps cells on the failing setup paths from
+LVT to their SLVT twins, which have the same footprint and pins, so no
+wire is routed again. Each round swaps the two slowest LVT cells of the
 worst path to each endpoint below `SWAP_SETUP_MARGIN` (default 3 ps), or
 the launching flip-flop where no LVT gate is left, reads the SPEF again
 and undoes a swap that takes the hold slack through the cell below zero.
 It then swaps the drivers of the nets over the slew limit in the same way.
+
+The fix stage (`flow/eco_fix.tcl`) repairs the last slew and setup misses
+on the swap stage's extraction and routes again, in detail only and with
+every other wire kept, the nets that its repairs change, the nets still
+over the slew limit, the nets that the last route's violations name and
+the kept nets whose wires pass over a changed cell's pins. The kept clock
+trunks keep their wires without the trunk rule, which only the trunk nets
+routed again get back. `FIX_PASSES` (default 2) sets its passes, each on
+the extraction of the one before, and a pass with nothing to fix keeps its
+database. `FIX_SLEW_MARGIN` (default 10) sets the slew target of its
+repairs in percent under the limit, `FIX_DRIVER_BUFFERS=1` (the default)
+puts a buffer beside the driver of each net that its repairs leave over
+the slew limit, `FIX_WIRE_CAP_SCALE` (default 1.35) scales the placement
+estimate's signal wire capacitance for the nets that its repairs make or
+change, and `FIX_REPAIRS=0` makes each pass repair nothing and route again
+only the nets that the last route's violations name. A pass whose
+detailed route stops with DRT-1231 (a pin without an access point) runs
+again with the net of the named pin routed again, up to
+`FIX_ACCESS_RETRIES` (default 3) times.
 
 All of these settings are part of their stage's stamp. The ECO and fix
 stages keep each round or pass that ended (`stamps/eco_N.done`,
