@@ -107,6 +107,8 @@ flow-16       clock tree, scaled est.   +1.9        --          +10.0      --   
 flow-16 grt   global route              --          --          --         0            --      --
 flow-16 drt   detailed route, 12 iter.  -99.1       -2,206      -21.3      --           2       --
 flow-16 eco1  ECO round 1, stopped      --          --          --         68 edges     1,007   --
+flow-17 swap  swap stage               -45.1       -141        -4.7       --           3       --
+flow-17 so    sign-off, swaps          -45.1       -141        +1.3       --           3       14,159
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -328,3 +330,8 @@ Records:
   route's extraction as the ECO read it (setup at SS, hold at FF), and
   its ``eco1`` row the stopped first round (global-route overflow and the
   detailed route's violations after iteration 10). It has no sign-off.
+- ``flow-17.rst``: ``flow-15``'s stages through its first ECO round with
+  the swap stage after them (commit a44395d), which swapped 396 cells from
+  LVT to SLVT without routing. Its ``swap`` row is the stage's own reading
+  (setup at SS, hold at FF in the flow's view) and its ``so`` row the
+  sign-off (SIGNOFF OPEN: slack, routing, clocks and electrical open).

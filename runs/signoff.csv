@@ -9,8 +9,8 @@ norma_wcb,exceptions,4
 norma_wcb,hold_slack_ns,0.001266
 norma_wcb,line_bytes_per_engine_cycle,3.2
 norma_wcb,period_ns,0.943
-norma_wcb,power_mw,96.3709
-norma_wcb,setup_slack_ns,-0.122027
+norma_wcb,power_mw,96.3882
+norma_wcb,setup_slack_ns,-0.045064
 norma_wcb,synth_cells,70205
 norma_wcb,timed_endpoints,57888
 norma_wcb,wire_length_um,799898
