@@ -100,9 +100,11 @@ export FIX_DRIVER_BUFFERS ?= 1
 # Scale of the fix stage's signal wire capacitance estimate for the nets
 # that its repairs make or change (flow/eco_fix.tcl gives the measurement)
 export FIX_WIRE_CAP_SCALE ?= 1.35
-# Repairs in the fix stage's passes (1 on, 0 off: each pass only routes
-# again the nets that the last route's violations name; flow/eco_fix.tcl)
-export FIX_REPAIRS ?= 1
+# Repairs in the fix stage's passes (flow/eco_fix.tcl): 1 repairs slew,
+# setup and hold; setup repairs setup alone, which the swap stage has
+# brought near, so that few nets are routed again; 0 only routes again the
+# nets that the last route's violations name
+export FIX_REPAIRS ?= setup
 # Attempts of a fix pass after its detailed route stops at a pin without an
 # access point (DRT-1231); each adds the pin's net to the nets routed again
 # (flow/eco_fix.tcl)

@@ -188,8 +188,11 @@ repairs in percent under the limit, `FIX_DRIVER_BUFFERS=1` (the default)
 puts a buffer beside the driver of each net that its repairs leave over
 the slew limit, `FIX_WIRE_CAP_SCALE` (default 1.35) scales the placement
 estimate's signal wire capacitance for the nets that its repairs make or
-change, and `FIX_REPAIRS=0` makes each pass repair nothing and route again
-only the nets that the last route's violations name. A pass whose
+change. `FIX_REPAIRS` (default `setup` since run `flow-19`) chooses its
+repairs: `setup` repairs setup alone, with no slew or hold repair and no
+driver buffer, so that few nets are routed again; `1` repairs slew, setup
+and hold; `0` repairs nothing and routes again only the nets that the
+last route's violations name. A pass whose
 detailed route stops with DRT-1231 (a pin without an access point) runs
 again with the net of the named pin routed again, up to
 `FIX_ACCESS_RETRIES` (default 3) times.
