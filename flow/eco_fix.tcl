@@ -84,9 +84,9 @@ set driver_buffers [fix_env FIX_DRIVER_BUFFERS 0]
 # hold repair, no driver buffer and no net routed again for its slew. On
 # run flow-18 the full repairs on the swap stage's database (1,377 new
 # cells, 81 resized, most for slew) gave 5,044 nets to route again, and
-# the route counted 22,084, 4,916, 3,795, 2,769 and 1,841 violations after
-# its iterations 0 to 4 and 7, while its setup repair alone had made 6
-# new cells and resized 30.
+# the route counted 22,084, 4,916, 3,795 and 2,769 violations after its
+# iterations 0 to 3 and 1,841 after iteration 7, while its setup repair
+# alone had made 6 new cells and resized 30.
 set fix_repairs [fix_env FIX_REPAIRS 1]
 if {$fix_repairs ni {0 1 setup}} {
     error "fix: unknown FIX_REPAIRS $fix_repairs (0, 1 or setup)"
