@@ -109,6 +109,7 @@ flow-16 drt   detailed route, 12 iter.  -99.1       -2,206      -21.3      --   
 flow-16 eco1  ECO round 1, stopped      --          --          --         68 edges     1,007   --
 flow-17 swap  swap stage               -45.1       -141        -4.7       --           3       --
 flow-17 so    sign-off, swaps          -45.1       -141        +1.3       --           3       14,159
+flow-18 fix1  fix pass 1, stopped      --          --          --         --           1,841   --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -335,3 +336,7 @@ Records:
   LVT to SLVT without routing. Its ``swap`` row is the stage's own reading
   (setup at SS, hold at FF in the flow's view) and its ``so`` row the
   sign-off (SIGNOFF OPEN: slack, routing, clocks and electrical open).
+- ``flow-18.rst``: the swap stage before the fix stage, and the fix
+  stage's first pass with its full repairs and the trunk rule off on the
+  kept trunks (commit ee7e6a5). Its ``fix1`` row is the pass's detailed
+  route, stopped in iteration 8 with 1,841 violations after iteration 7.
