@@ -331,6 +331,14 @@ if {!$setup_only} {
     repair_design_helper
     unset ::env(SLEW_MARGIN)
     report_slack "after repair_design"
+} else {
+    # Estimate the changed nets on placement again
+    # Without repair_design first, the setup repair on run flow-19 took its
+    # estimate from the incremental global route and stopped with RSZ-0074
+    # at a net that the route had not yet drawn to both pins.
+    estimate_parasitics -placement
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
 }
 
 # Setup in functional mode, as sign-off reads it, without buffer removal

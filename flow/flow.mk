@@ -81,10 +81,10 @@ export ECO_DETAILED_ROUTE_END_ITERATION ?= 12
 # overflowed and stalled near 1,000, so a single full round is run.
 ECO_ROUNDS ?= full
 # Passes of the fix stage after the swap stage (flow/eco_fix.tcl)
-# The second pass routes again the nets that the first pass's route left
-# with violations, and repairs what its extraction still shows. With 0 the
+# A second pass would route again the nets that the first pass's route left
+# with violations, and repair what its extraction still shows. With 0 the
 # swap stage's database goes to the final stage.
-FIX_PASSES ?= 2
+FIX_PASSES ?= 1
 # Slew target of the fix stage's repairs, in percent under the limit, and
 # buffers beside the drivers of the nets that the repairs leave over it
 # (1 on, 0 off; flow/eco_fix.tcl)

@@ -181,7 +181,7 @@ every other wire kept, the nets that its repairs change, the nets still
 over the slew limit, the nets that the last route's violations name and
 the kept nets whose wires pass over a changed cell's pins. The kept clock
 trunks keep their wires without the trunk rule, which only the trunk nets
-routed again get back. `FIX_PASSES` (default 2) sets its passes, each on
+routed again get back. `FIX_PASSES` (default 1) sets its passes, each on
 the extraction of the one before, and a pass with nothing to fix keeps its
 database. `FIX_SLEW_MARGIN` (default 10) sets the slew target of its
 repairs in percent under the limit, `FIX_DRIVER_BUFFERS=1` (the default)
