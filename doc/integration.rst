@@ -9,20 +9,22 @@ the top level needs in order to place it, clock it, feed it power, reset and
 test it, and time it. Ports and behaviour are specified in
 ``doc/interface.rst``, and the implementation in ``doc/plan.rst``.
 
-The block is **not signed off**. The latest layout, run ``flow-15``
-(``runs/flow-15.rst``, recorded at commit 7a799f1), holds the RTL repairs
+The block is **not signed off**. The latest layout with a sign-off, run
+``flow-17`` (``runs/flow-17.rst``, commit a44395d), holds the RTL repairs
 of commit b548bd4 (the timeout age, the AXI4-Lite readies in a core reset,
-the egress queue at test-mode entry, and a pass-through without reset) and
-was timed with the memories at 1.155 late at SS. Its sign-off fails: func
-setup -122.0 ps at SS (+21.7 ps at TT, +30.5 ps at FF), hold +1.3 ps at
-FF, 3 M6 spacing violations, 532 slew misses at SS and clock-pin slew
-49.8 ps at TT. Its mean clock arrival at the port registers is 312.7 ps
-(``core_clk``) and 266.5 ps (``cfg_clk``) at SS, 234.4 and 190.4 ps at TT,
-194.1 and 150.3 ps at FF, with port-register skew 37.8 ps at SS; IR drop
-1.38% (9.68 mV) at 96.37 mW. Its views are complete, and its Liberty
-models agree with flat timing within 3.9 ps at every corner (commit
-88ac790), but they are views of a layout that misses setup, so release
-1.0 stays the hand-off. Every other layout and timing figure on this page
+the egress queue at test-mode entry, and a pass-through without reset),
+timed with the memories at 1.155 late at SS. It is run ``flow-15``'s
+layout with 396 cells swapped from LVT to SLVT, so every pin and wire of
+``flow-15`` stands. Its sign-off is open: func setup
+-45.1 ps at SS on 6 endpoints (+21.7 ps at TT, +30.5 ps at FF), hold
++1.3 ps at FF, 3 M6 spacing violations, 367 slew misses at SS and
+clock-pin slew 49.8 ps at TT. Its mean clock arrival at the port registers
+is 312.7 ps (``core_clk``) and 266.5 ps (``cfg_clk``) at SS, 234.4 and
+190.4 ps at TT, 194.1 and 150.3 ps at FF, with port-register skew 37.8 ps
+at SS, read on ``flow-15``; IR drop 1.38% (9.68 mV) on ``flow-15`` and
+96.39 mW on the workload. Its views are complete, and its Liberty models
+agree with flat timing within 3.89 ps at every corner, but they are views
+of a layout that misses setup, so release 1.0 stays the hand-off. Every other layout and timing figure on this page
 comes from run ``flow-6`` (``runs/flow-6.rst``), release 1.0, whose route is
 clean and repaired by the ECO stage but which misses setup by 20.6 ps and
 the data slew limit on 468 pins at SS, and from the views that ``make
@@ -348,10 +350,10 @@ installed ``signoff`` command present, set ``TIMING_ROLE`` to ``slow``,
 Open items
 ----------
 
-- The block is not signed off. On flow-15, the layout of the repaired RTL,
-  func setup is -122.0 ps at SS, 3 route violations remain, 532 pins miss
+- The block is not signed off. On flow-17, the layout of the repaired RTL,
+  func setup is -45.1 ps at SS, 3 route violations remain, 367 pins miss
   the data slew limit at SS, so its views are not handed off
-  (``signoff/pending``, ``runs/flow-15.rst``). On flow-6 func setup is |func_setup_ss| at SS,
+  (``signoff/pending``, ``runs/flow-17.rst``). On flow-6 func setup is |func_setup_ss| at SS,
   on the enables of clock-gate copies, hold misses by |shift_hold_ff| at FF
   on one memory address pin, and 468 pins miss the data slew limit at SS,
   the worst on the ``core_clk`` port net, since the ECO's full route moved

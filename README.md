@@ -31,35 +31,38 @@ stages. The same commit gives the memories the 5% aging on top of their
 missed, since a lib-cell derate replaces the global one.
 
 Run `flow-15` (`runs/flow-15.rst`) lays out the repaired design from an
-empty folder on twelve threads and is recorded at commit 7a799f1 (stage
-inputs of b548bd4; `make signoff RECORD=1 ECO_ROUNDS=full FIX_PASSES=0
-FIX_REPAIRS=0`, since the second ECO round and every fix pass on it ran
-to thousands of route violations and were stopped). `signoff` gave
-SIGNOFF FAIL: 24 checks pass; slack fails (func setup -122.0 ps at SS,
-+21.7 ps at TT, +30.5 ps at FF; hold +1.3 ps at FF), routing fails (3 M6
-spacing violations over the line memory `u_line_data2`), clocks fail
-(clock-pin slew 49.8 ps at TT), and electrical is open (532 slew misses
-at SS). Each now has its row in `signoff/pending`, written after the
-run; `signoff run --only routing,slack,clocks,electrical` with those rows
-reads all four as open (SIGNOFF PARTIAL), and the whole run was not
-repeated with them. The cause found
-is that the routed wires of the failing paths carry about 1.38 times the
-placement estimate's capacitance, so each repair is taken back by the
-route after it (`runs/flow-15.rst`, Worst paths on the routed databases).
-The repairs are in no signed-off or released layout. The views of
-`flow-15` are complete, and their Liberty models agree with flat timing
-within 3.9 ps at every corner since commit 88ac790, which takes the
-launching clock edge out of the flat figures of a `core_clk` input into a
-`cfg_clk` register.
+empty folder on twelve threads (stage inputs of b548bd4). Its first ECO
+round's database signed off with func setup -122.0 ps at SS, because the
+routed wires of the failing paths carry about 1.38 times the placement
+estimate's capacitance, so each repair that adds or resizes cells is
+taken back by the route after it. Run `flow-16` (`runs/flow-16.rst`)
+repaired on a scaled estimate after the tree and routed at -99.1 ps; its
+ECO round stalled, and its settings were withdrawn.
 
-Run `flow-16` (`runs/flow-16.rst`) repeats the stages from the tree on
-`flow-15`'s placement, with the tree step's repairs made on a wire
-estimate scaled to match the extraction (commit b42bcd9). Its route
-reads -99.1 ps at SS on the extraction (`flow-15`: -104.8 ps) with twice
-the slew buffers, and its ECO round's full route of 3,022 more cells
-overflowed and stalled near 1,000 violations, so it was stopped and the
-run has no sign-off. The failing paths stay in the busiest rows of
-`u_combine`.
+Run `flow-17` (`runs/flow-17.rst`) is the latest layout with a sign-off.
+It keeps `flow-15`'s stages through the first ECO round and adds the swap
+stage (`flow/eco_swap.tcl`, commit a44395d), which swaps 396 cells on the
+failing paths from LVT to SLVT. The two views of a cell differ only in
+their implant layers, so no wire changes. `make signoff RECORD=1
+FLOW_WORK=build/flow17` gave SIGNOFF OPEN: 24 checks pass, and slack,
+routing, clocks and electrical are open on their `signoff/pending` rows.
+Func setup is -45.1 ps at SS on 6 endpoints (TNS -141 ps), against
+-122.0 ps on 85; hold is +1.3 ps at FF; 367 pins miss the slew limit at
+SS (532 before); the 3 M6 spacing violations over `u_line_data2` and the
+clock-pin slew of 49.8 ps at TT are `flow-15`'s. The six endpoints left
+have no LVT cell on their paths, so only the fix stage can repair them on
+the routed wires.
+
+Every fix pass on `flow-15`'s databases had run to thousands of route
+violations. Run `flow-17` traced that to the trunk rule, which the pass
+gave back to every kept trunk net, so the router judged the kept trunk
+wires by its double spacing (3,135 violations after the first iteration
+against 61 without it). The fix stage now gives it back only to the trunk
+nets that it routes again (commit ee7e6a5). Run `flow-18`
+(`runs/flow-18.rst`) then ran the fix stage's full repairs after the
+swaps: 1,377 new cells, most for slew, and 5,044 nets routed again, which
+stalled at 1,841 violations and was stopped. The fix stage now repairs
+setup alone by default (`FIX_REPAIRS=setup`, commit 0755e01).
 
 Run `flow-12` (`runs/flow-12.rst`), before the repairs, is the last run
 that met setup: SIGNOFF OPEN with 27 checks passed and electrical open,
@@ -68,34 +71,33 @@ its SS slacks through the memories timed at 1.10 late, about 11 ps short.
 
 ## Targets and results
 
-Figures are from the whole `signoff` run of `flow-15` (the repaired RTL,
-memories at 1.155 late at SS) and the project's checks on its final
-layout, except where another run is named; `flow-12` predates commit
-b548bd4. Every
-slack rests on the typical-only memory views, so slacks through the
-memories are estimates.
+Figures are from the whole `signoff` run of `flow-17` (the repaired RTL,
+memories at 1.155 late at SS, `flow-15`'s layout with the swap stage) and
+the project's checks on its final layout, except where another run is
+named; `flow-12` predates commit b548bd4. Every slack rests on the
+typical-only memory views, so slacks through the memories are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 5% OCV and 5% aging | **fails**: func setup -122.0 ps at SS (`u_combine/s1_hit_q[26]`), 85 endpoints, TNS -2,468 ps; +21.7 ps at TT, +30.5 ps at FF; shift +4,717.2 ps at SS. `flow-12` (before the repairs, memories at 1.10): +0.7 ps | `flow-15` |
-| Hold | 8 ps uncertainty, FF and SS | +23.7 ps at SS, +17.6 ps at TT, +1.3 ps at FF in func and shift | `flow-15` |
-| Detailed route | no violation | **fails**: 3 M6 spacing violations over `u_line_data2` after the first ECO round; drc (no marker) and lvs pass | `flow-15` |
+| Clock | 943 ps at SS, 5% OCV and 5% aging | **open**: func setup -45.1 ps at SS (`u_combine/s1_hit_q[25]`), 6 endpoints, TNS -141 ps (`flow-15`: -122.0 ps, 85 endpoints); +21.7 ps at TT, +30.5 ps at FF; shift +4,717.2 ps at SS. `flow-12` (before the repairs, memories at 1.10): +0.7 ps | `flow-17` |
+| Hold | 8 ps uncertainty, FF and SS | +23.7 ps at SS, +17.6 ps at TT, +1.3 ps at FF in func and shift | `flow-17` |
+| Detailed route | no violation | **open**: 3 M6 spacing violations over `u_line_data2` after the first ECO round; drc (no marker) and lvs pass | `flow-17` |
 | Port-register skew | 5% of the period (47.15 ps) | 37.8 ps at SS, 31.6 at TT, 28.2 at FF | `flow-15` |
-| Clock-pin slew | sign-off's figure at TT | **fails**: 49.8 ps at TT (limit 45), 2 pins | `flow-15` |
+| Clock-pin slew | sign-off's figure at TT | **open**: 49.8 ps at TT (limit 45), 2 pins | `flow-17` |
 | Throughput | 3.2 B/cycle per engine | 12.8 B/cycle with 4 engines, 3.2 per engine | bench `test=workload` |
 | Engines | 4 to 6, placed count nearest 50,000 | 4 (86,558 placed instances before scan; 5 engines synthesize to 78,254 cells) | `place-5`, `synth-5` |
 | Synthesized cells | limit 150,000 (1.5 times the planned 100,000) | 70,205 | `flow-15` |
 | Starting utilization | 52% | 51.62% at floorplan; 71.16% on the final layout as sign-off reads it | `flow-1`, `flow-15` |
 | Outline | 1.6:1, north and south long, at most 24,370 um2 | 197.478 x 123.390 um (1.6004:1, 24,366.8 um2), fixed at RTL freeze | `flow-1` |
-| SLVT share | at most 28% of instances | 16.65% of 103,606 | `flow-12` (not read on `flow-15`) |
-| Max transition | 70 ps data, 45 ps clock | **fails**: 532 pins over at SS (worst 222.1 ps), 111 at TT, 55 at FF; clock tree: 65.8 ps worst at SS, 32 tree pins over (`make check-clock-slew`) | `flow-15` |
+| SLVT share | at most 28% of instances | 16.64% of 103,736 | `flow-17` |
+| Max transition | 70 ps data, 45 ps clock | **open**: 367 pins over at SS (worst 222.1 ps), 87 at TT, 51 at FF; clock tree: 65.8 ps worst at SS, 32 tree pins over (`make check-clock-slew`) | `flow-17` |
 | Static IR drop | 2% per rail | 1.38% (9.68 mV) | `flow-15` |
 | Clock wires | trunks on M6 and M7 only | 1,092.0 um of trunk wire off M6 and M7 on 432 of 1,074 trunk nets; best 996.5 um on `flow-5` | `flow-15` |
 | Scan | 16 balanced chains | 16 chains of 787 or 788 flip-flops, one lockup latch, 1,472 key-derived flip-flops in gated segments, each ending in an AND gate on scan_enable and a buffer; the shift simulation passes on the final netlist | `flow-6` |
 | Coverage | 90% of lines and branches | 99.76% lines, 99.74% branches | `flow-15` sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 on the frozen RTL; the survivors (engine `eng_free` with `line_load` stuck at 0, combine `rel_held` with `s1_valid` stuck at 1) change no behaviour that `doc/interface.rst` fixes | `flow-15` sign-off |
 | Bench | every run passes | every bench item passes, with the four directed tests of the repairs | `flow-15` sign-off |
-| Power | reported | 96.37 mW on the workload | `flow-15` sign-off |
+| Power | reported | 96.39 mW on the workload | `flow-17` sign-off |
 
 The runs are listed in `runs/README.rst`.
 
@@ -152,8 +154,10 @@ runs `signoff` in full and, beside it, the project's own checks, which
 `flow-15` took 36 min to global routing, 2 h 19 min of detailed routing
 and 44 min for the first ECO round (`runs/flow-15.rst`); its final stage
 and sign-off, with the project's checks and views beside it, took about
-40 minutes. The recorded layout of `flow-15` comes from
-`make signoff RECORD=1 ECO_ROUNDS=full FIX_PASSES=0 FIX_REPAIRS=0`. `FLOW_WORK=build/NAME` builds in
+40 minutes. The swap stage took about 15 minutes on run `flow-17`, whose
+recorded layout comes from `make signoff RECORD=1 FLOW_WORK=build/flow17`
+at commit a44395d, where the fix stage ran no pass by default.
+`FLOW_WORK=build/NAME` builds in
 another folder, and `VARIANT=NAME` reads the settings in which a run differs
 from `flow/variants/NAME.mk`. `RECORD=1` writes the figures to
 `runs/signoff.csv` and marks the folder as a run of record, whose stages are
