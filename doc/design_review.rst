@@ -580,7 +580,11 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        3,077 violations and was stopped (``signoff/pending``, routing).
        The route stage of run ``flow-16`` ends at its 12 iterations with 2
        of them, ``VDD`` against nets of ``u_dispatch`` and ``u_combine``
-       at x 76.6 um over ``u_line_data2``.
+       at x 76.6 um over ``u_line_data2``. The sign-off of run
+       ``flow-17``, whose wires are ``flow-15``'s, counts the same 3. The
+       3,077 violations of the route-only pass came from the trunk rule on
+       the kept trunk wires; with it off the pass counted 61 after its
+       first iteration, and it was not run to its end.
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
        ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup
        at SS -56.2 and -49.7 ps after the route); trial ``cl-8`` (97 to 7
@@ -589,8 +593,9 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        Trial ``fix-w`` (the 5 named nets alone, memory-wide guides: 160,
        13, 4, 0 violations) and run ``flow-12``'s recorded sign-off
        (``runs/flow-12.rst``). The route and sign-off of run ``flow-15``
-       (``runs/flow-15.rst``) and the route of run ``flow-16``
-       (``runs/flow-16.rst``).
+       (``runs/flow-15.rst``), the route of run ``flow-16``
+       (``runs/flow-16.rst``), and the sign-off and route-only trial of
+       run ``flow-17`` (``runs/flow-17.rst``).
    * - 47
      - The ECO's setup repair stops at the output ``in_ready`` (RSZ-0062,
        +0.7 ps on a path from the input ``core_rst_n`` that it does not
