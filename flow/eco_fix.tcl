@@ -80,21 +80,7 @@ set driver_buffers [fix_env FIX_DRIVER_BUFFERS 0]
 # 11,678 and 10,345 violations in its first four iterations, the pattern
 # of that round's own route, so the repairs' cells in the dense rows of
 # u_combine cost more route than the pass could end.
-# With FIX_REPAIRS at setup a pass repairs setup alone: no slew repair, no
-# hold repair, no driver buffer and no net routed again for its slew. On
-# run flow-18 the full repairs on the swap stage's database (1,377 new
-# cells, 81 resized, most for slew) gave 5,044 nets to route again, and
-# the route counted 22,084, 4,916, 3,795 and 2,769 violations after its
-# iterations 0 to 3 and 1,841 after iteration 7, while its setup repair
-# alone had made 6 new cells and resized 30.
 set fix_repairs [fix_env FIX_REPAIRS 1]
-if {$fix_repairs ni {0 1 setup}} {
-    error "fix: unknown FIX_REPAIRS $fix_repairs (0, 1 or setup)"
-}
-set setup_only [expr {$fix_repairs eq "setup"}]
-if {$setup_only} {
-    set driver_buffers 0
-}
 set driver_buffer_cell BUFx4f_ASAP7_75t_L
 set driver_buffer_slack 10
 # Guides: margin around a net's pins, and the keep-out around a marker on
@@ -252,10 +238,10 @@ if {[file exists $access_file]} {
 
 # Keep the database when nothing is left to fix
 # Setup counts in functional mode, as sign-off reads it; hold, slew and
-# capacitance with the test pins free, except in a setup-only pass.
+# capacitance with the test pins free.
 proc misses {} {
     set count 0
-    foreach corner [expr {$::setup_only ? {} : {slow fast}}] {
+    foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
         if {[sta::worst_slack_scene $scene min] < 0} { incr count }
         incr count [count_violators -max_slew $corner]
@@ -266,8 +252,8 @@ proc misses {} {
     unset_case_analysis [get_ports {test_mode scan_enable}]
     return $count
 }
-if {$listed == 0 && $access_nets == 0 && ($fix_repairs eq "0" || [misses] == 0)} {
-    note [expr {$fix_repairs ne "0" ? "fix: no route violation and no miss that this pass repairs, the database is kept" : "fix: no route violation and no repairs, the database is kept"}]
+if {$listed == 0 && $access_nets == 0 && (!$fix_repairs || [misses] == 0)} {
+    note [expr {$fix_repairs ? "fix: no route violation, slack or electrical miss, the database is kept" : "fix: no route violation and no repairs, the database is kept"}]
     close $report
     file copy -force $::env(RESULTS_DIR)/$eco_in.odb $::env(RESULTS_DIR)/$eco_out.odb
     file copy -force $drc_in $::env(REPORTS_DIR)/${eco_log}_drc.rpt
@@ -325,21 +311,11 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
 }
 
-if {$fix_repairs ne "0"} {
-if {!$setup_only} {
-    set ::env(SLEW_MARGIN) $slew_margin
-    repair_design_helper
-    unset ::env(SLEW_MARGIN)
-    report_slack "after repair_design"
-} else {
-    # Estimate the changed nets on placement again
-    # Without repair_design first, the setup repair on run flow-19 took its
-    # estimate from the incremental global route and stopped with RSZ-0074
-    # at a net that the route had not yet drawn to both pins.
-    estimate_parasitics -placement
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-}
+if {$fix_repairs} {
+set ::env(SLEW_MARGIN) $slew_margin
+repair_design_helper
+unset ::env(SLEW_MARGIN)
+report_slack "after repair_design"
 
 # Setup in functional mode, as sign-off reads it, without buffer removal
 # (flow/eco.tcl gives the reasons); hold with the pins free again
@@ -348,10 +324,8 @@ set ::env(SETUP_SLACK_MARGIN) $setup_margin
 repair_timing_helper -setup -skip_buffer_removal
 unset_case_analysis [get_ports {test_mode scan_enable}]
 report_slack "after setup repair"
-if {!$setup_only} {
-    repair_timing_helper -hold
-    report_slack "after hold repair"
-}
+repair_timing_helper -hold
+report_slack "after hold repair"
 report_func "after hold repair"
 
 # Nets still over the slew limit after the repairs
@@ -361,7 +335,7 @@ report_func "after hold repair"
 # buffers against its own estimate of a new wire. These nets are routed
 # again within their pins' span.
 set detoured {}
-foreach corner [expr {$setup_only ? {} : {slow fast}}] {
+foreach corner {slow fast} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -scenes $corner
     foreach line [split [sta::redirect_string_end] "\n"] {
@@ -389,7 +363,7 @@ note "fix: [dict size $detoured] signal nets still over the slew limit after the
 # wire off the weak gate. A driver whose path has less setup slack than
 # driver_buffer_slack keeps its net as it is, since the buffer adds its
 # delay there.
-if {$fix_repairs ne "0" && $driver_buffers} {
+if {$fix_repairs && $driver_buffers} {
     set buffer_master [[ord::get_db] findMaster $driver_buffer_cell]
     if {$buffer_master eq "NULL"} {
         error "fix: no master $driver_buffer_cell for the driver buffers"

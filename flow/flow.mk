@@ -81,10 +81,12 @@ export ECO_DETAILED_ROUTE_END_ITERATION ?= 12
 # overflowed and stalled near 1,000, so a single full round is run.
 ECO_ROUNDS ?= full
 # Passes of the fix stage after the swap stage (flow/eco_fix.tcl)
-# A second pass would route again the nets that the first pass's route left
-# with violations, and repair what its extraction still shows. With 0 the
-# swap stage's database goes to the final stage.
-FIX_PASSES ?= 1
+# The second pass routes again the nets that the first pass's route left
+# with violations, and repairs what its extraction still shows. With 0 the
+# swap stage's database goes to the final stage. On run flow-18 the first
+# pass's repairs after the swaps (1,377 new cells, most for slew) routed
+# 5,044 nets again and stalled at 1,841 violations, so no pass is run.
+FIX_PASSES ?= 0
 # Slew target of the fix stage's repairs, in percent under the limit, and
 # buffers beside the drivers of the nets that the repairs leave over it
 # (1 on, 0 off; flow/eco_fix.tcl)
@@ -100,11 +102,9 @@ export FIX_DRIVER_BUFFERS ?= 1
 # Scale of the fix stage's signal wire capacitance estimate for the nets
 # that its repairs make or change (flow/eco_fix.tcl gives the measurement)
 export FIX_WIRE_CAP_SCALE ?= 1.35
-# Repairs in the fix stage's passes (flow/eco_fix.tcl): 1 repairs slew,
-# setup and hold; setup repairs setup alone, which the swap stage has
-# brought near, so that few nets are routed again; 0 only routes again the
-# nets that the last route's violations name
-export FIX_REPAIRS ?= setup
+# Repairs in the fix stage's passes (1 on, 0 off: each pass only routes
+# again the nets that the last route's violations name; flow/eco_fix.tcl)
+export FIX_REPAIRS ?= 1
 # Attempts of a fix pass after its detailed route stops at a pin without an
 # access point (DRT-1231); each adds the pin's net to the nets routed again
 # (flow/eco_fix.tcl)

@@ -107,9 +107,10 @@ flow-16       clock tree, scaled est.   +1.9        --          +10.0      --   
 flow-16 grt   global route              --          --          --         0            --      --
 flow-16 drt   detailed route, 12 iter.  -99.1       -2,206      -21.3      --           2       --
 flow-16 eco1  ECO round 1, stopped      --          --          --         68 edges     1,007   --
-flow-17 swap  swap stage               -45.1       -141        -4.7       --           3       --
-flow-17 so    sign-off, swaps          -45.1       -141        +1.3       --           3       14,159
-flow-18 fix1  fix pass 1, stopped      --          --          --         --           1,841   --
+flow-17 swap  swap stage                -45.1       -141        -4.7       --           3       --
+flow-17 so    sign-off, swaps           -45.1       -141        +1.3       --           3       14,159
+flow-18 fix1  fix pass 1, stopped       --          --          --         --           1,841   --
+flow-19 fix1  setup-only fix, stopped   --          --          --         --           --      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -340,3 +341,6 @@ Records:
   stage's first pass with its full repairs and the trunk rule off on the
   kept trunks (commit ee7e6a5). Its ``fix1`` row is the pass's detailed
   route, stopped in iteration 8 with 1,841 violations after iteration 7.
+- ``flow-19.rst``: a fix pass that repairs setup alone after the swaps
+  (commits 0755e01 and 8e7825c). It stopped with RSZ-0074 in its first
+  repair step, twice, and the option was taken out again.

@@ -61,8 +61,11 @@ against 61 without it). The fix stage now gives it back only to the trunk
 nets that it routes again (commit ee7e6a5). Run `flow-18`
 (`runs/flow-18.rst`) then ran the fix stage's full repairs after the
 swaps: 1,377 new cells, most for slew, and 5,044 nets routed again, which
-stalled at 1,841 violations and was stopped. The fix stage now repairs
-setup alone by default (`FIX_REPAIRS=setup`, commit 0755e01).
+stalled at 1,841 violations and was stopped. Run `flow-19`
+(`runs/flow-19.rst`) tried a fix pass that repairs setup alone, which
+stopped with RSZ-0074 in its first repair step, and that code was taken
+out again. So the flow runs no fix pass by default, and its final
+database is `flow-17`'s.
 
 Run `flow-12` (`runs/flow-12.rst`), before the repairs, is the last run
 that met setup: SIGNOFF OPEN with 27 checks passed and electrical open,
@@ -185,18 +188,15 @@ every other wire kept, the nets that its repairs change, the nets still
 over the slew limit, the nets that the last route's violations name and
 the kept nets whose wires pass over a changed cell's pins. The kept clock
 trunks keep their wires without the trunk rule, which only the trunk nets
-routed again get back. `FIX_PASSES` (default 1) sets its passes, each on
+routed again get back. `FIX_PASSES` (default 0 since run `flow-18`) sets its passes, each on
 the extraction of the one before, and a pass with nothing to fix keeps its
 database. `FIX_SLEW_MARGIN` (default 10) sets the slew target of its
 repairs in percent under the limit, `FIX_DRIVER_BUFFERS=1` (the default)
 puts a buffer beside the driver of each net that its repairs leave over
 the slew limit, `FIX_WIRE_CAP_SCALE` (default 1.35) scales the placement
 estimate's signal wire capacitance for the nets that its repairs make or
-change. `FIX_REPAIRS` (default `setup` since run `flow-19`) chooses its
-repairs: `setup` repairs setup alone, with no slew or hold repair and no
-driver buffer, so that few nets are routed again; `1` repairs slew, setup
-and hold; `0` repairs nothing and routes again only the nets that the
-last route's violations name. A pass whose
+change, and `FIX_REPAIRS=0` makes each pass repair nothing and route
+again only the nets that the last route's violations name. A pass whose
 detailed route stops with DRT-1231 (a pin without an access point) runs
 again with the net of the named pin routed again, up to
 `FIX_ACCESS_RETRIES` (default 3) times.
