@@ -88,5 +88,15 @@ router judge the kept trunk wires by its double spacing. Commit ee7e6a5
 gives it back only to the trunk nets that a pass routes again and runs
 the swap stage before the fix stage.
 
+Rebuild check
+-------------
+
+At commit dcca843 the flow runs the swap stage before the fix stage and no
+fix pass by default. ``make final FLOW_WORK=build/flow18``, from run
+``flow-18``'s swap stage (the same stage inputs as ``flow-17``'s ECO
+round, and the same swap script), wrote a final netlist and DEF that
+``cmp`` and ``md5sum`` find identical to ``flow-17``'s, so ``make signoff``
+at that commit rebuilds this layout.
+
 The layout keeps every cell and wire of ``flow-15``, whose picture is
 ``runs/flow-15.png``.

@@ -19,7 +19,11 @@ The pass starts the incremental global route before its repairs, and
 without ``repair_design`` ahead of it the resizer took the wire of the
 changed net from that route. The second attempt estimated the nets on
 placement again and read the SPEF again before the repair, and stopped at
-the same net. The cause was not found within the session, so the
+the same net. A probe on the same database with ``repair_design`` run first, on a slew
+limit raised so that it changed nothing, stopped at the same net, so the
+order of the repairs alone is not the cause; on ``flow-18`` the slew
+repairs had changed the nets ahead of the setup repair. The cause was not
+found, so the
 setup-only option was taken out of ``flow/eco_fix.tcl`` again, the fix
 stage runs no pass by default, and the flow's final database is
 ``flow-17``'s. The run has no database after the swap stage.
