@@ -66,13 +66,16 @@ Power on the workload      96.37 mW                     96.39 mW
 
 Every slack rests on the typical-only memory views. Slack, routing,
 clocks and electrical read as open on their rows in ``signoff/pending``,
-which still carry ``flow-15``'s figures. The views compare within 3.89 ps
+which carried ``flow-15``'s figures during the run and give ``flow-17``'s
+since. The views compare within 3.89 ps
 of flat timing. Of the project's checks, the aging derate, four-state,
 outline and threshold-voltage checks pass, and the clock slew (65.8 ps at
 SS) and clock wire (1,092.0 um) checks fail as on ``flow-15``. The scan
-shift did not run: a working-tree change to the stage rules, made while
-the sign-off ran, made its make step try to rebuild the swap stage, which
-failed, so no scan figure comes from this run.
+shift did not run in the sign-off: a working-tree change to the stage
+rules, made while the sign-off ran, made its make step try to rebuild the
+swap stage, which failed. ``scripts/scan_shift.py`` was then run by hand
+on the run's final netlist and chain file, as ``make scan-shift`` runs
+it, and passed (16 chains, both keys, the flush and contents tests).
 
 Where the run stands
 --------------------
