@@ -13,6 +13,7 @@ fakeregfile_64x64 macros and four MAC engines.
 <img src="runs/flow-15.png" width="480" alt="Final layout of norma_wcb by unit, run flow-15">
 
 The picture is the final layout of run `flow-15` (`runs/flow-15.rst`),
+whose cells and wires run `flow-17` keeps with 396 threshold swaps,
 drawn by `scripts/layout_picture.py`: the two table ways and the five line
 memories (dark blue) in the west, the owner (purple), combine (green), the
 four MAC engines (blue), egress (orange) and the pass-through rows along
