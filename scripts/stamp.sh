@@ -20,7 +20,9 @@ done
 # Hash names, contents and words
 # A file inside the run folder (STAMP_WORK, set by flow/flow.mk) is named
 # by its path within that folder, so that a copy of a run folder keeps its
-# stamps.
+# stamps. In make, Tcl and SDC files a line whose first character other
+# than a blank is '#' is a comment and is left out, so that a change of
+# comments alone redoes no stage.
 contents() {
     while [ $# -gt 0 ] && [ "$1" != "--" ]; do
         if [ -n "${STAMP_WORK:-}" ]; then
@@ -28,7 +30,10 @@ contents() {
         else
             printf '%s\n' "$1"
         fi
-        cat "$1"
+        case "$1" in
+            *.mk|*.tcl|*.sdc) grep -v '^[[:space:]]*#' "$1" || true ;;
+            *) cat "$1" ;;
+        esac
         shift
     done
     [ $# -gt 0 ] && shift
