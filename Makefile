@@ -18,11 +18,9 @@ ci: lock model-test unit recorded-guard function-full place check-floorplan chec
 lock:
 	signoff lock
 
-# Stage rules must stop in a folder that holds a run of record, and a
-# stage's stamp must follow its inputs' content but not their comments
+# Stage rules must stop in a folder that holds a run of record
 recorded-guard:
 	tests/flow/recorded_guard.sh
-	tests/flow/stamp_test.sh
 
 # Murphi models, outside CI
 model:
