@@ -17,12 +17,11 @@ set_multicycle_path 9 -hold -end -from [get_ports {test_mode scan_enable}]
 
 # Give the scan outputs the shift period
 # Each scan_out port is driven by an AND of its chain's last register with
-# scan_enable, so in functional mode, where sign-off holds scan_enable low,
-# the port is constant, and its paths exist only in shift mode, which
-# shift.sdc times at the 10 ns shift clock with 7.5 ns for the path. Timed
-# at one functional cycle they read -210 ps after the tree step and held
-# the flow's setup repair on ports that sign-off does not time at that
-# period (run flow-5). The flow times them at ten functional cycles, and
-# the hold check stays at its own edge.
+# scan_enable. Sign-off holds scan_enable low in functional mode, so the port
+# is constant there and its paths exist only in shift mode, which shift.sdc
+# times at the 10 ns shift clock. Timed at one functional cycle, they would
+# hold up the flow's setup repair on ports that sign-off never times at that
+# period. The flow times them at ten functional cycles, and the hold check
+# stays at its own edge.
 set_multicycle_path 10 -setup -to [get_ports scan_out]
 set_multicycle_path 9 -hold -end -to [get_ports scan_out]

@@ -1,11 +1,4 @@
 # Clock net layers and rule
-#
-# Sourced twice. Ahead of global routing (flow/pre_route.tcl) it keeps the
-# trunk nets on M6 and M7. Ahead of detailed routing (flow/pre_detail_route.tcl,
-# with clock_nets_rule set to 1) it also gives them the trunk rule. The
-# global router is not given the rule: with it, the router counted each
-# trunk net at about 80 tracks of a routing cell (cells with five trunk
-# nets read "capacity:17 usage:406" in run grt-i), and did not converge.
 
 # Restrict trunk nets to M6 and M7
 # The global router applies the clock layer range only to clock nets that
@@ -54,16 +47,14 @@ proc drives_clock_sink {net} {
 }
 
 # Create the trunk rule
-# The rule doubles the spacing of the trunk wires on M6 and M7 and keeps
-# their width at the minimum of 0.032 um. A double width cannot be drawn
-# there: the layers' width table (LEF58_WIDTHTABLE) lists 0.032 um and then
-# 0.16 um, and rules M6.W.3 and M7.W.3 of the flow's KLayout deck forbid
-# an even multiple of the minimum width. The next legal width,
-# 0.16 um with its 0.072 um spacing, takes about four tracks a wire, and in
-# run flow-1 global routing with it did not converge (6,844 overflowing
-# cells after 25 iterations). The lower layers keep their default width and
-# spacing, because trunk nets use them only for the via stacks down to the
-# buffer pins.
+# The rule doubles the spacing of the trunk wires on M6 and M7 and keeps their
+# width at the minimum of 0.032 um. A double width cannot be drawn there,
+# because the layers' width table (LEF58_WIDTHTABLE) lists 0.032 um and then
+# 0.16 um, and rules M6.W.3 and M7.W.3 of the flow's KLayout deck forbid an
+# even multiple of the minimum width. The next legal width, 0.16 um with its
+# 0.072 um spacing, takes about four tracks a wire, and global routing does
+# not converge with it. The lower layers keep their default width and spacing,
+# because trunk nets use them only for the via stacks down to the buffer pins.
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
     create_ndr -name clock_trunk \
         -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
@@ -71,6 +62,11 @@ if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
 }
 
 # Mark the clock nets, and assign the rule to the trunk nets
+# This file is sourced ahead of global routing (flow/pre_route.tcl) and again
+# ahead of detailed routing (flow/pre_detail_route.tcl), which sets
+# clock_nets_rule. Only the second assigns the rule, because the global router
+# counts a net with the rule at about 80 tracks of a routing cell and does not
+# converge.
 set clock_nets_assign [expr {[info exists ::clock_nets_rule] && $::clock_nets_rule}]
 set trunk_count 0
 set leaf_count 0

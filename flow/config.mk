@@ -16,9 +16,9 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/flow.sdc
 export FUNC_SDC_FILE = $(SDC_FILE)
 
 # Libraries
-# LVT gives the flip-flops and clock buffers, SLVT is for critical paths.
-# The RVT buffer view is loaded for timing only, since the SDC drives every
-# input from BUFx4_ASAP7_75t_R; no RVT cell is placed.
+# LVT gives the flip-flops and clock buffers, and SLVT is for critical paths.
+# The RVT buffer view is loaded for timing only, because the SDC drives every
+# input from BUFx4_ASAP7_75t_R. No RVT cell is placed.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -36,9 +36,9 @@ export SKIP_REPORT_METRICS = 1
 
 # Synthesis
 # The stock adder map uses FAx1 and HAxp5, which are slower here than the
-# gates that ABC picks. Flip-flops keep their module names for the
-# floorplan's instance queries. DFFHQx4 (no scan twin) is excluded on the
-# make command line, because the platform overwrites DONT_USE_CELLS.
+# gates that ABC picks. Flip-flops keep their module names for the floorplan's
+# instance queries. DONT_USE_CELLS is given on the make command line
+# (flow/flow.mk).
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_HIERARCHICAL = 1
@@ -65,14 +65,11 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 
 # Placement
-# The global placer pads every cell by one site on each side, which raises
-# the placed area from 57% to 68.6% of the free core, so the target density
-# is 0.74. Unpadded, the combine cells beside the table ways grew from about
-# 70% of their rows at global placement to 95% after the tree step, mostly
-# with hold and tree buffers. Padded, that region averages 79% after the
-# tree step, with 9 of its 54 bins of 10 um at 90% or more (16 unpadded,
-# run floorplan-5). An unpadded target below 0.67 diverged in the
-# pass-through fences (GPL-0307).
+# The global placer pads every cell by one site on each side, which raises the
+# placed area from 57% to 68.6% of the free core, so the target density is
+# 0.74. The padding keeps room in the combine rows beside the table ways for
+# the hold and tree buffers that later stages add there. An unpadded target
+# below 0.67 diverges in the pass-through fences (GPL-0307).
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PLACE_DENSITY = 0.74
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/post_resize.tcl
@@ -84,7 +81,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 include $(PROJECT_ROOT)/flow/cts.mk
 
 # Routing
-# Signals stay on M1 to M7, with M1 used for cell pins only; the router
+# Signals stay on M1 to M7, and M1 carries cell pins only, so the router
 # starts at M2 as the platform does. M8 and M9 carry power alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,12 +1,6 @@
-# Timing ECO on the routed database
-#
-# One round of repairs and routing. flow/flow.mk runs the rounds that
-# ECO_ROUNDS names, each from the database that the one before wrote:
-#   ECO_IN    stem of the database read, with its SPEF ECO_IN.spef
-#   ECO_OUT   stem of the database written, with its SPEF ECO_OUT.spef
-#   ECO_ROUTE full or incremental (see below)
-#   ECO_LOG   stem of this round's log, which the DRT-1231 retry reads
+# Timing ECO round on the routed database
 
+# Stems of the round's databases and log
 proc eco_env {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -26,10 +20,10 @@ set report_file $::env(REPORTS_DIR)/$eco_log.rpt
 set report [open $report_file w]
 
 # Take out the fillers
-# This comes before the parasitics are read. A database that the ECO wrote
-# has its fillers joined to the supply nets, and removing them afterwards
-# leaves those nets' parasitics marked invalid, so that repair_design stops
-# with EST-0104 (inconsistent parasitics state) on the second round.
+# This comes before the parasitics are read. A database that the ECO wrote has
+# its fillers joined to the supply nets, and removing them afterwards leaves
+# those nets' parasitics marked invalid, so that repair_design stops with
+# EST-0104 (inconsistent parasitics state).
 remove_fillers
 
 # Read the routed wires of both corners
@@ -133,67 +127,50 @@ foreach net [$block getNets] {
 puts "eco: [llength $clock_nets] clock nets held, [dict size $trunk_rules] of them with the trunk rule"
 
 # Choose how the repaired design is routed
-# ECO_ROUTE=full (the default) routes the whole block again: every wire is
+# ECO_ROUTE=full (the default) routes the whole block again. Every wire is
 # removed, the global router routes every net from scratch with the route
-# stage's capacities, and the detailed router routes from those guides as
-# the route stage did. On run flow-5 the incremental route of 7,522 touched
-# nets stalled at about 5,163 violations after a DRT-1231 stop, and a
-# detailed route of every net on guides from the incremental global route
-# without a capacity limit fell only from 39,573 to 6,503 violations in
-# three iterations, where the route stage had fallen to 3,050.
-# ECO_ROUTE=incremental routes only the nets that the repairs touched, in
-# both routers. ECO_ROUTE=guides routes the touched nets' guides again in
-# an incremental global route and keeps every other net's guides, then
-# removes every wire and routes the block in detail from those guides. It
-# serves a second round on a block that a full round has routed: there the
-# guides are the fresh global route's, and the detailed router redraws
-# each untouched net within its old guide. On trial eco-6d (flow-6's ECO
-# output) the incremental detailed route of 1,569 touched nets left 2,739
-# violations after two iterations (about 2,000 of them M6 spacing) and then
-# stopped with DRT-1231. On trial eco-6e (the same repairs, ECO_ROUTE=
-# guides) the detailed route reached 0 violations; OpenSTA on its
-# extraction with the func SDC read -3.4 ps of setup at SS and 173 slew
-# misses, where sign-off had read -20.6 ps and 468 on the database before.
+# stage's capacities, and the detailed router routes from those guides as the
+# route stage did. An incremental route of the touched nets, or a detailed
+# route of every net on guides from an incremental global route without a
+# capacity limit, leaves thousands of violations.
+# ECO_ROUTE=incremental routes only the nets that the repairs touched, in both
+# routers. ECO_ROUTE=guides routes the touched nets' guides again in an
+# incremental global route and keeps every other net's guides, then removes
+# every wire and routes the block in detail from those guides. It serves a
+# second round on a block that a full round has routed, where the guides are
+# the fresh global route's and the detailed router redraws each untouched net
+# within its old guide. There it routes clean where an incremental route of
+# the touched nets does not.
 set eco_route [eco_env ECO_ROUTE full]
 if {$eco_route ni {full incremental guides}} {
     error "eco: unknown ECO_ROUTE $eco_route (full, incremental or guides)"
 }
 puts "eco: route after the repairs: $eco_route"
 
-# Take the trunk rule off for the incremental global route
-# The global router counts a net with the rule at about 80 tracks of a
-# routing cell. With the rule on the routed trunk nets, the incremental
-# route of run flow-3's ECO trial disabled it on net after net (GRT-0273)
-# and did not end. The rule goes back on before the detailed route.
+# Take the trunk rule off for the global route
+# The global router does not converge with the rule on (flow/clock_nets.tcl).
+# The rule goes back on before the detailed route.
 dict for {name rule} $trunk_rules {
     [$block findNet $name] setNonDefaultRule NULL
 }
 
 # Route the changed nets without a capacity limit
-# The global router loads every kept net's route from the database's
-# guides. With the capacity limit it routes the changed nets around the
-# routing cells that the kept nets fill: on trial eco-9a (run flow-8's
-# first-round database, its second round routed with the limit) the
-# detailed route ended clean, but func setup at SS fell to -56.2 ps with
-# 95 slew misses, against -10.9 ps and 52 on flow-8 without the limit; on
-# its two worst paths single new buffers drove 18 and 24 fF of wire. So the
-# changed nets take their shortest paths, at the cost of a few spacing
-# violations over the memories' supply stacks (8 on flow-8, design review
-# finding 46). In incremental mode, besides, the unfinished detailed route
-# of run eco-5 filled some routing cells beyond their capacity, and the
-# incremental route with the limit found no way out of that overflow and
-# had not ended after 19 minutes.
+# The global router loads every kept net's route from the database's guides.
+# With the capacity limit it routes the changed nets around the routing cells
+# that the kept nets fill, and single new buffers then drive long detours that
+# cost setup and slew. Without the limit the changed nets take their shortest
+# paths, at the cost of a few spacing violations over the memories' supply
+# stacks. An incremental route with the limit also finds no way out of the
+# overflow that an unfinished detailed route leaves, and does not end.
 if {$eco_route in {incremental guides}} {
     global_route -start_incremental -infinite_cap
 }
 
 # Repair slew, capacitance, setup and hold on the extracted wires
 # Global routing runs without repair (flow/route.mk), so the slew and
-# capacitance misses of the routed wires are repaired here first.
-# The slew target is 15% below the limit: routing again moved each pin's
-# slew by a ratio whose 99th percentile was 1.096 on trial eco-6e (flow-6's
-# ECO output routed again from its guides), and 111 of the 150 signal pins
-# over 70 ps after that route had been repaired to between 63 and 70 ps.
+# capacitance misses of the routed wires are repaired here first. The slew
+# target is 15% below the limit, because routing again raises a pin's slew by
+# up to about 10%.
 if {"design" in $eco_steps} {
     set ::env(SLEW_MARGIN) 15
     repair_design_helper
@@ -201,23 +178,18 @@ if {"design" in $eco_steps} {
     report_slack "after repair_design"
 }
 
-# Setup repair removes no buffer. Removing one merges two routed nets, and
+# Repair setup in functional mode
+# Setup is repaired as sign-off reads it, with test_mode and scan_enable held
+# low. The repair removes no buffer. Removing one merges two routed nets, and
 # the incremental global router then stops with GRT-0703, because the merged
 # guides do not reach the removed buffer's pin.
-# Setup is repaired in functional mode as sign-off reads it, with
-# test_mode and scan_enable held low. The margin allows for the detailed
-# route that follows, which moves slack. After a full route every wire is
-# new: on run flow-8 the first round's route took func setup at SS from
-# +1.0 ps to -40.1 ps with a 5 ps margin, and on run flow-9 to -54.7 ps
-# with 15 ps, so that round repairs to 5 ps. After a route from the kept
-# guides, flow-8's second round, repaired to 5 ps, read -10.9 ps at
-# sign-off, so that round repairs to 25 ps. The worst endpoint after each
-# repair is the output in_ready, at +0.7 ps on a path from the input
-# core_rst_n that the repair does not improve; on the repair-only trial
-# eco-9r (flow-8's first-round database, a 15 ps margin) every other
-# endpoint reached the margin all the same.
-# Hold repair follows with the pins free again, so that it also sees the
-# shift paths.
+# The margin allows for the detailed route that follows. A full route renews
+# every wire and costs tens of picoseconds of setup whatever the margin, so a
+# full round repairs to 5 ps. A route from the kept guides costs about 16 ps,
+# so that round repairs to 25 ps. The path from core_rst_n to in_ready stays
+# the worst endpoint, just above zero, because the repair cannot improve it.
+# Hold repair follows with the pins free again, so that it also sees the shift
+# paths.
 if {"setup" in $eco_steps} {
     set_case_analysis 0 [get_ports {test_mode scan_enable}]
     report_slack "functional mode"

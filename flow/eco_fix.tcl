@@ -1,54 +1,7 @@
-# Fix stage: the last repairs on the ECO's routed database
-#
-# The ECO's last round routes the whole block in detail again, and that
-# route leaves a few slew and setup misses and a few spacing violations
-# (run flow-10: 35 slew misses and -0.9 ps of func setup at SS at sign-off,
-# 5 M6 spacing violations beside the memory grid's VSS stacks over
-# u_table_way1). This stage repairs them without routing the block again:
-#   - it repairs slew, capacitance, setup and hold on the last round's
-#     extraction, with every routed cell locked for legalization;
-#   - it removes the wires of the nets whose pins the repairs changed or
-#     moved, of the signal nets still over the slew limit after the
-#     repairs, and of the signal nets that the last round's violations name;
-#   - the incremental global router routes the nets whose pins changed and
-#     the nets still over the slew limit; a net named by a violation gets
-#     a guide drawn here instead (see below);
-#   - every other net loses its guides and keeps its wires, and the
-#     detailed router routes the removed nets with those wires in place.
-# flow/flow.mk runs up to FIX_PASSES passes, each on the database and the
-# extraction of the one before; a pass that finds nothing to fix keeps its
-# database.
-# Guides drawn by the script for every net (its pins' span and 3 um, one
-# rectangle a layer on M1 to M7) stalled the detailed route in its first
-# guides tiles iteration, on one worker, on run flow-11 and its trials
-# fix-b and fix-c (212 nets, runs/flow-11.rst). On trial fix-g (run
-# flow-10's second-round database, the same repairs and 212 nets, 207 of
-# them on the global router's guides) the route ran 1,186 violations in
-# its first iteration against 1,379 to 1,418 on the drawn guides, ran
-# through its guides tiles iterations and ended at 10 shorts after 15
-# (runs/flow-12.rst; see the kept nets over the changed cells' pins below).
-# The incremental global router takes in the nets whose pins the repairs
-# change through its callbacks; the nets still over the slew limit keep
-# their pins, so they are added to its list by name. Each kept net's route
-# is read from its guides, which the database holds from the last round's
-# global route.
-# A net named by a violation over a memory crosses it only on M5 to M7,
-# where the memory grid's stacks leave few M6 tracks. On trial cl-10 (run
-# flow-10's second-round database), the 5 named nets routed within their
-# pins' span and 3 um, with M6 left out 0.6 um around each marker, ended at
-# 4 violations: M6 shorts with kept nets where they cross the stack
-# columns over u_table_way1, since their guides held only a few microns of
-# the memory's height. So such a net's guide takes in the whole memory
-# under its marker, so that the router can cross it elsewhere or go round
-# it. On trial fix-w (the 5 named nets alone on that database, no repair)
-# the route ran 160, 13 and 4 violations and ended clean in its fourth
-# iteration.
-#
-#   ECO_IN      stem of the database read, with its SPEF ECO_IN.spef and
-#               the detailed-route report ECO_IN_drc.rpt beside the reports
-#   ECO_OUT     stem of the database written, with its SPEF
-#   ECO_LOG     stem of this stage's log and report
+# Last repairs on the ECO's routed database
 
+# Stems of the pass's databases and log
+# ECO_IN also names its SPEF and its detailed-route report ECO_IN_drc.rpt.
 proc fix_env {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -60,27 +13,23 @@ set eco_out [fix_env ECO_OUT 5_5_fix]
 set eco_log [fix_env ECO_LOG 5_5_fix]
 
 # Margins of this stage
-# The wires of every untouched net stay, so slack moves only on the nets
-# routed again. The slew target is 10% under the limit and the setup
-# target 10 ps over zero, for the routed wires of those nets against the
-# repairs' estimate.
+# A pass repairs the few slew and setup misses and spacing violations that the
+# last ECO round's full route left, without routing the block again. The wires
+# of every untouched net stay, so slack moves only on the nets routed again.
+# The slew target is 10% under the limit and the setup target 10 ps over zero,
+# for the routed wires of those nets against the repairs' estimate.
 # FIX_SLEW_MARGIN gives another slew target, in percent under the limit.
 set slew_margin [fix_env FIX_SLEW_MARGIN 10]
 set setup_margin 10
-# With FIX_DRIVER_BUFFERS at 1, each signal net still over the slew limit
-# after the repairs gets a buffer of this cell beside its driver (see
-# below), where its driver's path has at least this setup slack in ps.
+# Driver buffers on the nets still over the slew limit (see below)
 set driver_buffers [fix_env FIX_DRIVER_BUFFERS 0]
-# With FIX_REPAIRS at 0 a pass makes no repair and routes again only the
-# nets that the last route's violations name (and any pin's net without an
-# access point). On run flow-15 the first pass's repairs on the second ECO
-# round's database, with the wire estimate scaled by 1.35 (718 new cells,
-# 261 resized), gave 3,966 nets to route again, 1,878 of them kept nets
-# over the changed cells' pins, and the detailed route ran 44,213, 14,211,
-# 11,678 and 10,345 violations in its first four iterations, the pattern
-# of that round's own route, so the repairs' cells in the dense rows of
-# u_combine cost more route than the pass could end.
+# With FIX_REPAIRS at 0 a pass makes no repair and routes again only the nets
+# that the last route's violations name, and the net of any pin without an
+# access point. Repairs in the dense rows of u_combine can cost more route
+# than a pass can end, because the kept nets over the changed cells' pins are
+# routed again with them.
 set fix_repairs [fix_env FIX_REPAIRS 1]
+# Driver buffer cell, and the setup slack in ps that its driver needs
 set driver_buffer_cell BUFx4f_ASAP7_75t_L
 set driver_buffer_slack 10
 # Guides: margin around a net's pins, and the keep-out around a marker on
@@ -116,16 +65,13 @@ proc note {line} {
 
 # Wire estimate of the nets that the repairs make or change
 # The repairs see every kept net through the extraction, and each net that
-# they make or change through the placement estimate. On run flow-15 the
-# 783 nets on the paths of the 300 worst setup endpoints at SS after the
-# second ECO round carried 1.38 times the estimate's wire capacitance in
-# the extraction (1.41 on nets of 2 to 8 fF), against 1.13 to 1.19 on a
-# sample of every 20th signal net of over 10 um of the route stage's
-# database, so the nets that the repairs made on those paths came out of
-# the route slower than the repairs saw them. The estimate's signal wire
-# capacitance per micron is therefore scaled by FIX_WIRE_CAP_SCALE (1.35
-# by default); its resistance stays, since on that sample the extracted
-# resistance of nets of over 20 um was 0.8 to 0.9 times the estimate's.
+# they make or change through the placement estimate. On the worst setup paths
+# after the ECO the extraction carries about 1.38 times the estimate's wire
+# capacitance, against 1.13 to 1.19 on signal nets at large, so new nets there
+# come out of the route slower than the repairs see them. The estimate's
+# signal wire capacitance per micron is therefore scaled by FIX_WIRE_CAP_SCALE
+# (1.35 by default). Its resistance stays, because the extracted resistance of
+# nets over 20 um is 0.8 to 0.9 times the estimate's.
 set wire_cap_scale [fix_env FIX_WIRE_CAP_SCALE 1.35]
 set scene [sta::find_scene slow]
 set wire_res [expr {[est::wire_signal_resistance $scene] / [sta::unit_scale resistance] * [sta::unit_scale distance]}]
@@ -198,19 +144,14 @@ if {$parsed != $listed} {
 note "fix: $listed violations in the last route, on [dict size $markers] signal nets"
 
 # Pins without an access point in an earlier attempt of this pass
-# The detailed router, in its incremental mode, finds a kept net's pin from
-# the ends of the net's wire in each worker's box, and stops with DRT-1231
-# ("Pin ... does not have access point") when the wire ends on the pin's
-# shape in a box that holds none of the pin's access points. The first
-# pass of run flow-13 stopped so at u_combine/flush_vec_q[12]$_SDFF_PP0_/SE,
-# whose M2 strip (95.737 to 96.755 um) a kept M2 wire of the scan enable
-# net52676 ends on at x = 95.760 um, the edge of a worker's box, with the
-# pin's preferred access point at 96.741 um. The odb access points do not
-# predict it (the wire ends of 97,269 nets lie off their pins' preferred
-# access points on that database), so flow/flow.mk runs the pass again
-# with the pin that the router named added to ECO_LOG_access.txt, and the
-# net of each pin listed there is routed again like a net that a violation
-# names, with a guide drawn over its pins' span.
+# In its incremental mode the detailed router finds a kept net's pin from the
+# ends of the net's wire in each worker's box. It stops with DRT-1231 ("Pin
+# ... does not have access point") when the wire ends on the pin's shape in a
+# box that holds none of the pin's access points, which the odb access points
+# do not predict. flow/flow.mk then runs the pass again with the named pin
+# added to ECO_LOG_access.txt. The net of each pin listed there is routed
+# again like a net that a violation names, with a guide drawn over its pins'
+# span.
 set access_file $::env(REPORTS_DIR)/${eco_log}_access.txt
 set access_nets 0
 if {[file exists $access_file]} {
@@ -237,8 +178,8 @@ if {[file exists $access_file]} {
 }
 
 # Keep the database when nothing is left to fix
-# Setup counts in functional mode, as sign-off reads it; hold, slew and
-# capacitance with the test pins free.
+# Setup counts in functional mode, as sign-off reads it, and hold, slew and
+# capacitance count with the test pins free.
 proc misses {} {
     set count 0
     foreach corner {slow fast} {
@@ -262,10 +203,9 @@ if {$listed == 0 && $access_nets == 0 && (!$fix_repairs || [misses] == 0)} {
 }
 
 # Start the incremental global route before the repairs
-# The trunk rule comes off for the global router and goes back on before
-# the detailed route (flow/eco.tcl gives the reasons). Without a capacity
-# limit the changed nets take their shortest paths, as in the ECO's
-# second round.
+# The trunk rule comes off for the global router and goes back on before the
+# detailed route (flow/eco.tcl). Without a capacity limit the changed nets
+# take their shortest paths, as in the ECO's incremental and guides rounds.
 set trunk_rules {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -317,8 +257,8 @@ repair_design_helper
 unset ::env(SLEW_MARGIN)
 report_slack "after repair_design"
 
-# Setup in functional mode, as sign-off reads it, without buffer removal
-# (flow/eco.tcl gives the reasons); hold with the pins free again
+# Repair setup in functional mode and hold with the pins free
+# Setup repair removes no buffer, as in flow/eco.tcl.
 set_case_analysis 0 [get_ports {test_mode scan_enable}]
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
 repair_timing_helper -setup -skip_buffer_removal
@@ -329,11 +269,9 @@ report_slack "after hold repair"
 report_func "after hold repair"
 
 # Nets still over the slew limit after the repairs
-# On run flow-10's second-round database, repair_design left 14 pins over
-# at SS on nets whose routed wire is several times its pins' span (62 um of
-# wire over a 16 um span from u_combine/_17469_), since it sizes and
-# buffers against its own estimate of a new wire. These nets are routed
-# again within their pins' span.
+# repair_design sizes and buffers against its own estimate of a new wire, so
+# it leaves pins over the limit on nets whose routed wire is several times its
+# pins' span. These nets are routed again within their pins' span.
 set detoured {}
 foreach corner {slow fast} {
     sta::redirect_string_begin
@@ -354,14 +292,12 @@ note "fix: [dict size $detoured] signal nets still over the slew limit after the
 }
 
 # Buffers at the drivers of those nets
-# On run flow-12, two nets of u_combine of 16 and 17 um span, driven by an
-# OA211x2 (_17469_) and an XNOR2x2 (_20672_), stayed over the limit
-# (91.9 and 85.4 ps at SS at sign-off) through both passes: repair_design
-# judges a net by its own estimate of the wire along its pins' tree, on
-# which these nets pass, so it neither sizes nor buffers them, whatever
-# their routed wire reads. A buffer beside the driver takes the routed
-# wire off the weak gate. A driver whose path has less setup slack than
-# driver_buffer_slack keeps its net as it is, since the buffer adds its
+# repair_design judges a net by its own estimate of the wire along its pins'
+# tree, so a net that passes there is neither sized nor buffered, whatever its
+# routed wire reads. Some of these drivers (an OA211x2 and an XNOR2x2 in
+# u_combine) have no larger size anyway. A buffer beside the driver takes the
+# routed wire off the weak gate. A driver whose path has less setup slack than
+# driver_buffer_slack keeps its net as it is, because the buffer adds its
 # delay there.
 if {$fix_repairs && $driver_buffers} {
     set buffer_master [[ord::get_db] findMaster $driver_buffer_cell]
@@ -388,10 +324,9 @@ if {$fix_repairs && $driver_buffers} {
             note [format "fix: %s left without a driver buffer, setup slack %.1f ps at its driver" $name $slack]
             continue
         }
-        # insert_buffer stopped with a segmentation fault on this
-        # hierarchical database (with -net and with -load_pins), so the
-        # buffer is put in by odb: the driver drives a new net to the
-        # buffer's input, and the buffer drives the old net.
+        # insert_buffer crashes on this hierarchical database, with -net and
+        # with -load_pins, so the buffer is put in by odb. The driver drives a
+        # new net to the buffer's input, and the buffer drives the old net.
         if {[$driver getModNet] ne "NULL"} {
             note "fix: $name leaves its module at the driver, left without a driver buffer"
             continue
@@ -413,10 +348,8 @@ if {$fix_repairs && $driver_buffers} {
     unset_case_analysis [get_ports {test_mode scan_enable}]
     note "fix: $inserted driver buffers inserted"
     report_slack "after driver buffers"
-    # A driver buffer can speed up a short path: on trial ecof (flow-14's
-    # first ECO round with the fix stage after it) six buffers took hold at
-    # FF from +10.0 to -2.7 ps, before the route, after the hold repair
-    # above. So hold is repaired again once the buffers are in.
+    # A driver buffer can speed up a short path enough to break the hold that
+    # the repair above met, so hold is repaired again once the buffers are in.
     if {$inserted > 0} {
         repair_timing_helper -hold
         report_slack "after hold repair of the driver buffers"
@@ -480,14 +413,13 @@ foreach net [$block getNets] {
 }
 
 # Kept nets over the changed cells' pins
-# On trial fix-g the route of the changed nets ended at 10 shorts after 15
-# iterations (8 on M2, one each on M3 and M4), each between a changed
-# net and a kept net beside a new or resized cell; the kept nets, without
-# guides, were not moved in the last 10 iterations. So every kept signal
-# net with an M1 or M2 wire or a V1 or V2 via over a changed cell's pin is
-# routed again, within its guides of the last round's global route.
-# Signal nets not in skip with a wire or via on routing levels 1 to
-# top_level within pad of a pin of one of insts; pad and reach in DBU
+# The detailed router does not move a kept net without guides, so a short
+# between such a net and a changed net beside a new or resized cell stays to
+# the end of the route. Every kept signal net with an M1 or M2 wire or a V1 or
+# V2 via over a changed cell's pin is therefore routed again, within its
+# guides of the last round's global route.
+# Find the signal nets outside skip with a wire or via on routing levels 1
+# to top_level within pad of a pin of insts (pad and reach in DBU)
 proc crossing_nets {block insts pad reach top_level skip} {
     set boxes {}
     foreach inst $insts {
@@ -579,8 +511,8 @@ dict for {name net} $detoured {
 }
 
 # Route the changed nets globally
-# The nets still over the slew limit and the named nets keep their pins,
-# so the router's callbacks do not see them; they go on its list by name.
+# The router's callbacks see only the nets whose pins change, so the nets
+# still over the slew limit and the named nets go on its list by name.
 set listed_nets 0
 dict for {name net} $touched {
     if {[dict exists $markers $name] || [dict exists $detoured $name]} {
@@ -593,12 +525,9 @@ log_cmd global_route -end_incremental -infinite_cap -allow_congestion -verbose
 
 # Give the trunk rule back only to the trunk nets routed again
 # A kept trunk net keeps its wires as drawn, and the detailed router then
-# checks them with the default spacing. With the rule back on every trunk
-# net, the route-only pass on run flow-15's first-round database counted
-# 3,135 violations after its first iteration, 3,075 of them metal spacing on
-# M6 and M7 beside the kept trunk wires, and the pass could not end. With
-# the rule left off, the same pass counted 61 after its first iteration, 2 of
-# them spacing on M6.
+# checks them with the default spacing. With the rule back on every kept trunk
+# net, the router finds thousands of spacing violations on M6 and M7 beside
+# the kept trunk wires, and the pass cannot end.
 dict for {name rule} $trunk_rules {
     if {[dict exists $touched $name]} {
         [$block findNet $name] setNonDefaultRule $rule
@@ -637,7 +566,13 @@ proc rect_minus {rect holes} {
     return $pieces
 }
 
-# Guides of the nets routed again; every other net keeps its wires
+# Draw the guides of the nets routed again
+# Every other net keeps its wires. A net on the global router's guides keeps
+# them. A net named by a violation, or left without guides, gets a guide drawn
+# over its pins' span and 3 um, one rectangle a layer on M1 to M7, with a hole
+# of 0.6 um around each marker on its layer. Only these nets get drawn guides,
+# because the detailed route stalls in its first guides tiles iteration when
+# every net has one.
 set margin [expr {round($guide_margin * $dbu)}]
 set keep_out [expr {round($marker_keep_out * $dbu)}]
 set core [$block getCoreArea]
@@ -683,12 +618,13 @@ dict for {name net} $touched {
     # guide too
     $net clearGuides
     if {[llength $xs] < 4} continue
-    # A net with a marker over a memory takes in the whole memory (see
-    # the head of this file). Only these nets are widened: with every net
-    # whose span overlaps a memory widened (37 widenings, the line
-    # memories among them), the detailed route of run flow-11's first
-    # attempt stopped in its third iteration (guides tiles) with a
-    # vector<bool> length error.
+    # A net with a marker over a memory takes in the whole memory. Such a net
+    # crosses the memory only on M5 to M7, where the memory grid's stacks
+    # leave few M6 tracks, and within a guide that holds a few microns of the
+    # memory's height it shorts with kept nets at the stack columns. The wider
+    # guide lets the router cross elsewhere or go round. Only these nets are
+    # widened, because widening every net whose span overlaps a memory stops
+    # the detailed route with a vector<bool> length error.
     set x0 [tcl::mathfunc::min {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]
     set x1 [tcl::mathfunc::max {*}$xs]

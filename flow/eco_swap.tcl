@@ -1,13 +1,6 @@
 # Threshold-voltage swap on the routed database
-#
-# The LVT and SLVT views of a cell differ only in their implant layers, so
-# a swap changes no pin, no footprint and no wire. This stage swaps cells on
-# the failing setup paths from LVT to SLVT and routes nothing. On run
-# flow-15 every repair that added or resized cells was taken back by the
-# route that followed it (runs/flow-15.rst).
-#   SWAP_IN   stem of the database read, with its SPEF SWAP_IN.spef
-#   SWAP_OUT  stem of the database written
 
+# Stems of the databases read (with its SPEF) and written
 set swap_in $::env(SWAP_IN)
 set swap_out $::env(SWAP_OUT)
 set setup_margin $::env(SWAP_SETUP_MARGIN)
@@ -30,10 +23,8 @@ proc note {line} {
 }
 
 # Read the routed wires of both corners
-# A swap drops the parasitics of the cell's nets from the timing, which then
-# read func setup at SS as -1,050.8 ps after the first round on run
-# flow-15's database, so the SPEF is read again after each round. The wires
-# do not change, so it stays valid.
+# The SPEF is read again after each round, because a swap drops the parasitics
+# of the cell's nets from the timing. It stays valid, since no wire changes.
 set spef $::env(RESULTS_DIR)/$swap_in.spef
 proc read_routed_wires {} {
     read_spef -corner slow $::spef
@@ -113,10 +104,13 @@ proc twin_of {inst} {
 }
 
 # Swap the slowest LVT cell of each failing path
-# Each round takes the worst path to each failing endpoint and swaps its
-# two LVT cells with the largest delays. A swap that takes the hold slack through the cell below
-# zero, where it was above, is undone and the cell is kept. Both modes are
-# timed together.
+# The LVT and SLVT views of a cell differ only in their implant layers, so a
+# swap changes no pin, footprint or wire and nothing is routed again. A repair
+# that adds or resizes cells would be undone by the route that must follow it.
+# Each round takes the worst path to each failing endpoint and swaps its two
+# LVT cells with the largest delays. A swap that leaves the hold slack at the
+# cell negative and lower than before is undone, and the cell is kept. Both
+# modes are timed together.
 array set kept {}
 set swapped {}
 for {set round 1} {$round <= $max_rounds} {incr round} {

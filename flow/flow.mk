@@ -33,7 +33,7 @@ FLOW_SETTINGS = flow/config.mk flow/sources.mk $(if $(VARIANT),flow/variants/$(V
 # The platform's config.mk overwrites DONT_USE_CELLS. DFFHQx4 has no scan
 # twin, and the RVT cells are loaded only to drive the ports in the SDC. The
 # scan flip-flops stay out of resizing, because repair_design in timing-driven
-# placement did not finish in 12 minutes when it could size them.
+# placement takes far too long when it may size them.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -56,58 +56,47 @@ swap: $(FLOW_STAMPS)/swap.done
 final: $(FLOW_STAMPS)/final.done
 
 # Repairs of the ECO stage, in order (flow/eco.tcl)
-# A pass that is short of time may name fewer; the stamp then differs from
-# a full run's, so a later run repeats the stage.
+# A run that is short of time may name fewer. The stamp then differs from a
+# full run's, so a later run repeats the stage.
 export ECO_STEPS ?= design setup hold
 
 # Last iteration of the ECO's detailed route
-# Empty, flow/eco.tcl takes DETAILED_ROUTE_END_ITERATION (30), as the route
-# does. On run flow-13 round 2's route had 21 violations after iteration 11
-# and 14 after iteration 30, an hour later, and the fix stage's first pass
-# routes every net that a violation names again; the first round's full
-# route ended with none after 7 to 9 iterations on flow-6 and flow-8. So the
-# rounds end at iteration 12, as the fix stage's passes do.
+# Empty, flow/eco.tcl takes DETAILED_ROUTE_END_ITERATION (30) as the route
+# does. A full round's route ends clean in fewer than ten iterations, and a
+# route that has not converged by iteration 12 loses few violations after it.
+# The rounds therefore end at iteration 12, as the fix stage's passes do.
 export ECO_DETAILED_ROUTE_END_ITERATION ?= 12
 
-# Rounds of the ECO stage and how each routes (flow/eco.tcl): full removes
-# every wire and routes the block again from a fresh global route;
-# incremental routes only the nets that the round's repairs touched; guides
-# routes the touched nets globally and then the whole block in detail from
-# the kept guides. The first round's full route moves the wires of every
-# net, and on run flow-6 it took setup from +1.3 to -26.5 ps and left 468
-# slew misses, so a second round repaired on that route's extraction. On
-# run flow-15 that second round ran 4 h 8 min to 1,485 violations, and on
-# run flow-16 a first round on twice the tree step's repair buffers
-# overflowed and stalled near 1,000, so a single full round is run.
+# ECO rounds and how each routes (flow/eco.tcl)
+# A full round removes every wire and routes the block again from a fresh
+# global route. An incremental round routes only the nets that its repairs
+# touched. A guides round routes the touched nets globally and then the whole
+# block in detail from the kept guides. A single full round is run, because a
+# second round on the full route's extraction runs for hours and ends far from
+# clean.
 ECO_ROUNDS ?= full
 # Passes of the fix stage after the swap stage (flow/eco_fix.tcl)
-# The second pass routes again the nets that the first pass's route left
-# with violations, and repairs what its extraction still shows. With 0 the
-# swap stage's database goes to the final stage. On run flow-18 the first
-# pass's repairs after the swaps (1,377 new cells, most for slew) routed
-# 5,044 nets again and stalled at 1,841 violations, so no pass is run.
+# Each pass routes again the nets that the route before it left with
+# violations, and repairs what its extraction still shows. No pass is run, so
+# the swap stage's database goes to the final stage. After the swaps, a pass's
+# repairs add so many cells, most of them for slew, that it routes thousands
+# of nets again and its route does not converge.
 FIX_PASSES ?= 0
-# Slew target of the fix stage's repairs, in percent under the limit, and
-# buffers beside the drivers of the nets that the repairs leave over it
-# (1 on, 0 off; flow/eco_fix.tcl)
-# On run flow-12 the worst slew misses (91.9 and 85.4 ps at SS) sat on two
-# nets whose drivers, an OA211x2 and an XNOR2x2, have no larger size, and
-# both passes' repairs left them over the limit. The driver buffers are on,
-# with the 10% target: run flow-13 tried them only together with a 20%
-# target, whose 1,639 new cells (against 108) moved the wires of 6,874 nets
-# and left 72 violations, so that run decided against the wider target and
-# not against the buffers.
+# Fix stage slew target and driver buffers
+# FIX_SLEW_MARGIN is the repairs' slew target in percent under the limit. With
+# FIX_DRIVER_BUFFERS at 1, each net that the repairs leave over the limit gets
+# a buffer beside its driver (flow/eco_fix.tcl). A 20% target adds so many
+# cells that the route moves thousands of nets and ends with violations, so
+# the target is 10%.
 export FIX_SLEW_MARGIN ?= 10
 export FIX_DRIVER_BUFFERS ?= 1
-# Scale of the fix stage's signal wire capacitance estimate for the nets
-# that its repairs make or change (flow/eco_fix.tcl gives the measurement)
+# Fix stage wire capacitance scale (flow/eco_fix.tcl)
 export FIX_WIRE_CAP_SCALE ?= 1.35
-# Repairs in the fix stage's passes (1 on, 0 off: each pass only routes
-# again the nets that the last route's violations name; flow/eco_fix.tcl)
+# Repairs in the fix stage's passes (1 on, 0 off, flow/eco_fix.tcl)
 export FIX_REPAIRS ?= 1
-# Attempts of a fix pass after its detailed route stops at a pin without an
-# access point (DRT-1231); each adds the pin's net to the nets routed again
-# (flow/eco_fix.tcl)
+# Attempts of a fix pass after a stop at a pin without an access point
+# Each attempt after a DRT-1231 stop adds the pin's net to the nets routed
+# again (flow/eco_fix.tcl).
 FIX_ACCESS_RETRIES ?= 3
 # Setup target of the swap stage in ps (flow/eco_swap.tcl)
 export SWAP_SETUP_MARGIN ?= 3

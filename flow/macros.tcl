@@ -70,14 +70,13 @@ place_on_grid $way0 $table_x [expr {$core_y0 + $edge_keepout}] MX up
 place_on_grid $way1 $table_x [expr {$core_y1 - $edge_keepout - $table_height}] R0 down
 
 # Set the line memories in two columns between 0.2 W and 0.42 W
-# Every line memory faces east, toward the engines that load the 320-bit
-# read bus, so that the bus no longer turns back through the west column.
-# With the pins facing west (run flow-3) that bus and the write bus to the
-# east column shared the two gaps of the west column, and the detailed
-# route failed there. Now only the beat's write bus crosses the west
-# column, and the read bus of the west column leaves east through the wide
-# gap in the middle of the east column. The channel between the columns,
-# at least 10 um, holds the write and mask logic at the west column's pins.
+# Every line memory faces east, toward the engines that load the 320-bit read
+# bus. Only the beat's write bus then crosses the west column, and the read
+# bus of the west column leaves east through the wide gap in the middle of the
+# east column. With the pins facing west, the read bus and the write bus to
+# the east column would share the two gaps of the west column, which the
+# detailed route cannot clear. The channel between the columns, at least
+# 10 um, holds the write and mask logic at the west column's pins.
 set line_width [expr {double([[[find_macro u_combine/u_line_mask/*] getMaster] getWidth]) / $dbu}]
 set line_height [expr {double([[[find_macro u_combine/u_line_mask/*] getMaster] getHeight]) / $dbu}]
 set band_x0 [expr {$core_x0 + 0.2 * $core_width}]

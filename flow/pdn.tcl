@@ -7,11 +7,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M9 straps
-# Power stays on M1, M2, M8 and M9. The M9 pitch plus a strap's width is
-# less than a line memory's width, so every macro lies under a VDD and a VSS
-# strap. The straps are 1.2 um wide, because a line memory draws about
-# 8 mW through the stacks under a single crossing of each net, and with
-# 0.4 um straps and two cuts a level its drop was 3.4% (run flow-2).
+# Power stays on M1, M2, M8 and M9. The M9 pitch plus a strap's width is less
+# than a line memory's width, so every macro lies under a VDD and a VSS strap.
+# The straps are 1.2 um wide, because a line memory draws about 8 mW through
+# the stacks under a single crossing of each net, and 0.4 um straps leave its
+# drop well over the 2% limit.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -33,12 +33,11 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -max_rows 1 -cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the memories' M4 pins from the M9 straps that cross them
-# Each stack takes up to five cuts a level. With ten, the landings on M5 to
-# M7 grew to 1.1 um, over the 640 nm width limit of M7 (M7.W.2, run flow-3).
-# The stacks are built from the kit's fixed vias, because the generate rule
-# for V5 fits one cut to a 24 nm M5 wire, so a generated stack had a single
-# V5 cut under five on every other level. That cut was over half of the
-# stack's resistance, and a line memory dropped 2.03% (run grid-5).
+# Each stack takes up to five cuts a level, because ten cuts widen the
+# landings on M5 to M7 to 1.1 um, over the 640 nm width limit of M7 (M7.W.2).
+# The V5 level uses the kit's fixed via VIA56, because the generate rule fits
+# one V5 cut to a 24 nm M5 wire. That single cut would carry over half of the
+# stack's resistance and put a line memory's drop over the 2% limit.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
     -cells {fakeram_256x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid memories -layers {M4 M9} -max_columns 5 -max_rows 2 -cut_pitch 0.114 \

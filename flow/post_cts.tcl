@@ -55,14 +55,10 @@ proc pin_name {iterm} {
     return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# Add a clock buffer ahead of some loads of a net
-# Plain odb edits, because insert_buffer stops with EST-0104 once the
-# parasitics have been estimated and a pin has been moved by odb.
-# Whether a trunk cell (port buffer, repeater, level buffer or clone)
-# stands within a Manhattan distance of a point, in microns
-# Whether a point lies over a macro or its 2 um halo, where no cell can
-# stand. The legalizer moves a cell placed there to the first free site
-# beside the macro, so tests of crowding at such a point see nothing.
+# Check whether a point lies over a macro or its 2 um halo
+# No cell can stand there. The legalizer moves a cell placed there to the
+# first free site beside the macro, so tests of crowding at such a point see
+# nothing.
 proc over_macro {x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -95,6 +91,9 @@ proc nearest_load {loads x y} {
     return [lrange $best 1 2]
 }
 
+# Find an upper-tree cell near a point
+# Port buffers, repeaters, level buffers and clones count, within a Manhattan
+# distance in microns.
 proc upper_tree_cell_near {x y distance} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -112,6 +111,9 @@ proc upper_tree_cell_near {x y distance} {
     return 0
 }
 
+# Add a clock buffer ahead of some loads of a net
+# Plain odb edits, because insert_buffer stops with EST-0104 once the
+# parasitics have been estimated and a pin has been moved by odb.
 proc add_clock_buffer {name master_name x y driver_net loads} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -150,8 +152,8 @@ proc root_net {clock} {
 }
 
 # Read the constraints with the tree built
-# Port budgets now count from the registers' mean clock arrival, which the
-# SDC measures when clock_tree_built is set.
+# With the tree built, port budgets count from the registers' mean clock
+# arrival, which the SDC measures when clock_tree_built is set.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 
@@ -172,10 +174,10 @@ foreach clock {core_clk cfg_clk} {
 }
 
 # Repeat the trunk from each port buffer to the root of its tree
-# The core_clk root sits at the centre of the sinks, 113 um of route from
-# the port buffer, which alone gave 44 ps of slew at the root's input. One
+# The core_clk root sits at the centre of the sinks, 113 um of route from the
+# port buffer, which alone gives 44 ps of slew at the root's input. One
 # BUFx12f_ASAP7_75t_L every 60 um keeps the trunk pins at about 23 ps at SS.
-# Repeaters every 30 um gave 15 ps but cost 23 ps of insertion each.
+# Repeaters every 30 um would give 15 ps but cost 23 ps of insertion each.
 set trunk_spacing 60.0
 foreach clock {core_clk cfg_clk} {
     set port_buffer [$block findInst clkbuf_port_$clock]
@@ -493,17 +495,15 @@ estimate_parasitics -placement
 
 # Repair slew on the tree
 # The tree builder sizes for the Liberty slew limits, far above the 45 ps that
-# the SDC sets on clock pins. Each buffer whose loads see more than its
-# net's target at SS moves up one drive strength. The target falls with the
-# span of the net, because routed wires came out slower than this estimate
-# the longer the net: on run flow-5, routed over estimated slew was at most
-# 1.19 on nets under 25 um of wire, 1.44 from 25 to 50 um, 1.77 from 50 to
-# 75 um, and 2.37 on the one H-tree net of 175 um, which failed the 45 ps
-# limit at 90.8 ps. The targets are 37 ps for a pin box under 25 um across,
-# 33 ps under 75 um, and 26 ps above. A BUFx24_ASAP7_75t_L still over the limit
-# is cloned, and the clone takes the half of the loads on its side of the
-# load centroid. A clock gate copy over the limit is split in the same way,
-# since no larger ICG cell exists.
+# the SDC sets on clock pins. Each buffer whose loads see more than its net's
+# target at SS moves up one drive strength. Routed wires come out slower than
+# this estimate, the more so the longer the net, from up to 1.2 times under
+# 25 um of wire to 2.4 times on the 175 um H-tree net. The target therefore
+# falls with the span of the net: 37 ps for a pin box under 25 um across,
+# 33 ps under 75 um, and 26 ps above. A BUFx24_ASAP7_75t_L still over its target is
+# cloned, and the clone takes the half of the loads on its side of the load
+# centroid. A clock gate copy over its target is split in the same way, since
+# no larger ICG cell exists.
 set ::slew_ladder {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ::clone_index 0
 
@@ -564,15 +564,12 @@ proc split_driver {inst} {
     set y [expr {double($sum_y) / $count / $dbu}]
     set loads [lmap entry $half {lindex $entry 0}]
     # A trunk net's clone stands near its driver, so that the net above it
-    # gains a load and little wire. Placed at the centroid of its loads, the
-    # clones of run flow-6 pulled each parent net further out, until the
-    # port buffer itself was cloned 160 um east of the port and the port
-    # net read 183 ps of routed slew. Placed one row above the driver, the
-    # 95 clones of the stopped run flow-7a put two trunk-rule via stacks
-    # 0.27 um apart, and the detailed route stalled at about 215
-    # violations, most of them M6 spacing and shorts, where flow-6 had
-    # fallen to 27. The clone now stands at least 5 um from its driver
-    # towards its loads, or at their centroid if that is nearer.
+    # gains a load and little wire. Clones at the centroid of their loads pull
+    # each parent net further out, until the port buffer itself is cloned far
+    # from the port. Clones one row above the driver put trunk-rule via stacks
+    # so close that the detailed route stalls on M6 spacing and shorts. The
+    # clone therefore stands at least 5 um from its driver towards its loads,
+    # or at their centroid if that is nearer.
     set leaf 0
     foreach load [loads_of $net] {
         if {[is_sink $load]} {
@@ -588,12 +585,10 @@ proc split_driver {inst} {
         # Further along, by 3 um at a time, while another upper-tree cell
         # stands within 2 um, since a clone of a clone would otherwise
         # land beside the first clone.
-        # Points over a macro are passed over: on run flow-7 the clones
-        # aimed 5 um west of the level buffers east of u_owner/u_table_way0
-        # all stood over the memory, the legalizer stacked seven BUFx24
-        # clones and the level buffers in one column of sites at its east
-        # halo, and the tail of the detailed route was on M6 over that
-        # memory beside the column (22 of 34 violations after iteration 15).
+        # Points over a macro are passed over, because the legalizer stacks
+        # the clones aimed there in one column of sites at the macro's halo,
+        # and the detailed route then cannot clear M6 over the memory beside
+        # that column.
         for {set step 5.0} {$step < $reach} {set step [expr {$step + 3.0}]} {
             set try_x [expr {$driver_x + ($x - $driver_x) * $step / $reach}]
             set try_y [expr {$driver_y + ($y - $driver_y) * $step / $reach}]
@@ -676,15 +671,13 @@ repair_tree_slew
 # subtree at its head keeps the number of delay cells low. A pass follows
 # each legalization, because moved pad cells come out slower than planned.
 #
-# A pad is a chain of BUFx2_ASAP7_75t_L, planned at 25 ps a cell, late at
-# SS. A cell gives about 17 ps where it is inserted, but legalization spreads
-# the chain, and at the trunk wire estimate each spread cell costs more. At
-# 17 ps the padded branches overshot, and the latest path below the port
-# buffer rose from its target of 420 ps to 542 ps over four passes (run
-# flow-3); at 25 ps it settled at 441 ps after three (run cts-25).
-# HB4xp67_ASAP7_75t_L gives 60 ps a cell but drives so weakly that its delay
-# rose to 99 ps and its slew to 58 ps when legalization moved the next cell
-# 10 um away, so it is not used.
+# A pad is a chain of BUFx2_ASAP7_75t_L, planned at 25 ps a cell, late at SS.
+# A cell gives about 17 ps where it is inserted, but legalization spreads the
+# chain, and at the trunk wire estimate each spread cell costs more. Planned
+# at 17 ps, the padded branches overshoot further with every pass, and at
+# 25 ps they settle within about 20 ps of the target. HB4xp67_ASAP7_75t_L is
+# not used. It gives 60 ps a cell but drives so weakly that its delay reaches
+# 99 ps and its slew 58 ps when legalization moves the next cell 10 um away.
 set ::buffer_step 25.0
 
 proc arrival {iterm} {
@@ -934,8 +927,8 @@ repair_tree_slew
 detailed_placement
 
 # Hold the tree in place
-# Timing repair adds thousands of hold buffers, and their legalization moved
-# pad cells up to 20 um apart, which doubled the delay of a chain.
+# Timing repair adds thousands of hold buffers, and their legalization would
+# move pad cells up to 20 um apart and double the delay of a chain.
 foreach clock {core_clk cfg_clk} {
     foreach inst [tree_cells_below [root_net $clock]] {
         $inst setPlacementStatus FIRM
@@ -951,15 +944,13 @@ source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
 # Repair slew and capacitance
-# The gate copies share their original's enable and test-enable nets, so
-# those nets now reach every leaf cluster of the gate. Unbuffered, they
-# gave 7,424 slew misses at sign-off (worst 1.232 ns on copy SE pins) and
-# the worst setup path, into a copy's ENA (run flow-5). repair_design
-# buffers them here, ahead of timing repair; the tree is FIRM and its nets
-# are clock nets, which repair_design leaves alone. Routed wires came out
-# slower than this estimate, so the repair aims 15% under the slew limit
-# and 10% under the capacitance limit; the placement stage's repair keeps
-# the platform's margins.
+# The gate copies share their original's enable and test-enable nets, which
+# therefore reach every leaf cluster of the gate and must be buffered ahead of
+# timing repair. The tree is FIRM and its nets are clock nets, so
+# repair_design leaves it alone. Routed wires come out slower than this
+# estimate, so the repair aims 15% under the slew limit and 10% under the
+# capacitance limit. The placement stage's repair keeps the platform's
+# margins.
 set ::env(SLEW_MARGIN) 15
 set ::env(CAP_MARGIN) 10
 repair_design_helper
@@ -970,9 +961,9 @@ repair_timing_helper
 
 # Let repair cells into the pass-through fences
 # The stage registers already sit in their rows, and the hold buffers of the
-# port paths must sit beside them. With the fences exclusive, the rows next
-# to them overflowed and legalization failed. Inclusive fences keep the
-# registers inside and let other cells use the free sites.
+# port paths must sit beside them. With exclusive fences the rows next to them
+# overflow and legalization fails. Inclusive fences keep the registers inside
+# and let other cells use the free sites.
 foreach region [$block getRegions] {
     $region setRegionType INCLUSIVE
 }

@@ -3,11 +3,9 @@
 # Estimate trunk wires on M6 and M7
 # Trunk nets are routed on M6 and M7 at their minimum width of 0.032 um
 # (clock_nets.tcl), so the estimate takes the mean resistance of the two
-# layers in the platform's setRC.tcl (11.9 and 12.5 ohm/um). The earlier
-# estimate of half that, for a 0.16 um rule, built a tree whose routed
-# latency spread from 420 to 745 ps at SS in run flow-2, against 395 to
-# 516 ps estimated. The platform's clock estimate of 51 ohm/um would build
-# a tree for wires four times as resistive.
+# layers in the platform's setRC.tcl (11.9 and 12.5 ohm/um). The platform's
+# clock estimate of 51 ohm/um would build a tree for wires four times as
+# resistive.
 set_wire_rc -clock -resistance 12.2e-3 -capacitance 0.16
 
 # Detach the memory clock pins
@@ -35,12 +33,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "pre_cts: detached [llength $::memory_clock_pins] memory clock pins"
 
 # Hang the gated registers on their root clock
-# The tree builder gives each clock gate a tree of its own below the root
-# net, and in run flow-3 the gated sinks came out up to 230 ps later than
-# the free ones. Every register behind a gate is moved here onto the clock
-# port's net, so that one tree reaches every register at the same depth,
-# and post_cts.tcl puts a copy of the gate in front of its registers in
-# each leaf cluster. The gates are taken off the clock until then.
+# The tree builder gives each clock gate a tree of its own below the root net,
+# which clocks the gated sinks up to about 230 ps later than the free ones.
+# Every register behind a gate is therefore moved onto the clock port's net,
+# so that one tree reaches every register at the same depth, and post_cts.tcl
+# puts a copy of the gate in front of its registers in each leaf cluster. The
+# gates are taken off the clock until then.
 set block [ord::get_db_block]
 set ::gate_parent [dict create]
 set ::gate_root [dict create]

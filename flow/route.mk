@@ -4,11 +4,11 @@
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_route.tcl
 
 # No repair at global routing
-# In run flow-2 the global-route repair spent 23 minutes in repair_design
-# (3,829 buffers on 1,334 slew misses) and its legalization then failed
-# (DPL-0036) where the fence rows under the memories are full. Slew and
-# timing are repaired in the ECO stage on extracted wires (flow/eco.tcl),
-# whose legalization may move new cells further.
+# Slew and timing are repaired in the ECO stage on extracted wires
+# (flow/eco.tcl), whose legalization may move new cells further. Repair at
+# global routing spends a long time on the slew misses of the estimated wires,
+# and its legalization fails where the fence rows under the memories are full
+# (DPL-0036).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The clock trunks' rule

@@ -1,27 +1,11 @@
 # Scan chain order by clock arrival
-#
-# The chains are stitched by location after global placement, before the
-# tree exists, so consecutive flip-flops of a chain can sit on branches that
-# the built tree clocks up to 100 ps apart. A shift path whose capture clock
-# comes later than its launch clock needs hold buffers, and in run flow-1
-# those paths took most of the 11,501 hold buffers.
-#
-# Once the tree is balanced, each run of a chain is ordered again. The
-# flip-flops of one leaf net stay together, since a hop between them shares
-# the whole clock path. The leaf groups go into windows of 30 ps of mean
-# clock arrival at SS, the windows in falling order of arrival, and each
-# window in one sweep along x, west to east and back by turns. Within a
-# window a hop from one leaf group to the next can see a capture clock up
-# to 30 ps later; from one window to the next it is earlier.
-#
-# A run is a stretch of flip-flops with the same key flag and no latch or
-# gate between them, so the cfg_clk part, its lockup latch, the key-derived
-# segment and its AND gate keep their places, every chain keeps its
-# flip-flops and length, and its last flip-flop still feeds the AND gate on
-# scan_enable in front of scan_out. Buffers that repair put on the old chain
-# nets are removed when they drive nothing. scan_chains.json is written
-# again in the new order.
 
+# Reorder the chains on the built tree
+# The chains are stitched by location after global placement, before the tree
+# exists, so consecutive flip-flops of a chain can sit on branches that the
+# built tree clocks up to 100 ps apart. A shift path whose capture clock comes
+# later than its launch clock needs hold buffers, and such paths would take
+# most of the block's hold buffers.
 set order_block [ord::get_db_block]
 set order_window 30.0
 
@@ -115,6 +99,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Order each run and connect it again
+# A run is a stretch of flip-flops with the same key flag and no latch or gate
+# between them. The cfg_clk part, its lockup latch, the key-derived segment
+# and its AND gate therefore keep their places, every chain keeps its
+# flip-flops and length, and its last flip-flop still feeds the AND gate on
+# scan_enable in front of scan_out.
 set order_moved 0
 set order_runs 0
 set order_description {}
@@ -145,10 +134,12 @@ foreach elements $order_chains {
 
         # Leaf groups in windows of clock arrival, latest first
         # Flip-flops on one leaf net share the whole clock path, so a hop
-        # between them sees no skew and no derate on the clock. Each leaf
-        # group of the run keeps together, ordered along x; the groups go
-        # into windows by their mean arrival, and each window is swept
-        # along x, west to east and back by turns.
+        # between them sees no skew and no clock derate. Each leaf group keeps
+        # together, ordered along x. The groups go into windows of 30 ps of
+        # mean arrival at SS, latest first, and each window is swept along x,
+        # west to east and back by turns. A hop within a window can then see a
+        # capture clock up to 30 ps later, and a hop from one window to the
+        # next sees an earlier one.
         array unset group_members
         array unset group_arrival
         foreach item $run {
