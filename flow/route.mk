@@ -15,7 +15,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_detail_route.tcl
 
 # Detailed routing
-# The router stops after 30 iterations, so that a pass that does not
-# converge still ends in a database, with the violations left listed in
-# its report.
-export DETAILED_ROUTE_END_ITERATION = 30
+# The router stops after 12 iterations. The ECO stage removes every wire and
+# routes the block again, so this route serves only the extraction that the
+# ECO repairs on, and the iterations after the twelfth changed no more than
+# a few markers.
+export DETAILED_ROUTE_END_ITERATION = 12
