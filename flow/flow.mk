@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route eco fix swap final cell-classes check-floorplan check-floorplan-bad scan-shift scan-shift-bad FORCE
+.PHONY: synth floorplan place cts grt route eco swap final cell-classes check-floorplan check-floorplan-bad scan-shift scan-shift-bad FORCE
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -51,7 +51,6 @@ cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
 eco: $(FLOW_STAMPS)/eco.done
-fix: $(FLOW_STAMPS)/fix.done
 swap: $(FLOW_STAMPS)/swap.done
 final: $(FLOW_STAMPS)/final.done
 
@@ -64,7 +63,7 @@ export ECO_STEPS ?= design setup hold
 # Empty, flow/eco.tcl takes DETAILED_ROUTE_END_ITERATION (30) as the route
 # does. A full round's route ends clean in fewer than ten iterations, and a
 # route that has not converged by iteration 12 loses few violations after it.
-# The rounds therefore end at iteration 12, as the fix stage's passes do.
+# The rounds therefore end at iteration 12.
 export ECO_DETAILED_ROUTE_END_ITERATION ?= 12
 
 # ECO rounds and how each routes (flow/eco.tcl)
@@ -75,29 +74,6 @@ export ECO_DETAILED_ROUTE_END_ITERATION ?= 12
 # second round on the full route's extraction runs for hours and ends far from
 # clean.
 ECO_ROUNDS ?= full
-# Passes of the fix stage after the swap stage (flow/eco_fix.tcl)
-# Each pass routes again the nets that the route before it left with
-# violations, and repairs what its extraction still shows. No pass is run, so
-# the swap stage's database goes to the final stage. After the swaps, a pass's
-# repairs add so many cells, most of them for slew, that it routes thousands
-# of nets again and its route does not converge.
-FIX_PASSES ?= 0
-# Fix stage slew target and driver buffers
-# FIX_SLEW_MARGIN is the repairs' slew target in percent under the limit. With
-# FIX_DRIVER_BUFFERS at 1, each net that the repairs leave over the limit gets
-# a buffer beside its driver (flow/eco_fix.tcl). A 20% target adds so many
-# cells that the route moves thousands of nets and ends with violations, so
-# the target is 10%.
-export FIX_SLEW_MARGIN ?= 10
-export FIX_DRIVER_BUFFERS ?= 1
-# Fix stage wire capacitance scale (flow/eco_fix.tcl)
-export FIX_WIRE_CAP_SCALE ?= 1.35
-# Repairs in the fix stage's passes (1 on, 0 off, flow/eco_fix.tcl)
-export FIX_REPAIRS ?= 1
-# Attempts of a fix pass after a stop at a pin without an access point
-# Each attempt after a DRT-1231 stop adds the pin's net to the nets routed
-# again (flow/eco_fix.tcl).
-FIX_ACCESS_RETRIES ?= 3
 # Setup target of the swap stage in ps (flow/eco_swap.tcl)
 export SWAP_SETUP_MARGIN ?= 3
 
@@ -142,11 +118,8 @@ $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
 $(FLOW_STAMPS)/swap.in: $(FLOW_STAMPS)/eco.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_swap.tcl -- swap_setup_margin=$(SWAP_SETUP_MARGIN) $(FLOW_KNOBS)
 
-$(FLOW_STAMPS)/fix.in: $(FLOW_STAMPS)/swap.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/swap.in flow/eco_extract.tcl flow/eco_fix.tcl -- fix_passes=$(FIX_PASSES) fix_slew_margin=$(FIX_SLEW_MARGIN) fix_driver_buffers=$(FIX_DRIVER_BUFFERS) fix_wire_cap_scale=$(FIX_WIRE_CAP_SCALE) fix_repairs=$(FIX_REPAIRS) fix_access_retries=$(FIX_ACCESS_RETRIES) $(FLOW_KNOBS)
-
-$(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/fix.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/fix.in flow/final_rc.tcl -- $(FLOW_KNOBS)
+$(FLOW_STAMPS)/final.in: $(FLOW_STAMPS)/swap.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/swap.in flow/final_rc.tcl -- $(FLOW_KNOBS)
 
 # Stages
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.in
@@ -229,44 +202,7 @@ $(FLOW_STAMPS)/swap.done: $(FLOW_STAMPS)/swap.in
 	test -f $(FLOW_RESULTS)/5_4_swap.odb
 	cp $(FLOW_RESULTS)/$(ECO_LAST).spef $(FLOW_RESULTS)/5_4_swap.spef
 	cp $(FLOW_REPORTS)/$(ECO_LAST)_drc.rpt $(FLOW_REPORTS)/5_4_swap_drc.rpt
-	touch $@
-
-# The fix stage reads the swap stage's database, its SPEF and the last ECO
-# round's detailed-route report, and writes 5_route.odb for the final stage
-# (flow/eco_fix.tcl). Pass N reads what pass N-1 wrote, extracted in a
-# session of its own, as the ECO rounds do. A pass that ends writes
-# fix_N.done, and a stage started again keeps its leading passes as the ECO
-# stage keeps its rounds.
-$(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.in
-	$(FLOW_GUARD)
-	rm -f $(FLOW_RESULTS)/5_route.odb
-	in=5_4_swap; keep=1; for n in $$(seq 1 $(FIX_PASSES)); do \
-		out=5_5_fix_$$n; \
-		if [ $$keep = 1 ] && cmp -s $< $(FLOW_STAMPS)/fix_$$n.done && [ -f $(FLOW_RESULTS)/$$out.odb ]; then \
-			echo "flow.mk: fix pass $$n kept ($$out.odb, stamp fix_$$n.done matches)"; \
-			in=$$out; continue; \
-		fi; \
-		keep=0; rm -f $(FLOW_STAMPS)/fix_$$n.done $(FLOW_RESULTS)/$$out.odb; \
-		if [ $$n -gt 1 ]; then \
-			rm -f $(FLOW_RESULTS)/$$in.spef; \
-			ECO_IN=$$in $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_fix_extract_$$n || exit 1; \
-		fi; \
-		rm -f $(FLOW_REPORTS)/$${out}_access.txt; try=0; \
-		until ECO_IN=$$in ECO_OUT=$$out ECO_LOG=$$out \
-			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=$$out; do \
-			try=$$((try + 1)); \
-			pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/$$out.log | tail -n 1); \
-			if [ -z "$$pin" ] || [ $$try -gt $(FIX_ACCESS_RETRIES) ] || \
-				grep -qxF "$$pin" $(FLOW_REPORTS)/$${out}_access.txt 2>/dev/null; then exit 1; fi; \
-			echo "flow.mk: fix pass $$n stopped at pin $$pin without an access point; pass again with its net routed again"; \
-			printf '%s\n' "$$pin" >>$(FLOW_REPORTS)/$${out}_access.txt; \
-		done; \
-		test -f $(FLOW_RESULTS)/$$out.odb || exit 1; \
-		cp $< $(FLOW_STAMPS)/fix_$$n.done; \
-		in=$$out; \
-	done; \
-	cp $(FLOW_RESULTS)/$$in.odb $(FLOW_RESULTS)/5_route.odb
-	test -f $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_swap.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.in
