@@ -9,28 +9,27 @@ the top level needs in order to place it, clock it, feed it power, reset and
 test it, and time it. Ports and behaviour are specified in
 ``doc/interface.rst``, and the implementation in ``doc/plan.rst``.
 
-The block is **not signed off**. The latest layout with a sign-off, run
-``flow-17`` (``runs/flow-17.rst``, commit a44395d), holds the RTL repairs
-of commit b548bd4 (the timeout age, the AXI4-Lite readies in a core reset,
-the egress queue at test-mode entry, and a pass-through without reset),
-timed with the memories at 1.155 late at SS. It is run ``flow-15``'s
-layout with 396 cells swapped from LVT to SLVT, so every pin and wire of
-``flow-15`` stands. Its sign-off is open: func setup
--45.1 ps at SS on 6 endpoints (+21.7 ps at TT, +30.5 ps at FF), hold
-+1.3 ps at FF, 3 M6 spacing violations, 367 slew misses at SS and
-clock-pin slew 49.8 ps at TT. Its mean clock arrival at the port registers
-is 312.7 ps (``core_clk``) and 266.5 ps (``cfg_clk``) at SS, 234.4 and
-190.4 ps at TT, 194.1 and 150.3 ps at FF, with port-register skew 37.8 ps
-at SS, read on ``flow-15``; IR drop 1.38% (9.68 mV) on ``flow-15`` and
-96.39 mW on the workload. Its views are complete, and its Liberty models
-agree with flat timing within 3.89 ps at every corner, but they are views
-of a layout that misses setup, so release 1.0 stays the hand-off. Every other layout and timing figure on this page
-comes from run ``flow-6`` (``runs/flow-6.rst``), release 1.0, whose route is
-clean and repaired by the ECO stage but which misses setup by 20.6 ps and
-the data slew limit on 468 pins at SS, and from the views that ``make
-views`` wrote from its final database. The methods of the views are described with
-run ``flow-3`` in ``runs/views-flow-3.rst``. The figures that will change
-with the next database are collected under `Run figures`_.
+The block is **not signed off**. The latest finished layout is run
+``flow-17`` (``runs/flow-17.rst``), built by the flow at commit a44395d.
+Its sign-off is SIGNOFF OPEN with func setup -45.1 ps at SS on 6
+endpoints (+21.7 ps at TT, +30.5 ps at FF), hold +1.3 ps at FF, 3 M6
+spacing violations, 367 slew misses at SS and clock-pin slew 49.8 ps at
+TT. Its mean clock arrival at the port registers is 312.7 ps
+(``core_clk``) and 266.5 ps (``cfg_clk``) at SS, 234.4 and 190.4 ps at
+TT, and 194.1 and 150.3 ps at FF, with port-register skew 37.8 ps at SS.
+The arrivals, the skew and the IR drop of 1.38% (9.68 mV) were read on
+run ``flow-15``, whose cells and wires ``flow-17`` keeps with 396
+threshold swaps. Its power is 96.39 mW on the workload.
+Its Liberty models agree with flat timing within 3.89 ps at every corner,
+but they are views of a layout that misses setup, so release 1.0 stays
+the hand-off.
+
+Every other layout and timing figure on this page is from run ``flow-6``
+(``runs/flow-6.rst``), release 1.0, and from the views that ``make
+views`` wrote from its final database. That route is clean, but it
+misses setup by 20.6 ps and the data slew limit on 468 pins at SS. The
+figures that change with the next database are collected under
+`Run figures`_.
 
 Outline and pins
 ----------------

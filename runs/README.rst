@@ -111,6 +111,8 @@ flow-17 swap  swap stage                -45.1       -141        -4.7       --   
 flow-17 so    sign-off, swaps           -45.1       -141        +1.3       --           3       14,159
 flow-18 fix1  fix pass 1, stopped       --          --          --         --           1,841   --
 flow-19 fix1  setup-only fix, stopped   --          --          --         --           --      --
+flow-20 grt   global route              --          --          --         0            --      --
+flow-20 drt   detailed route, stopped   --          --          --         --           64      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -344,3 +346,7 @@ Records:
 - ``flow-19.rst``: a fix pass that repairs setup alone after the swaps
   (commits 0755e01 and 8e7825c). It stopped with RSZ-0074 in its first
   repair step, twice, and the option was taken out again.
+- ``flow-20.rst``: the committed flow from an empty folder, with the
+  route stage ending at iteration 12 (commit 25f07dc) and no fix stage.
+  Its ``drt`` row is the detailed route after iteration 7, when the run
+  was left, and it has no ECO database or sign-off.

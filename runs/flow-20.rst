@@ -1,0 +1,46 @@
+Twentieth pass: the committed flow from an empty folder
+=======================================================
+
+Run ``flow-20`` builds the repaired design from an empty folder with the
+committed flow on twelve threads (``build/flow20``). Its stage inputs up
+to the tree step are those of ``flow-15``, and the route stage ends its
+detailed route at iteration 12 (commit 25f07dc), because the ECO stage
+routes the block again and this route serves only its extraction. The
+fix stage is no longer part of the build (commit 9277114), so the final
+stage reads the swap stage's database.
+
+What it showed
+--------------
+
+The tree step repeated ``flow-15``'s (6,638 hold buffers) and the global
+route gave 955,569 um of wire without overflow, against 955,619 um. The
+detailed route counted these violations after its iterations:
+
+.. code-block:: text
+
+   31439 5696 4715 234 96 66 64 64
+
+Iteration 0 took about 30 minutes, because a CI run shared the cores, and
+the later iterations 10 to 20 minutes each. At that rate the route stage,
+the ECO round, the swap stage and the sign-off could not end in the time
+that was left, and the run has no ECO database and no sign-off.
+
+Two ideas were judged on the way and not taken:
+
+- A global placement with ``-timing_driven_net_weight_max 5`` (default
+  1.9) and the same 10% of nets gave a database that is bit-identical to
+  the default's (same md5 of ``3_3_place_gp.odb``), so the option has no
+  effect on this design and was dropped.
+- Swapping the drivers of clock nets over 45 ps at SS to SLVT, as a step
+  of the swap stage, was probed on this run's tree-step database with the
+  placement estimate in place of the SPEF. Of the 34 clock nets over the
+  limit, 32 stayed over after all 34 drivers were swapped, so the slew of
+  those nets is set by their wires. The timing after the swaps read setup
+  as exactly 0.0 ps, which was not explained. The step was not added.
+
+Where the run stands
+--------------------
+
+Run ``flow-17`` stays the latest finished layout. ``flow-20``'s stages up
+to the detailed route serve a later run of the same commit, since their
+stamps match the committed flow.
