@@ -91,8 +91,10 @@ minutes on eight threads.
 project's own checks and `make views`. The stages are synthesis,
 floorplan, placement, clock tree, global route, detailed route, the ECO
 stage, the swap stage and the final stage with the GDS. On twelve threads
-the stages take about 4 h 30 min, most of it in the two detailed routes,
-and the sign-off with the checks and views beside it about 40 minutes.
+run `flow-15` took 36 minutes to the global route, 2 h 19 min in its
+30-iteration detailed route and 44 minutes in the ECO round, run `flow-17`
+about 15 minutes in the swap stage, and the sign-off with the checks and
+views beside it about 40 minutes.
 
 - `FLOW_WORK=build/NAME` builds in another folder, and `VARIANT=NAME`
   reads the settings in which a run differs from `flow/variants/NAME.mk`.
