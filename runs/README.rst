@@ -112,7 +112,7 @@ flow-17 so    sign-off, swaps           -45.1       -141        +1.3       --   
 flow-18 fix1  fix pass 1, stopped       --          --          --         --           1,841   --
 flow-19 fix1  setup-only fix, stopped   --          --          --         --           --      --
 flow-20 grt   global route              --          --          --         0            --      --
-flow-20 drt   detailed route, stopped   --          --          --         --           64      --
+flow-20 drt   detailed route, 12 iter.  --          --          --         --           11      --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -348,5 +348,5 @@ Records:
   repair step, twice, and the option was taken out again.
 - ``flow-20.rst``: the committed flow from an empty folder, with the
   route stage ending at iteration 12 (commit 25f07dc) and no fix stage.
-  Its ``drt`` row is the detailed route after iteration 7, when the run
-  was left, and it has no ECO database or sign-off.
+  Its ``drt`` row is the route stage's end. Its ECO round did not end in
+  the time left, and it has no ECO database or sign-off.

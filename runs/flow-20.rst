@@ -14,16 +14,19 @@ What it showed
 
 The tree step repeated ``flow-15``'s (6,638 hold buffers) and the global
 route gave 955,569 um of wire without overflow, against 955,619 um. The
-detailed route counted these violations after its iterations:
+detailed route counted these violations after its iterations 0 to 12:
 
 .. code-block:: text
 
-   31439 5696 4715 234 96 66 64 64
+   31439 5696 4715 234 96 66 64 64 18 18 18 11 11
 
-Iteration 0 took about 30 minutes, because a CI run shared the cores, and
-the later iterations 10 to 20 minutes each. At that rate the route stage,
-the ECO round, the swap stage and the sign-off could not end in the time
-that was left, and the run has no ECO database and no sign-off.
+It took 3 h 25 min (``detailed_route``, 12,283 s), against 1 h 22 min for
+``flow-16``'s 12 iterations on another placement. Iteration 0 took about
+30 minutes, because a CI run shared the cores for its first half hour,
+and each iteration from the fourth on took 10 to 20 minutes. The ECO
+round started on this route's extraction, but the round, the swap stage
+and the sign-off could not end in the time that was left, so the run has
+no ECO database and no sign-off.
 
 Two ideas were judged on the way and not taken:
 
