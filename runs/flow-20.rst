@@ -23,9 +23,18 @@ detailed route counted these violations after its iterations 0 to 12:
 It took 3 h 25 min (``detailed_route``, 12,283 s), against 1 h 22 min for
 ``flow-16``'s 12 iterations on another placement. Iteration 0 took about
 30 minutes, because a CI run shared the cores for its first half hour,
-and each iteration from the fourth on took 10 to 20 minutes. The ECO
-round started on this route's extraction, but the round, the swap stage
-and the sign-off could not end in the time that was left, so the run has
+and each iteration from the fourth on took 10 to 20 minutes. On the
+route's extraction the ECO round read about what ``flow-15``'s route had
+read, and its repairs reached +1.8 ps before its full route:
+
+.. code-block:: text
+
+   eco: before repair          slow setup WNS  -105.8 ps TNS   -3533.4 ps, hold WNS    16.8 ps TNS       0.0 ps,  1545 slew and   0 capacitance misses
+   eco: before repair          fast setup WNS    28.7 ps TNS       0.0 ps, hold WNS    -8.2 ps TNS    -317.8 ps,   169 slew and   0 capacitance misses
+   eco: after setup repair     slow setup WNS     1.8 ps TNS       0.0 ps, hold WNS    15.6 ps TNS       0.0 ps,    11 slew and   0 capacitance misses
+
+``flow-15``'s route had read -104.8 ps and 1,599 slew misses at SS. The
+round's full route, the swap stage and the sign-off could not end in the time that was left, so the run has
 no ECO database and no sign-off.
 
 Two ideas were judged on the way and not taken:
