@@ -34,7 +34,10 @@ read, and its repairs reached +1.8 ps before its full route:
    eco: after setup repair     slow setup WNS     1.8 ps TNS       0.0 ps, hold WNS    15.6 ps TNS       0.0 ps,    11 slew and   0 capacitance misses
 
 ``flow-15``'s route had read -104.8 ps and 1,599 slew misses at SS. The
-round's full route, the swap stage and the sign-off could not end in the time that was left, so the run has
+round added 3,101 cells and resized 463, and its full route counted
+27,660 violations after iteration 0, about 40 minutes after the round
+started (27,612 on ``flow-15``). The round's route, the swap stage and
+the sign-off could not end in the time that was left, so the run has
 no ECO database and no sign-off.
 
 Two ideas were judged on the way and not taken:
