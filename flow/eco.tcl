@@ -126,19 +126,6 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $clock_nets] clock nets held, [dict size $trunk_rules] of them with the trunk rule"
 
-# Take the critical rule off the signal nets
-# The route stage gave it to the nets of its worst paths. The global router
-# does not see it, and the round chooses its nets again after the repairs.
-source [file join [file dirname [info script]] critical_nets.tcl]
-set critical_before {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] ne "NULL"} {
-        lappend critical_before [$net getName]
-        $net setNonDefaultRule NULL
-    }
-}
-puts "eco: critical rule taken off [llength $critical_before] signal nets"
-
 # Choose how the repaired design is routed
 # ECO_ROUTE=full (the default) routes the whole block again. Every wire is
 # removed, the global router routes every net from scratch with the route
@@ -251,19 +238,6 @@ if {"hold" in $eco_steps} {
         if {!$added} break
     }
     report_slack "after delay cells"
-}
-
-# Choose the nets of the worst setup paths on the repaired timing
-# The repaired paths are timed on the extraction and, for the nets that the
-# repairs made or changed, the placement estimate. Those nets, and the route
-# stage's nets that are still there, get the double-spacing rule for the
-# round's detailed route (flow/critical_nets.tcl).
-set critical_nets [critical_net_names $::env(ECO_CRITICAL_NET_SLACK) \
-    $::env(CRITICAL_NET_LIMIT) $::env(CRITICAL_NET_MIN_SPAN)]
-foreach name $critical_before {
-    if {[$block findNet $name] ne "NULL" && $name ni $critical_nets} {
-        lappend critical_nets $name
-    }
 }
 
 foreach net $clock_nets {
@@ -404,9 +378,6 @@ if {$eco_route eq "full"} {
 dict for {name rule} $trunk_rules {
     [$block findNet $name] setNonDefaultRule $rule
 }
-set line "eco: [assign_critical_rule $critical_nets] signal nets with the critical rule"
-puts $line
-puts $report $line
 set unrouted 0
 foreach net $clock_nets {
     if {$eco_route eq "incremental" && [$net getWire] eq "NULL"} {

@@ -110,10 +110,10 @@ $(FLOW_STAMPS)/grt.in: $(FLOW_STAMPS)/cts.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/cts.in flow/route.mk flow/pre_route.tcl flow/clock_nets.tcl -- $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/route.in: $(FLOW_STAMPS)/grt.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/grt.in flow/pre_detail_route.tcl flow/critical_nets.tcl -- $(FLOW_KNOBS)
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/grt.in flow/pre_detail_route.tcl -- $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/eco.in: $(FLOW_STAMPS)/route.done FORCE
-	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl flow/critical_nets.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
+	@scripts/stamp.sh $@ $(FLOW_STAMPS)/route.in flow/eco_extract.tcl flow/eco.tcl -- $(ECO_STEPS) eco_rounds=$(ECO_ROUNDS) eco_route_end=$(ECO_DETAILED_ROUTE_END_ITERATION) $(FLOW_KNOBS)
 
 $(FLOW_STAMPS)/swap.in: $(FLOW_STAMPS)/eco.done FORCE
 	@scripts/stamp.sh $@ $(FLOW_STAMPS)/eco.in flow/eco_extract.tcl flow/eco_swap.tcl -- swap_setup_margin=$(SWAP_SETUP_MARGIN) $(FLOW_KNOBS)

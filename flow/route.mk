@@ -21,14 +21,3 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_detail_route.tcl
 # 30,000 to under a hundred, and the later ones move a few markers at 10 to
 # 20 minutes each.
 export DETAILED_ROUTE_END_ITERATION = 5
-
-# Nets of the worst setup paths (flow/critical_nets.tcl)
-# The route stage gives the double-spacing rule to the nets of the worst
-# path to each endpoint below CRITICAL_NET_SLACK ps on the placement
-# estimate, worst first, up to CRITICAL_NET_LIMIT nets whose pins span at
-# least CRITICAL_NET_MIN_SPAN um. The ECO stage chooses again on its
-# repaired timing, below ECO_CRITICAL_NET_SLACK ps.
-export CRITICAL_NET_SLACK = 100
-export CRITICAL_NET_LIMIT = 3000
-export CRITICAL_NET_MIN_SPAN = 3
-export ECO_CRITICAL_NET_SLACK = 60
