@@ -96,8 +96,7 @@ stage, the swap stage and the final stage with the GDS. On twelve threads
 run `flow-15` took 36 minutes to the global route, 2 h 19 min in its
 30-iteration detailed route and 44 minutes in the ECO round, run `flow-17`
 about 15 minutes in the swap stage, and the sign-off with the checks and
-views beside it about 40 minutes. Run `flow-21`, with the spacing rule
-below, took 2 h 57 min in the route stage's 5 iterations.
+views beside it about 40 minutes.
 
 - `FLOW_WORK=build/NAME` builds in another folder, and `VARIANT=NAME`
   reads the settings in which a run differs from `flow/variants/NAME.mk`.
@@ -109,21 +108,14 @@ below, took 2 h 57 min in the route stage's 5 iterations.
   are part of every stage's stamp, since runs repeat exactly only at a
   fixed count.
 
-After the global route, the route stage gives a rule of double spacing
-(`flow/critical_nets.tcl`) to the nets of the worst path to each endpoint
-below `CRITICAL_NET_SLACK` (100 ps) on the placement estimate, and the
-global route keeps signal wires off the memory grid's M6 pads by
-blockages (`flow/pre_route.tcl`). Its detailed route ends at iteration 5,
-because it serves only the ECO stage's extraction. On run `flow-21` the
-rule brought the routed capacitance of its 677 nets to 0.98 of the
-estimate, and the extraction's func setup at SS to -65.1 ps, against
--105.8 ps on run `flow-20` without it; the detailed route converged far
-more slowly, with 2,366 violations after iteration 5 against 66.
+The route stage's detailed route ends at iteration 5, because it serves
+only the ECO stage's extraction. A rule of double spacing on the nets of
+the worst setup paths and M6 blockages at the memory grid's pads, run on
+`flow-21` (`runs/flow-21.rst`), are not part of the build; they run at
+commit 3637bd1.
 
 The ECO stage (`flow/eco.tcl`) repairs slew, setup and hold on the
-extraction of the routed database, chooses the nets for the spacing rule
-again below `ECO_CRITICAL_NET_SLACK` (60 ps) on its repaired timing, and
-routes the block again.
+extraction of the routed database and routes the block again.
 `ECO_ROUNDS` names its rounds and how each routes (`full`, `guides` or
 `incremental`, default `full`), and `ECO_DETAILED_ROUTE_END_ITERATION`
 (default 12) ends each round's detailed route. The swap stage
