@@ -584,14 +584,14 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        ``flow-17``, whose wires are ``flow-15``'s, counts the same 3. The
        3,077 violations of the route-only pass came from the trunk rule on
        the kept trunk wires; with it off the pass counted 61 after its
-       first iteration, and it was not run to its end. The global route
-       now puts an M6 blockage 0.08 um beyond each M6 pad of the memory
-       grid (``flow/pre_route.tcl``). On run ``flow-21``'s route stage,
-       stopped at iteration 5 with 2,366 violations, 205 of them named a
-       blockage and 160 named VDD or VSS, because the router kept the
-       wide-metal spacing from the blockages too; the blockages now take
-       the minimum width as their design-rule width (commit 3637bd1),
-       which no route has run with yet.
+       first iteration, and it was not run to its end. Run ``flow-21``
+       put an M6 blockage 0.08 um beyond each M6 pad of the memory grid
+       before the global route. Its route stage, stopped at iteration 5
+       with 2,366 violations, counted 205 that named a blockage and 160
+       that named VDD or VSS, because the router kept the wide-metal
+       spacing from the blockages too. The blockages are not part of the
+       build; with the minimum width as their design-rule width they run
+       at commit 3637bd1, and no route has run with that.
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
        ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup
        at SS -56.2 and -49.7 ps after the route); trial ``cl-8`` (97 to 7

@@ -22,7 +22,9 @@ run ``flow-15``, whose cells and wires ``flow-17`` keeps with 396
 threshold swaps. Its power is 96.39 mW on the workload.
 Its Liberty models agree with flat timing within 3.89 ps at every corner,
 but they are views of a layout that misses setup, so release 1.0 stays
-the hand-off.
+the hand-off. The committed flow does not rebuild ``flow-17``: its run
+``flow-22`` (``runs/flow-22.rst``) reads func setup at SS of -72.5 ps and
+hold at FF of -17.3 ps in its swap stage and has not been signed off.
 
 Every other layout and timing figure on this page is from run ``flow-6``
 (``runs/flow-6.rst``), release 1.0, and from the views that ``make

@@ -116,6 +116,10 @@ flow-20 drt   detailed route, 12 iter.  --          --          --         --   
 flow-21 grt   global route              --          --          --         0            --      --
 flow-21 drt   detailed route, 5 iter.   -65.1       -1,049      -27.5      --           2,366   --
 flow-21 eco1  ECO round 1, stopped      --          --          --         0            --      --
+flow-22 grt   global route              --          --          --         0            --      --
+flow-22 drt   detailed route, 5 iter.   -107.2      -3,273      -6.6       --           34      --
+flow-22 eco1  ECO round 1, full         -130.1      -4,385      -17.3      0            4       --
+flow-22 swap  swap stage                -72.5       -384        -17.3      --           4       --
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -360,3 +364,9 @@ Records:
   (setup at SS, hold at FF), and its ``eco1`` row the round's global
   route; the round's detailed route was stopped in iteration 0, and the
   run has no ECO database or sign-off.
+- ``flow-22.rst``: the committed flow from an empty folder without the
+  spacing rule and blockages (commit da022f4), with the route stage ended
+  at iteration 5. Its ``drt`` row is the route stage's end and its
+  extraction as the ECO read it, its ``eco1`` row the round's end and its
+  ``swap`` row the swap stage's own reading (setup at SS, hold at FF). Its
+  sign-off has not run.

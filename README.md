@@ -22,14 +22,18 @@ below M6 in orange.
 ## Status
 
 The block is **not signed off**. The latest finished layout is run
-`flow-17`, built by the flow at commit a44395d (the flow at dcca843
-rebuilds it). Its sign-off, `make signoff RECORD=1 FLOW_WORK=build/flow17`,
+`flow-17`, built by the flow at commit a44395d on run `flow-15`'s stages
+(the flow at dcca843 rebuilds it from those stages). Its sign-off, `make signoff RECORD=1 FLOW_WORK=build/flow17`,
 gives SIGNOFF OPEN: 24 checks pass, and slack, routing, clocks and
 electrical are open. Each open item is listed in `signoff/pending` with
 its figure, and `runs/README.rst` lists the runs with their records.
-The committed flow has not finished a layout: its latest run, `flow-21`
-(`runs/flow-21.rst`), was stopped in its ECO round. Release 1.0 (below)
-stays the hand-off.
+The committed flow does not rebuild `flow-17`: run `flow-22`
+(`runs/flow-22.rst`), the committed flow at commit da022f4 from an empty
+folder, reads func setup at SS of -72.5 ps and hold at FF of -17.3 ps in
+its swap stage, and its ECO route ends with 4 M6 spacing violations and
+no short. Its sign-off has not run, so `runs/signoff.csv` still holds
+`flow-17`'s figures and `signoff/pending` lists the record as open.
+Release 1.0 (below) stays the hand-off.
 
 ## Targets and results
 
@@ -40,7 +44,7 @@ estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 5% OCV and 5% aging | **open**: func setup -45.1 ps at SS on 6 endpoints (TNS -141 ps, `u_combine/s1_hit_q[25]`); +21.7 ps at TT, +30.5 ps at FF; shift +4,717.2 ps at SS | `flow-17` |
+| Clock | 943 ps at SS, 5% OCV and 5% aging | **open**: func setup -45.1 ps at SS on 6 endpoints (TNS -141 ps, `u_combine/s1_hit_q[25]`); +21.7 ps at TT, +30.5 ps at FF; shift +4,717.2 ps at SS. The committed flow: -72.5 ps at SS in the swap stage, not signed off | `flow-17`, `flow-22` |
 | Hold | 8 ps uncertainty, FF and SS | +23.7 ps at SS, +17.6 ps at TT, +1.3 ps at FF in func and shift | `flow-17` |
 | Detailed route | no violation | **open**: 3 M6 spacing violations over `u_line_data2`; drc (no marker) and lvs pass | `flow-17` |
 | Port-register skew | 5% of the period (47.15 ps) | 37.8 ps at SS, 31.6 at TT, 28.2 at FF | `flow-15` |
