@@ -115,3 +115,6 @@ run's readings beside ``flow-17``'s sign-off.
 
 Sign-off of this layout has not been read, so its figures here are the
 flow's own readings.
+
+The picture of the final database is ``runs/flow-22.png``
+(``scripts/layout_picture.py``).
