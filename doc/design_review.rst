@@ -591,7 +591,10 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        that named VDD or VSS, because the router kept the wide-metal
        spacing from the blockages too. The blockages are not part of the
        build; with the minimum width as their design-rule width they run
-       at commit 3637bd1, and no route has run with that.
+       at commit 3637bd1, and no route has run with that. The sign-off
+       of run ``flow-22``, the committed flow without them, counts 4 such
+       markers between VDD and signal nets at x 82.850 um over
+       ``u_line_data2``.
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
        ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup
        at SS -56.2 and -49.7 ps after the route); trial ``cl-8`` (97 to 7
@@ -602,8 +605,9 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        (``runs/flow-12.rst``). The route and sign-off of run ``flow-15``
        (``runs/flow-15.rst``), the route of run ``flow-16``
        (``runs/flow-16.rst``), the sign-off and route-only trial of
-       run ``flow-17`` (``runs/flow-17.rst``), and the route stage of run
-       ``flow-21`` (``runs/flow-21.rst``).
+       run ``flow-17`` (``runs/flow-17.rst``), the route stage of run
+       ``flow-21`` (``runs/flow-21.rst``), and the sign-off of run
+       ``flow-22`` (``runs/flow-22.rst``).
    * - 47
      - The ECO's setup repair stops at the output ``in_ready`` (RSZ-0062,
        +0.7 ps on a path from the input ``core_rst_n`` that it does not

@@ -120,6 +120,7 @@ flow-22 grt   global route              --          --          --         0    
 flow-22 drt   detailed route, 5 iter.   -107.2      -3,273      -6.6       --           34      --
 flow-22 eco1  ECO round 1, full         -130.1      -4,385      -17.3      0            4       --
 flow-22 swap  swap stage                -72.5       -384        -17.3      --           4       --
+flow-22 so    sign-off                  -72.5       -384        -11.6      --           4       14,156
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -368,5 +369,6 @@ Records:
   spacing rule and blockages (commit da022f4), with the route stage ended
   at iteration 5. Its ``drt`` row is the route stage's end and its
   extraction as the ECO read it, its ``eco1`` row the round's end and its
-  ``swap`` row the swap stage's own reading (setup at SS, hold at FF). Its
-  sign-off has not run.
+  ``swap`` row the swap stage's own reading (setup at SS, hold at FF), and
+  its ``so`` row the recorded sign-off (SIGNOFF FAIL on two stale pending
+  rows; slack, routing and electrical open).

@@ -10,7 +10,7 @@ two register stages. The block is hardened flat on ASAP7 at 1.06 GHz (943 ps)
 under a 10-year aging grade, with two fakeram_256x64 and five
 fakeregfile_64x64 macros and four MAC engines.
 
-<img src="runs/flow-15.png" width="480" alt="Final layout of norma_wcb by unit">
+<img src="runs/flow-22.png" width="480" alt="Final layout of norma_wcb by unit">
 
 The picture shows the latest finished layout by unit, drawn by
 `scripts/layout_picture.py`: the two table ways and the five line memories
@@ -22,47 +22,46 @@ below M6 in orange.
 ## Status
 
 The block is **not signed off**. The latest finished layout is run
-`flow-17`, built by the flow at commit a44395d on run `flow-15`'s stages
-(the flow at dcca843 rebuilds it from those stages). Its sign-off, `make signoff RECORD=1 FLOW_WORK=build/flow17`,
-gives SIGNOFF OPEN: 24 checks pass, and slack, routing, clocks and
-electrical are open. Each open item is listed in `signoff/pending` with
-its figure, and `runs/README.rst` lists the runs with their records.
-The committed flow does not rebuild `flow-17`: run `flow-22`
-(`runs/flow-22.rst`), the committed flow at commit da022f4 from an empty
-folder, reads func setup at SS of -72.5 ps and hold at FF of -17.3 ps in
-its swap stage, and its ECO route ends with 4 M6 spacing violations and
-no short. Its sign-off has not run, so `runs/signoff.csv` still holds
-`flow-17`'s figures and `signoff/pending` lists the record as open.
+`flow-22` (`runs/flow-22.rst`), the committed flow at commit da022f4
+built from an empty folder. Its sign-off, `make signoff RECORD=1`, gave
+SIGNOFF FAIL with 24 checks passed: slack, routing and electrical open,
+and clocks and record failed only because their `signoff/pending` rows,
+written before the run, had nothing under them. Those two rows are now
+removed, and the other rows carry this run's figures; sign-off has not
+run again with the new list. Each open item is listed in
+`signoff/pending` with its figure, and `runs/README.rst` lists the runs
+with their records. Run `flow-17`, which read -45.1 ps at SS, was built
+on run `flow-15`'s stages, which the committed flow no longer repeats.
 Release 1.0 (below) stays the hand-off.
 
 ## Targets and results
 
-Figures are from the sign-off of run `flow-17` and the project's checks on
+Figures are from the sign-off of run `flow-22` and the project's checks on
 its final layout, except where another run is named. Every slack rests on
 the typical-only memory views, so slacks through the memories are
 estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 5% OCV and 5% aging | **open**: func setup -45.1 ps at SS on 6 endpoints (TNS -141 ps, `u_combine/s1_hit_q[25]`); +21.7 ps at TT, +30.5 ps at FF; shift +4,717.2 ps at SS. The committed flow: -72.5 ps at SS in the swap stage, not signed off | `flow-17`, `flow-22` |
-| Hold | 8 ps uncertainty, FF and SS | +23.7 ps at SS, +17.6 ps at TT, +1.3 ps at FF in func and shift | `flow-17` |
-| Detailed route | no violation | **open**: 3 M6 spacing violations over `u_line_data2`; drc (no marker) and lvs pass | `flow-17` |
-| Port-register skew | 5% of the period (47.15 ps) | 37.8 ps at SS, 31.6 at TT, 28.2 at FF | `flow-15` |
-| Clock-pin slew | 45 ps at TT | **open**: 49.8 ps, 2 pins | `flow-17` |
-| Max transition | 70 ps data, 45 ps clock | **open**: 367 pins over at SS (worst 222.1 ps), 87 at TT, 51 at FF; clock tree 65.8 ps worst at SS, 32 pins over (`make check-clock-slew`) | `flow-17` |
-| Clock wires | trunks on M6 and M7 only | **open**: 1,092.0 um of trunk wire off M6 and M7 on 432 of 1,074 trunk nets | `flow-17` |
+| Clock | 943 ps at SS, 5% OCV and 5% aging | **open**: func setup -72.5 ps at SS on 12 endpoints (TNS -384 ps, `u_combine/_26188__copy_4/ENA`); +21.5 ps at TT, +30.3 ps at FF; shift +4,709.8 ps at SS | `flow-22` |
+| Hold | 8 ps uncertainty, FF and SS | **open**: -11.6 ps at FF on 44 endpoints in func and shift (`u_line_data2` write data); +16.4 ps at SS, +1.2 ps at TT | `flow-22` |
+| Detailed route | no violation | **open**: 4 M6 spacing violations over `u_line_data2`; drc (no marker) and lvs pass | `flow-22` |
+| Port-register skew | 5% of the period (47.15 ps) | 45.7 ps | `flow-22` |
+| Clock-pin slew | 45 ps at TT | 43.9 ps | `flow-22` |
+| Max transition | 70 ps data, 45 ps clock | **open**: 384 pins over at SS (worst 198.9 ps), 83 at TT, 61 at FF; clock tree 96.8 ps worst at SS, 31 pins over (`make check-clock-slew`) | `flow-22` |
+| Clock wires | trunks on M6 and M7 only | **open**: 1,112.7 um of trunk wire off M6 and M7 on 432 of 1,074 trunk nets | `flow-22` |
 | Throughput | 3.2 B/cycle per engine | 12.8 B/cycle with 4 engines, 3.2 per engine | bench `test=workload` |
 | Engines | 4 to 6, placed count nearest 50,000 | 4 (86,558 placed instances before scan; 5 engines synthesize to 78,254 cells) | `place-5`, `synth-5` |
 | Synthesized cells | at most 150,000 | 70,205 | `flow-15` |
 | Starting utilization | 52% | 51.62% at floorplan; 71.16% on the final layout | `flow-1`, `flow-15` |
 | Outline | 1.6:1, north and south long, at most 24,370 um2 | 197.478 x 123.390 um (1.6004:1, 24,366.8 um2) | `flow-1` |
-| SLVT share | at most 28% of instances | 16.64% of 103,736 | `flow-17` |
-| Static IR drop | 2% per rail | 1.38% (9.68 mV) | `flow-15` |
+| SLVT share | at most 28% of instances | 16.70% of 103,691 | `flow-22` |
+| Static IR drop | 2% per rail | 1.39% (9.70 mV) | `flow-22` |
 | Scan | 16 balanced chains | 16 chains of 787 or 788 flip-flops, one lockup latch; the shift simulation passes on the final netlist | `flow-17` |
 | Coverage | 90% of lines and branches | 99.76% lines, 99.74% branches | `flow-15` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; the survivors are engine `eng_free` with `line_load` stuck at 0 and combine `rel_held` with `s1_valid` stuck at 1 | `flow-15` |
 | Bench | every run passes | every bench item passes | `flow-15` |
-| Power | reported | 96.39 mW on the workload | `flow-17` |
+| Power | reported | 96.38 mW on the workload | `flow-22` |
 
 ## Release 1.0
 
