@@ -114,8 +114,10 @@ Clocks and record failed only on their ``signoff/pending`` rows, which
 were written before the run and had nothing under them: clock-pin slew
 read 43.9 ps at TT, within its 45 ps limit, and the record was written by
 the run itself. Both rows are removed, and the slack, routing and
-electrical rows now give the figures below. Sign-off has not run again
-with the new list.
+electrical rows now give the figures below. ``signoff run --only
+slack,routing,electrical,clocks`` with the new list read slack,
+electrical and routing open under their rows; it was stopped before
+clocks ended, and the whole sign-off has not run again with the list.
 
 =========================  ===========================  ===========================
 Reading                    ``flow-17``                  ``flow-22``

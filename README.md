@@ -27,8 +27,9 @@ built from an empty folder. Its sign-off, `make signoff RECORD=1`, gave
 SIGNOFF FAIL with 24 checks passed: slack, routing and electrical open,
 and clocks and record failed only because their `signoff/pending` rows,
 written before the run, had nothing under them. Those two rows are now
-removed, and the other rows carry this run's figures; sign-off has not
-run again with the new list. Each open item is listed in
+removed, and the other rows carry this run's figures. A sign-off run of
+slack, electrical and routing alone with the new list reads each open
+under its row; the whole sign-off has not run again with it. Each open item is listed in
 `signoff/pending` with its figure, and `runs/README.rst` lists the runs
 with their records. Run `flow-17`, which read -45.1 ps at SS, was built
 on run `flow-15`'s stages, which the committed flow no longer repeats.
@@ -57,7 +58,7 @@ estimates.
 | Outline | 1.6:1, north and south long, at most 24,370 um2 | 197.478 x 123.390 um (1.6004:1, 24,366.8 um2) | `flow-1` |
 | SLVT share | at most 28% of instances | 16.70% of 103,691 | `flow-22` |
 | Static IR drop | 2% per rail | 1.39% (9.70 mV) | `flow-22` |
-| Scan | 16 balanced chains | 16 chains of 787 or 788 flip-flops, one lockup latch; the shift simulation passes on the final netlist | `flow-17` |
+| Scan | 16 balanced chains | 16 chains of 794 or 795 flip-flops in the shift simulation's count; the simulation passes on the final netlist with both keys | `flow-22` |
 | Coverage | 90% of lines and branches | 99.76% lines, 99.74% branches | `flow-15` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; the survivors are engine `eng_free` with `line_load` stuck at 0 and combine `rel_held` with `s1_valid` stuck at 1 | `flow-15` |
 | Bench | every run passes | every bench item passes | `flow-15` |
