@@ -166,7 +166,26 @@ if {$eco_route in {incremental guides}} {
     global_route -start_incremental -infinite_cap
 }
 
-# Repair slew, capacitance, setup and hold on the extracted wires
+# Repairs and legalization, in two passes
+# The first pass repairs on the extracted wires. Legalization then moves the
+# new cells where the rows are full, and on flow-22 it moved 319 of 3,483
+# repaired cells more than 10 um, so that their wires came out longer than
+# the repairs had timed them (a hold buffer's input read 199 ps of slew at
+# sign-off). The second pass repairs again on the legal placement, with every
+# cell that the first pass left locked, so that only its own new and resized
+# cells move in the second legalization.
+set dbu [$block getDbUnitsPerMicron]
+set delay_cells 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+
+# Record the placement that this pass's legalization keeps
+array unset place_pass
+array set place_pass {}
+foreach inst [$block getInsts] {
+    set place_pass([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair slew and capacitance
 # Global routing runs without repair (flow/route.mk), so the slew and
 # capacitance misses of the routed wires are repaired here first. The slew
 # target is 15% below the limit, because routing again raises a pin's slew by
@@ -175,7 +194,7 @@ if {"design" in $eco_steps} {
     set ::env(SLEW_MARGIN) 15
     repair_design_helper
     unset ::env(SLEW_MARGIN)
-    report_slack "after repair_design"
+    report_slack "pass $pass, after repair_design"
 }
 
 # Repair setup in functional mode
@@ -183,26 +202,24 @@ if {"design" in $eco_steps} {
 # low. The repair removes no buffer. Removing one merges two routed nets, and
 # the incremental global router then stops with GRT-0703, because the merged
 # guides do not reach the removed buffer's pin.
-# The margin allows for the detailed route that follows. A full route renews
-# every wire and costs tens of picoseconds of setup whatever the margin, so a
-# full round repairs to 5 ps. A route from the kept guides costs about 16 ps,
-# so that round repairs to 25 ps. The path from core_rst_n to in_ready stays
-# the worst endpoint, just above zero, because the repair cannot improve it.
-# Hold repair follows with the pins free again, so that it also sees the shift
-# paths.
+# The margin allows for the detailed route that follows, which renews the
+# wires of every signal net. A full round repairs to 15 ps: on flow-22 the
+# repair reached +1.8 ps at a 5 ps margin and the route then cost 130 ps at
+# SS, of which the clock wires, now kept (see below), took about 20 ps on the
+# worst path. A route from the kept guides costs about 16 ps, so that round
+# repairs to 25 ps. Hold repair follows with the pins free again, so that it
+# also sees the shift paths.
 if {"setup" in $eco_steps} {
     set_case_analysis 0 [get_ports {test_mode scan_enable}]
-    report_slack "functional mode"
-    set ::env(SETUP_SLACK_MARGIN) [expr {$eco_route eq "full" ? 5 : 25}]
+    set ::env(SETUP_SLACK_MARGIN) [expr {$eco_route eq "full" ? 15 : 25}]
     repair_timing_helper -setup -skip_buffer_removal
-    report_slack "after setup repair, func"
+    report_slack "pass $pass, after setup repair, func"
     unset_case_analysis [get_ports {test_mode scan_enable}]
-    report_slack "after setup repair"
 }
 
 if {"hold" in $eco_steps} {
     repair_timing_helper -hold
-    report_slack "after hold repair"
+    report_slack "pass $pass, after hold repair"
 }
 
 # Add delay cells where hold repair gave up
@@ -211,9 +228,7 @@ if {"hold" in $eco_steps} {
 # slack can take about three times the delay that is still missing.
 # HB1xp67_ASAP7_75t_L is a dont-use cell of the flow, and insert_buffer
 # places it all the same.
-set delay_cells 0
 if {"hold" in $eco_steps} {
-    set dbu [$block getDbUnitsPerMicron]
     for {set round 1} {$round <= 3} {incr round} {
         set added 0
         set paths [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
@@ -234,31 +249,29 @@ if {"hold" in $eco_steps} {
             }
             incr added
         }
-        puts "eco: delay cell round $round, $added delay cells at [llength $paths] endpoints below the hold margin"
+        puts "eco: pass $pass, delay cell round $round, $added delay cells at [llength $paths] endpoints below the hold margin"
         if {!$added} break
     }
-    report_slack "after delay cells"
-}
-
-foreach net $clock_nets {
-    $net setDoNotTouch 0
+    report_slack "pass $pass, after delay cells"
 }
 
 # Legalize the new and resized cells
-# Every other cell is locked, so that legalization moves no routed cell.
-# Where the fence rows under the memories are full, the new cells may move
-# up to 108 um across and 108 um up, and only if that fails the routed
-# cells may move too. The displacement is in microns.
+# Every cell that this pass found in place is locked, so that legalization
+# moves no routed cell and, in the second pass, none that the first pass
+# legalized. Where the fence rows under the memories are full, the new cells
+# may move up to 108 um across and 108 um up, and only if that fails the
+# locked cells may move too. The displacement is in microns.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists place_before($name)] && [$inst getPlacementStatus] eq "PLACED" &&
-        $place_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[info exists place_pass($name)] && [$inst getPlacementStatus] eq "PLACED" &&
+        $place_pass($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-puts "eco: [llength $locked] routed cells locked for legalization"
+puts "eco: pass $pass, [llength $locked] cells locked for legalization"
+array unset place_repaired
 array set place_repaired {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -268,7 +281,7 @@ foreach inst [$block getInsts] {
 if {[catch {log_cmd detailed_placement} message]} {
     puts "eco: legalization failed with the default displacement ($message), so new cells may move further"
     if {[catch {log_cmd detailed_placement -max_displacement {108 108}} message]} {
-        puts "eco: legalization failed with the routed cells locked ($message), so they may move"
+        puts "eco: legalization failed with the locked cells held ($message), so they may move"
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
@@ -280,12 +293,11 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Report how far legalization moved the repaired cells
+# Report how far legalization moved this pass's repaired cells
 # A new cell that legalization moves far from where the repair put it drives
 # a longer wire than the repair timed.
 set displaced {0 0 0}
 set displacement_max 0.0
-set dbu [$block getDbUnitsPerMicron]
 foreach {name location} [array get place_repaired] {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
@@ -297,10 +309,16 @@ foreach {name location} [array get place_repaired] {
         }
     }
 }
-set line [format "eco: legalization moved %d of %d repaired cells over 2 um, %d over 10 um, %d over 50 um, at most %.1f um" \
-    [lindex $displaced 0] [array size place_repaired] [lindex $displaced 1] [lindex $displaced 2] $displacement_max]
+set line [format "eco: pass %d, legalization moved %d of %d repaired cells over 2 um, %d over 10 um, %d over 50 um, at most %.1f um" \
+    $pass [lindex $displaced 0] [array size place_repaired] [lindex $displaced 1] [lindex $displaced 2] $displacement_max]
 puts $line
 puts $report $line
+report_slack "pass $pass, after legalization"
+}
+
+foreach net $clock_nets {
+    $net setDoNotTouch 0
+}
 
 # Remove the wires of every net whose pins changed or moved
 set moved {}
@@ -350,14 +368,56 @@ set line "eco: $changes(new) instances new ($delay_cells delay cells), $changes(
 puts $line
 puts $report $line
 
+# Clock nets whose wires the full route keeps
+# Every clock net with a wire, except those that a violation of the input's
+# detailed route names (5_route_drc.rpt for the routed database, the round's
+# own report after an ECO round). A missing report stops the round.
+proc eco_held_clock_nets {} {
+    global block eco_in
+    set drc_in [file join $::env(REPORTS_DIR) [expr {$eco_in eq "5_route_noeco" ? "5_route_drc.rpt" : "${eco_in}_drc.rpt"}]]
+    if {![file exists $drc_in]} {
+        error "eco: no detailed-route report $drc_in for the input $eco_in"
+    }
+    set channel [open $drc_in]
+    set text [read $channel]
+    close $channel
+    set named {}
+    foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach {word name} [regexp -all -inline {net:(\S+)} $names] {
+            dict set named [string map {\\ {}} $name] 1
+        }
+    }
+    set held {}
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        if {[dict exists $named [string map {\\ {}} [$net getName]]]} {
+            incr rerouted
+            continue
+        }
+        dict set held [$net getName] $net
+    }
+    puts "eco: [dict size $held] clock nets held with their wires, $rerouted named by [dict size $named] nets in the violations of $drc_in"
+    return $held
+}
+
 # Route the repaired design globally
 if {$eco_route eq "full"} {
-    # Every wire goes, and the global router routes every net as the route
-    # stage did: with flow/pre_route.tcl's capacities and clock layers, and
-    # without the trunk rule, which the detailed router gets back.
+    # Every signal wire goes, and the global router routes every net as the
+    # route stage did: with flow/pre_route.tcl's capacities and clock layers,
+    # and without the trunk rule, which the detailed router gets back.
+    # The clock nets keep their wires. The repairs were timed on the route
+    # stage's clock wires, and routed again among the repaired cells those
+    # wires came out slower: on flow-22 every register's clock arrived later
+    # at SS, by 14 ps on average and by up to 47 ps, the write clock of
+    # u_line_data2 by 41 ps, and hold at FF on its write data fell from
+    # +10.0 ps in the repair to -17.3 ps after the route. A clock net that
+    # the input's own route left in a violation is routed again.
+    set held_clock [eco_held_clock_nets]
     set cleared 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[dict exists $held_clock [$net getName]]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -365,13 +425,20 @@ if {$eco_route eq "full"} {
         }
         $net clearGuides
     }
-    set line "eco: full route, wires and guides of $cleared routed nets removed"
+    set line "eco: full route, wires and guides of $cleared routed nets removed, [dict size $held_clock] clock nets keep their wires"
     puts $line
     puts $report $line
     source [file join [file dirname [info script]] pre_route.tcl]
     log_cmd pin_access
     log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
         -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+    # The global router routes the held clock nets too, so that their wires
+    # count against the capacity. Their guides go again, and the detailed
+    # router, which routes only nets with guides, leaves their wires as they
+    # are.
+    dict for {name net} $held_clock {
+        $net clearGuides
+    }
 } else {
     log_cmd global_route -end_incremental -infinite_cap -allow_congestion -verbose
 }
@@ -443,6 +510,10 @@ for {set attempt 1} {1} {incr attempt} {
     foreach {line word} $pins {
         set iterm [$block findITerm $word]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+            # A held clock net has no guides, so the router would leave it open
+            if {$eco_route eq "full" && [dict exists $held_clock [[$iterm getNet] getName]]} {
+                error "eco: DRT-1231 names $word on the held clock net [[$iterm getNet] getName]"
+            }
             odb::dbWire_destroy [[$iterm getNet] getWire]
             incr cleared
         }
