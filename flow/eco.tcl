@@ -313,6 +313,34 @@ set line [format "eco: pass %d, legalization moved %d of %d repaired cells over 
     $pass [lindex $displaced 0] [array size place_repaired] [lindex $displaced 1] [lindex $displaced 2] $displacement_max]
 puts $line
 puts $report $line
+
+# Estimate again the nets of the cells that legalization moved
+# Moving a cell does not mark its nets' parasitics stale, so the timing
+# would still read the places where the repairs put the cells. These nets
+# are all made or changed by the repairs and carry the placement estimate;
+# every other net keeps its extracted wires.
+set moved_nets {}
+foreach {name location} [array get place_repaired] {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] eq $location} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set moved_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $moved_nets {
+    set sta_net [get_nets -quiet $name]
+    if {[llength $sta_net] != 1 || [sta::sta_to_db_net $sta_net] ne $net} {
+        error "eco: no timing net for $name, whose cell legalization moved"
+    }
+    est::estimate_parasitic_net $sta_net
+}
+sta::delays_invalid
+set line "eco: pass $pass, [dict size $moved_nets] nets of moved cells estimated again"
+puts $line
+puts $report $line
 report_slack "pass $pass, after legalization"
 }
 
