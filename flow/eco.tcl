@@ -127,10 +127,10 @@ foreach net [$block getNets] {
 puts "eco: [llength $clock_nets] clock nets held, [dict size $trunk_rules] of them with the trunk rule"
 
 # Choose how the repaired design is routed
-# ECO_ROUTE=full (the default) routes the whole block again. Every wire is
-# removed, the global router routes every net from scratch with the route
-# stage's capacities, and the detailed router routes from those guides as the
-# route stage did. An incremental route of the touched nets, or a detailed
+# ECO_ROUTE=full (the default) routes the whole block again. Every signal
+# wire is removed, the global router routes every net from scratch with the
+# route stage's capacities, and the detailed router routes the signal nets
+# from those guides as the route stage did; the clock nets keep their wires. An incremental route of the touched nets, or a detailed
 # route of every net on guides from an incremental global route without a
 # capacity limit, leaves thousands of violations.
 # ECO_ROUTE=incremental routes only the nets that the repairs touched, in both

@@ -67,8 +67,8 @@ export ECO_STEPS ?= design setup hold
 export ECO_DETAILED_ROUTE_END_ITERATION ?= 12
 
 # ECO rounds and how each routes (flow/eco.tcl)
-# A full round removes every wire and routes the block again from a fresh
-# global route. An incremental round routes only the nets that its repairs
+# A full round removes every signal wire and routes the signal nets again
+# from a fresh global route; the clock nets keep their wires. An incremental round routes only the nets that its repairs
 # touched. A guides round routes the touched nets globally and then the whole
 # block in detail from the kept guides. A single full round is run, because a
 # second round on the full route's extraction runs for hours and ends far from

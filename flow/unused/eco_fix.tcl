@@ -1,3 +1,7 @@
+# Outside the build: no stage of the committed flow runs this file. It runs
+# as `make fix FIX_PASSES=1` at commit 25f07dc, where it is flow/eco_fix.tcl
+# (README, "Scripts outside the build").
+
 # Last repairs on the ECO's routed database
 
 # Stems of the pass's databases and log

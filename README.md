@@ -113,16 +113,22 @@ views beside it about 40 minutes.
   fixed count.
 
 The route stage's detailed route ends at iteration 5, because it serves
-only the ECO stage's extraction. A rule of double spacing on the nets of
-the worst setup paths and M6 blockages at the memory grid's pads, run on
-`flow-21` (`runs/flow-21.rst`), are not part of the build; they run at
-commit 3637bd1.
+only the ECO stage's extraction and the ECO stage routes every signal net
+again.
 
 The ECO stage (`flow/eco.tcl`) repairs slew, setup and hold on the
-extraction of the routed database and routes the block again.
+extraction of the routed database in two passes: the first on the
+extracted wires, the second on the legal placement that the first pass's
+legalization gave, with the nets of the moved cells estimated again. Each
+pass's legalization moves only that pass's new and resized cells. The
+stage then routes every signal net again from a fresh global route, while
+the clock nets keep the route stage's wires, so that the clock arrivals
+that the repairs timed hold after the route; a clock net that the route
+stage left in a violation is routed again.
 `ECO_ROUNDS` names its rounds and how each routes (`full`, `guides` or
-`incremental`, default `full`), and `ECO_DETAILED_ROUTE_END_ITERATION`
-(default 12) ends each round's detailed route. The swap stage
+`incremental`, default one `full` round), and
+`ECO_DETAILED_ROUTE_END_ITERATION` (default 12) ends each round's
+detailed route. The swap stage
 (`flow/eco_swap.tcl`) follows it. It swaps cells on the failing setup
 paths from LVT to their SLVT twins, which have the same footprint and
 pins, so no wire is routed again. Each round swaps the two slowest LVT
@@ -130,10 +136,6 @@ cells of the worst path to each endpoint below `SWAP_SETUP_MARGIN`
 (default 3 ps), or the launching flip-flop where no LVT gate is left,
 and undoes a swap that takes the hold slack through the cell below zero.
 It then swaps the drivers of the data nets over the slew limit.
-
-`flow/eco_fix.tcl`, a stage of repairs and detailed routing on the swap
-stage's database with every other wire kept, is not part of the build.
-It runs as `make fix FIX_PASSES=1` at commit 25f07dc.
 
 The project's own checks, which `signoff` does not make, run beside it:
 
@@ -163,6 +165,16 @@ netlist with and without the physical-only cells, the SPEF of each corner,
 the SDC of each mode and the clock wire report. Each view is read back by
 the tool that consumes it, and the target fails if a read fails.
 `doc/integration.rst` tells the top-level integrator how to use them.
+
+Scripts outside the build: these scripts are kept in `flow/unused/` and no stage of the committed
+flow runs them. Each runs at the commit named, where it is part of the
+flow; CI does not run them.
+
+| Script | What it does | Runs at |
+|---|---|---|
+| `flow/unused/critical_nets.tcl` | double-spacing rule on the nets of the worst setup paths, in the route and ECO stages | 3637bd1 (`flow/critical_nets.tcl`) |
+| `flow/unused/m6_keepout.tcl` | M6 blockages around the memory grid's via-stack pads, ahead of the global routes | 3637bd1 (in `flow/pre_route.tcl`) |
+| `flow/unused/eco_fix.tcl` | fix stage: repairs and detailed routing of the changed nets on the swap stage's database, every other wire kept | 25f07dc (`flow/eco_fix.tcl`, `make fix FIX_PASSES=1`) |
 
 Tools that the project needs:
 
