@@ -166,23 +166,17 @@ if {$eco_route in {incremental guides}} {
     global_route -start_incremental -infinite_cap
 }
 
-# Repairs and legalization, in passes
+# Repairs and legalization, in two passes
 # The first pass repairs on the extracted wires. Legalization then moves the
 # new cells where the rows are full, and on flow-22 it moved 319 of 3,483
 # repaired cells more than 10 um, so that their wires came out longer than
 # the repairs had timed them (a hold buffer's input read 199 ps of slew at
-# sign-off). Each later pass repairs again on the legal placement, with every
-# cell that the passes before it placed locked, so that only its own new and
-# resized cells move in its legalization. On flow-23 the first legalization
-# took setup at SS from +1.8 to -31.2 ps and added 72 slew misses; the second
-# pass's 230 cells, legalized, left -8.0 ps and 90 slew misses, and the
-# route then gave its worst path a driver at 147 ps of slew. The passes
-# therefore go on until a legalization leaves setup and hold at their
-# repaired figures and adds no slew miss, at most four times.
-set eco_passes 4
+# sign-off). The second pass repairs again on the legal placement, with every
+# cell that the first pass left locked, so that only its own new and resized
+# cells move in the second legalization.
 set dbu [$block getDbUnitsPerMicron]
 set delay_cells 0
-for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+for {set pass 1} {$pass <= 2} {incr pass} {
 
 # Record the placement that this pass's legalization keeps
 array unset place_pass
@@ -202,7 +196,6 @@ if {"design" in $eco_steps} {
     unset ::env(SLEW_MARGIN)
     report_slack "pass $pass, after repair_design"
 }
-set slew_repaired [count_violators -max_slew slow]
 
 # Repair setup in functional mode
 # Setup is repaired as sign-off reads it, with test_mode and scan_enable held
@@ -348,14 +341,7 @@ sta::delays_invalid
 set line "eco: pass $pass, [dict size $moved_nets] nets of moved cells estimated again"
 puts $line
 puts $report $line
-lassign [report_slack "pass $pass, after legalization"] setup_legal hold_legal
-set slew_legal [count_violators -max_slew slow]
-if {$setup_legal >= 0 && $hold_legal >= $hold_margin - 0.5e-12 && $slew_legal <= $slew_repaired} {
-    set line "eco: pass $pass, legalization left setup, hold and slew as repaired"
-    puts $line
-    puts $report $line
-    break
-}
+report_slack "pass $pass, after legalization"
 }
 
 foreach net $clock_nets {
