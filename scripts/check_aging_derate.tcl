@@ -100,10 +100,10 @@ if {[catch {read_sdc $sdc_file} message]} {
 }
 cd $root
 
-# Read one path report as {pin instance cell delay} points
+# Read one path report as {pin instance cell delay edge} points
 # The launch clock path and the data path up to the data arrival time are
 # read. The first point is the clock port, whose delay is the drive of the
-# port, not an arc of the design.
+# port, not an arc of the design. The edge is ^ or v.
 proc path_points {args} {
     sta::redirect_string_begin
     set status [catch {report_checks {*}$args -format full_clock_expanded -fields {input_pins} -digits 6} message]
@@ -116,10 +116,10 @@ proc path_points {args} {
         if {[string match "*data arrival time*" $line]} {
             break
         }
-        if {[regexp {^\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+[\^v]\s+(\S+)\s+\((.+)\)\s*$} $line -> delay pin cell]} {
+        if {[regexp {^\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+([\^v])\s+(\S+)\s+\((.+)\)\s*$} $line -> delay edge pin cell]} {
             set slash [string last "/" $pin]
             set instance [expr {$slash < 0 ? "" : [string range $pin 0 [expr {$slash - 1}]]}]
-            lappend points [list $pin $instance $cell $delay]
+            lappend points [list $pin $instance $cell $delay $edge]
         }
     }
     return $points
@@ -186,6 +186,25 @@ foreach path $paths {
 }
 
 # Report the same paths without derates
+# Each pin of the data path keeps the edge that the derated path gave it,
+# since without derates the worst path between the same pins can take the
+# other edge through a gate, whose delay then differs for that reason alone.
+proc edge_args {points through last} {
+    set edges {}
+    foreach point $points {
+        dict set edges [lindex $point 0] [lindex $point 4]
+    }
+    set result {}
+    foreach pin [concat $through [list $last]] {
+        set name [get_full_name $pin]
+        if {![dict exists $edges $name]} {
+            fail "the derated path does not pass $name"
+        }
+        set word [expr {$pin eq $last ? "to" : "through"}]
+        lappend result -[expr {[dict get $edges $name] eq "^" ? "rise" : "fall"}]_$word $pin
+    }
+    return $result
+}
 unset_timing_derate
 set checked {}
 set ratios {}
@@ -199,16 +218,16 @@ foreach path $paths points $derated {
     foreach pin $through {
         lappend through_args -through $pin
     }
-    set plain [path_points -path_delay $side -from $first {*}$through_args -to $last]
+    set plain [path_points -path_delay $side -from $first {*}[edge_args $points $through $last]]
     if {[llength $points] < 3 || [llength $points] != [llength $plain]} {
         fail "path to [get_full_name $last] reads [llength $points] points with derates and [llength $plain] without"
     }
     for {set i 1} {$i < [llength $points]} {incr i} {
         set point [lindex $points $i]
-        lassign $point pin instance cell delay
-        lassign [lindex $plain $i] plain_pin plain_instance plain_cell plain_delay
-        if {$plain_pin ne $pin} {
-            fail "path to [get_full_name $last] passes $pin with derates and $plain_pin without"
+        lassign $point pin instance cell delay edge
+        lassign [lindex $plain $i] plain_pin plain_instance plain_cell plain_delay plain_edge
+        if {$plain_pin ne $pin || $plain_edge ne $edge} {
+            fail "path to [get_full_name $last] passes $pin $edge with derates and $plain_pin $plain_edge without"
         }
         if {$plain_delay < $shortest_ps} continue
         set kind [arc_kind [lindex $points [expr {$i - 1}]] $point]
