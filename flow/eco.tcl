@@ -256,33 +256,16 @@ if {"hold" in $eco_steps} {
 }
 
 # Legalize the new and resized cells
-# In a full round every signal wire is routed again, so the cells that
-# touch no clock net may move to make room: the rows around the failing
-# paths are full, and with every routed cell locked the first legalization
-# of run flow-23 moved 322 of 3,503 repaired cells more than 10 um and cost
-# 33 ps of setup at SS, and the second pass's 230 cells, 125 of them moved
-# as far, cost 10 ps and 80 slew misses more. The cells on clock nets
-# (registers, clock gates, tree buffers and the memories) stay locked, since
-# the clock wires are kept. In the other rounds every cell that this pass
-# found in place is locked, so that legalization moves no routed cell.
-# Where the fence rows under the memories are full, the new cells may move
-# up to 108 um across and 108 um up, and only if that fails the locked
-# cells may move too. The displacement is in microns.
-proc eco_on_clock_net {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
-}
+# Every cell that this pass found in place is locked, so that legalization
+# moves no routed cell and, in the second pass, none that the first pass
+# legalized. Where the fence rows under the memories are full, the new cells
+# may move up to 108 um across and 108 um up, and only if that fails the
+# locked cells may move too. The displacement is in microns.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists place_pass($name)] && [$inst getPlacementStatus] eq "PLACED" &&
-        $place_pass($name) eq [list [$inst getLocation] [[$inst getMaster] getName]] &&
-        ($eco_route ne "full" || [eco_on_clock_net $inst])} {
+        $place_pass($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -290,16 +273,9 @@ foreach inst [$block getInsts] {
 puts "eco: pass $pass, [llength $locked] cells locked for legalization"
 array unset place_repaired
 array set place_repaired {}
-array unset place_kept
-array set place_kept {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[info exists place_pass($name)] &&
-        $place_pass($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        set place_kept($name) [$inst getLocation]
-    } else {
-        set place_repaired($name) [$inst getLocation]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        set place_repaired([$inst getName]) [$inst getLocation]
     }
 }
 if {[catch {log_cmd detailed_placement} message]} {
@@ -338,27 +314,13 @@ set line [format "eco: pass %d, legalization moved %d of %d repaired cells over 
 puts $line
 puts $report $line
 
-set kept_moved 0
-set kept_max 0.0
-foreach {name location} [array get place_kept] {
-    lassign [[$block findInst $name] getLocation] x y
-    set distance [expr {(abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])) / double($dbu)}]
-    if {$distance > 0} {
-        incr kept_moved
-        set kept_max [expr {max($kept_max, $distance)}]
-    }
-}
-set line [format "eco: pass %d, legalization moved %d of %d other movable cells, at most %.1f um" \
-    $pass $kept_moved [array size place_kept] $kept_max]
-puts $line
-puts $report $line
-
 # Estimate again the nets of the cells that legalization moved
 # Moving a cell does not mark its nets' parasitics stale, so the timing
 # would still read the places where the repairs put the cells. These nets
-# get the placement estimate; every other net keeps its extracted wires.
+# are all made or changed by the repairs and carry the placement estimate;
+# every other net keeps its extracted wires.
 set moved_nets {}
-foreach {name location} [concat [array get place_repaired] [array get place_kept]] {
+foreach {name location} [array get place_repaired] {
     set inst [$block findInst $name]
     if {[$inst getLocation] eq $location} continue
     foreach iterm [$inst getITerms] {
