@@ -592,9 +592,8 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        spacing from the blockages too. The blockages are not part of the
        build; with the minimum width as their design-rule width they run
        at commit 3637bd1, and no route has run with that. The sign-off
-       of run ``flow-22``, the committed flow without them, counts 4 such
-       markers between VDD and signal nets at x 82.850 um over
-       ``u_line_data2``.
+       of run ``flow-23``, the latest layout, counts 3 such markers
+       between VDD and signal nets at x 82.850 um over ``u_line_data2``.
      - Sign-off of run ``flow-8`` (routing fails on these 8); trial
        ``eco-9a`` and run ``flow-9`` (the limit: 0 violations, func setup
        at SS -56.2 and -49.7 ps after the route); trial ``cl-8`` (97 to 7
@@ -606,8 +605,9 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
        (``runs/flow-15.rst``), the route of run ``flow-16``
        (``runs/flow-16.rst``), the sign-off and route-only trial of
        run ``flow-17`` (``runs/flow-17.rst``), the route stage of run
-       ``flow-21`` (``runs/flow-21.rst``), and the sign-off of run
-       ``flow-22`` (``runs/flow-22.rst``).
+       ``flow-21`` (``runs/flow-21.rst``), and the sign-offs of runs
+       ``flow-22`` (``runs/flow-22.rst``) and ``flow-23``
+       (``runs/flow-23.rst``).
    * - 47
      - The ECO's setup repair stops at the output ``in_ready`` (RSZ-0062,
        +0.7 ps on a path from the input ``core_rst_n`` that it does not
@@ -619,8 +619,11 @@ the repaired database of ``flow-6`` (``runs/flow-7.rst``) and run
      - The stop holds back no register path: on trial ``eco-9r`` (the
        repair alone on ``flow-8``'s first-round database, 15 ps margin)
        every other endpoint reached the margin. A larger margin before a
-       full route buys nothing, since every wire is new, so cce6603
-       repairs to 5 ps in a full round and to 25 ps in a guides round.
+       full route bought nothing on ``flow-9``, since every signal wire is
+       new. A full round repairs to 15 ps and a guides round to 25 ps; on
+       run ``flow-23`` the full round's repair still stops at +1.8 ps on
+       this endpoint, and its route leaves -164.0 ps at SS on
+       ``u_combine/s1_hit_q[26]``.
      - Trial ``eco-9r`` and run ``flow-9`` (``runs/flow-9.rst``). Run
        ``flow-10`` (``runs/flow-10.rst``): with the 25 ps margin the
        ECO's func reading after the second route is -0.9 ps at SS (TNS

@@ -10,16 +10,17 @@ test it, and time it. Ports and behaviour are specified in
 ``doc/interface.rst``, and the implementation in ``doc/plan.rst``.
 
 The block is **not signed off**. The latest finished layout is run
-``flow-22`` (``runs/flow-22.rst``), the committed flow at commit da022f4.
-Its sign-off reads func setup -72.5 ps at SS on 12 endpoints (+21.5 ps at
-TT, +30.3 ps at FF), hold -11.6 ps at FF, 4 M6 spacing violations, 384
-slew misses at SS and clock-pin slew 43.9 ps at TT. Its mean clock
-arrival at the port registers is 307.7 ps (``core_clk``) and 267.6 ps
-(``cfg_clk``) at SS, 230.5 and 191.0 ps at TT, and 190.9 and 150.8 ps at
-FF, with port-register skew 45.7 ps. Its IR drop is 1.39% (9.70 mV) and
-its power 96.38 mW on the workload. Its Liberty models agree with flat
-timing within 3.87 ps at every corner, but they are views of a layout
-that misses setup and hold, so release 1.0 stays the hand-off.
+``flow-23`` (``runs/flow-23.rst``), the ECO stage of commit 885e671 on the
+committed flow's route stage. Its sign-off reads func setup -134.9 ps at
+SS on 9 endpoints (+21.6 ps at TT, +30.4 ps at FF), hold +9.7 ps at FF
+(met at every corner), 3 M6 spacing violations, 478 slew misses at SS and
+clock-pin slew 35.8 ps at TT. Its mean clock arrival at the port
+registers is 309.8 ps (``core_clk``) and 268.7 ps (``cfg_clk``) at SS,
+231.8 and 191.8 ps at TT, and 191.7 and 151.4 ps at FF, with
+port-register skew 29.1 ps. Its IR drop is 1.38% (9.64 mV) and its power
+96.39 mW on the workload. Its views were written and read back by ``make
+views``, but they are views of a layout that misses setup, so release 1.0
+stays the hand-off.
 
 Every other layout and timing figure on this page is from run ``flow-6``
 (``runs/flow-6.rst``), release 1.0, and from the views that ``make
@@ -346,10 +347,10 @@ installed ``signoff`` command present, set ``TIMING_ROLE`` to ``slow``,
 Open items
 ----------
 
-- The block is not signed off. On flow-22, the committed flow's layout,
-  func setup is -72.5 ps at SS and hold -11.6 ps at FF, 4 route
-  violations remain and 384 pins miss the data slew limit at SS, so its
-  views are not handed off (``signoff/pending``, ``runs/flow-22.rst``). On flow-6 func setup is |func_setup_ss| at SS,
+- The block is not signed off. On flow-23, the latest layout, func setup
+  is -134.9 ps at SS, 3 route violations remain and 478 pins miss the
+  data slew limit at SS, so its views are not handed off
+  (``signoff/pending``, ``runs/flow-23.rst``). On flow-6 func setup is |func_setup_ss| at SS,
   on the enables of clock-gate copies, hold misses by |shift_hold_ff| at FF
   on one memory address pin, and 468 pins miss the data slew limit at SS,
   the worst on the ``core_clk`` port net, since the ECO's full route moved

@@ -466,30 +466,52 @@ shift paths see a later capture clock. It writes ``scan_chains.json`` again.
 Repairs on the routed wires
 ---------------------------
 
-The ECO stage (``flow/eco.tcl``) repairs slew, capacitance, setup and hold
-at aged SS and fresh FF on the routed block's extraction, with the trunk
-nets' wires and rule left as routed, in two rounds: the first routes the
-block again in full, the second repairs setup to 25 ps and routes the
-changed nets globally and the block in detail from the kept guides. The
-fix stage (``flow/eco_fix.tcl``) then repairs the misses that remain on
-the ECO's extraction, with every routed cell locked, and routes in detail
-only the nets that it changes, the nets still over the slew limit, the
-nets that the last route's violations name and the kept nets whose wires
-pass over a changed cell's pins, every other wire kept; it runs two
-passes, each on the extraction of the one before. Each pass puts a buffer
-beside the driver of each net that its repairs leave over the slew limit,
-where the driver's path has 10 ps of setup slack, and then repairs hold
-again, since such a buffer can speed up a short path. On run ``flow-12``
-the second pass ends with no violation, setup is +0.7 ps at SS and hold
-+10.8 ps at FF at sign-off, and 17 pins stay over the slew limit at SS
-(without the driver buffers, which run ``flow-14`` is the first to use).
+The route stage's detailed route ends at iteration 5: it serves only the
+extraction on which the ECO stage repairs, since that stage routes every
+signal net again.
 
-The ECO rounds' detailed routes end at iteration 12. On run ``flow-14``
-(``runs/flow-14.rst``) the first round's full route took 55 min and the
-second round's route from the guides 3 h 29 min on eight threads, so the
-second round costs more than a route of the whole block; a full pass from
-an empty folder took more than eight hours on that machine, against the
-three hours aimed at.
+The ECO stage (``flow/eco.tcl``) runs one round. It repairs slew,
+capacitance, setup (in functional mode, to 15 ps) and hold at aged SS and
+fresh FF on the route stage's extraction, with the clock nets held, and
+then legalizes the new and resized cells with every other cell locked.
+Legalization moves new cells far where the rows are full, so the repairs
+run in two passes: the second estimates again the nets of the cells that
+the first legalization moved and repairs on that legal placement, with
+the first pass's cells locked. Further passes do not converge, since each
+pass's cells land as far from their places as the last pass's, and
+letting the cells off clock nets move to make room put signal pins under
+held clock wires, which the route left as shorts (trial ``flow-24``,
+``runs/flow-23.rst``). The round then removes every signal wire, routes the block
+globally from scratch and routes the signal nets in detail, up to
+iteration 12. The clock nets keep the wires that the route stage drew,
+except a net that the route stage left in a violation, so the clock
+arrivals on which the repairs were timed stay: with the clock routed
+again, run ``flow-22``'s register clock arrivals at SS moved by 14.2 ps
+on average with a spread of 7.7 ps (up to 47 ps), and hold at FF fell
+from +10.0 ps in the repair to -17.3 ps after the route; with the clock
+wires kept, run ``flow-23``'s moved by 16.3 ps with a spread of 2.0 ps,
+and hold at FF read +3.6 ps after the route.
+
+The swap stage (``flow/eco_swap.tcl``) follows without routing. It swaps
+the slowest LVT cells of the worst path to each failing setup endpoint,
+and then the drivers of the nets over the slew limit, to their SLVT twins,
+which have the same footprint and pins, and undoes a swap that takes the
+hold slack through the cell below zero.
+
+On run ``flow-23`` (``runs/flow-23.rst``) the repairs reached +1.8 ps at
+SS and hold +10.0 ps at FF on the legal placement, with -8.0 ps and 90
+slew misses left by the second legalization; after the route setup read
+-164.0 ps at SS and hold +3.6 ps at FF, and after the swap stage
+-134.9 ps. Its sign-off reads setup -134.9 ps at SS on 9 endpoints, hold
+met at every corner (+9.7 ps at FF), 3 M6 spacing violations over
+``u_line_data2`` and 478 slew misses at SS. The worst setup paths
+(``u_combine/s1_hit_q``, ``flush_vec_q`` and the entry gate copies'
+enables) run through drivers whose routed loads give them 100 to 150 ps
+of slew: the route, not the repair, sets their slack.
+
+A second ECO round and the fix stage on the routed wires
+(``flow/unused/eco_fix.tcl``) are not part of the build (README, Scripts
+outside the build).
 
 Sizing
 ------

@@ -121,6 +121,9 @@ flow-22 drt   detailed route, 5 iter.   -107.2      -3,273      -6.6       --   
 flow-22 eco1  ECO round 1, full         -130.1      -4,385      -17.3      0            4       --
 flow-22 swap  swap stage                -72.5       -384        -17.3      --           4       --
 flow-22 so    sign-off                  -72.5       -384        -11.6      --           4       14,156
+flow-23 eco1  ECO round 1, full         -164.0      -1,576      +3.6       0            3       --
+flow-23 swap  swap stage                -134.9      -395        +3.6       --           3       --
+flow-23 so    sign-off                  -134.9      -395        +9.7       --           3       14,169
 ============  ========================  ==========  ==========  =========  ===========  ======  ================
 
 Cells by the stage that added them, on the final layout of each full run
@@ -372,3 +375,12 @@ Records:
   ``swap`` row the swap stage's own reading (setup at SS, hold at FF), and
   its ``so`` row the recorded sign-off (SIGNOFF FAIL on two stale pending
   rows; slack, routing and electrical open).
+
+- ``flow-23.rst``: the ECO stage with the clock wires held through its
+  route and a second repair pass on the legal placement (commits 3ef7cb7
+  and a6df678), on ``flow-22``'s route stage. Its ``eco1`` row is the
+  round's end, its ``swap`` row the swap stage's own reading (setup at SS,
+  hold at FF), and its ``so`` row the recorded sign-off (SIGNOFF FAIL on
+  rtl, which passed when run alone on the same layout; slack, routing and
+  electrical open). The same record holds trial ``flow-24``, more repair
+  passes on the same route stage, stopped before its route.

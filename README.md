@@ -10,7 +10,7 @@ two register stages. The block is hardened flat on ASAP7 at 1.06 GHz (943 ps)
 under a 10-year aging grade, with two fakeram_256x64 and five
 fakeregfile_64x64 macros and four MAC engines.
 
-<img src="runs/flow-22.png" width="480" alt="Final layout of norma_wcb by unit">
+<img src="runs/flow-23.png" width="480" alt="Final layout of norma_wcb by unit">
 
 The picture shows the latest finished layout by unit, drawn by
 `scripts/layout_picture.py`: the two table ways and the five line memories
@@ -22,47 +22,43 @@ below M6 in orange.
 ## Status
 
 The block is **not signed off**. The latest finished layout is run
-`flow-22` (`runs/flow-22.rst`), the committed flow at commit da022f4
-built from an empty folder. Its sign-off, `make signoff RECORD=1`, gave
-SIGNOFF FAIL with 24 checks passed: slack, routing and electrical open,
-and clocks and record failed only because their `signoff/pending` rows,
-written before the run, had nothing under them. Those two rows are now
-removed, and the other rows carry this run's figures. A sign-off run of
-slack, electrical and routing alone with the new list reads each open
-under its row; the whole sign-off has not run again with it. Each open item is listed in
-`signoff/pending` with its figure, and `runs/README.rst` lists the runs
-with their records. Run `flow-17`, which read -45.1 ps at SS, was built
-on run `flow-15`'s stages, which the committed flow no longer repeats.
+`flow-23` (`runs/flow-23.rst`): the ECO stage of commit 885e671 on the
+route stage of run `flow-22`, which the committed flow built from an empty
+folder and whose inputs have not changed since, so the stage rules kept
+it. Its sign-off misses setup at SS by 134.9 ps on 9 endpoints and the
+data slew limit on 478 pins at SS, and leaves 3 M6 spacing violations;
+hold meets at every corner. Each open item is listed in `signoff/pending`
+with its figure, and `runs/README.rst` lists the runs with their records.
 Release 1.0 (below) stays the hand-off.
 
 ## Targets and results
 
-Figures are from the sign-off of run `flow-22` and the project's checks on
+Figures are from the sign-off of run `flow-23` and the project's checks on
 its final layout, except where another run is named. Every slack rests on
 the typical-only memory views, so slacks through the memories are
 estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 5% OCV and 5% aging | **open**: func setup -72.5 ps at SS on 12 endpoints (TNS -384 ps, `u_combine/_26188__copy_4/ENA`); +21.5 ps at TT, +30.3 ps at FF; shift +4,709.8 ps at SS | `flow-22` |
-| Hold | 8 ps uncertainty, FF and SS | **open**: -11.6 ps at FF on 44 endpoints in func and shift (`u_line_data2` write data); +16.4 ps at SS, +1.2 ps at TT | `flow-22` |
-| Detailed route | no violation | **open**: 4 M6 spacing violations over `u_line_data2`; drc (no marker) and lvs pass | `flow-22` |
-| Port-register skew | 5% of the period (47.15 ps) | 45.7 ps | `flow-22` |
-| Clock-pin slew | 45 ps at TT | 43.9 ps | `flow-22` |
-| Max transition | 70 ps data, 45 ps clock | **open**: 384 pins over at SS (worst 198.9 ps), 83 at TT, 61 at FF; clock tree 96.8 ps worst at SS, 31 pins over (`make check-clock-slew`) | `flow-22` |
-| Clock wires | trunks on M6 and M7 only | **open**: 1,112.7 um of trunk wire off M6 and M7 on 432 of 1,074 trunk nets | `flow-22` |
+| Clock | 943 ps at SS, 5% OCV and 5% aging | **open**: func setup -134.9 ps at SS on 9 endpoints (TNS -395 ps, `u_combine/s1_hit_q[26]`); +21.6 ps at TT, +30.4 ps at FF; shift +4,716.1 ps at SS | `flow-23` |
+| Hold | 8 ps uncertainty, FF and SS | +9.7 ps at FF, +18.1 ps at TT, +25.5 ps at SS, func and shift | `flow-23` |
+| Detailed route | no violation | **open**: 3 M6 spacing violations over `u_line_data2`; drc (no marker) and lvs pass | `flow-23` |
+| Port-register skew | 5% of the period (47.15 ps) | 29.1 ps | `flow-23` |
+| Clock-pin slew | 45 ps at TT | 35.8 ps | `flow-23` |
+| Max transition | 70 ps data, 45 ps clock | **open**: 478 pins over at SS (worst 182.4 ps), 116 at TT, 57 at FF; clock tree 61.0 ps worst at SS, 25 pins over (`make check-clock-slew`) | `flow-23` |
+| Clock wires | trunks on M6 and M7 only | **open**: 1,476.7 um of trunk wire off M6 and M7 on 475 of 1,074 trunk nets | `flow-23` |
 | Throughput | 3.2 B/cycle per engine | 12.8 B/cycle with 4 engines, 3.2 per engine | bench `test=workload` |
 | Engines | 4 to 6, placed count nearest 50,000 | 4 (86,558 placed instances before scan; 5 engines synthesize to 78,254 cells) | `place-5`, `synth-5` |
 | Synthesized cells | at most 150,000 | 70,205 | `flow-15` |
 | Starting utilization | 52% | 51.62% at floorplan; 71.16% on the final layout | `flow-1`, `flow-15` |
 | Outline | 1.6:1, north and south long, at most 24,370 um2 | 197.478 x 123.390 um (1.6004:1, 24,366.8 um2) | `flow-1` |
-| SLVT share | at most 28% of instances | 16.70% of 103,691 | `flow-22` |
-| Static IR drop | 2% per rail | 1.39% (9.70 mV) | `flow-22` |
-| Scan | 16 balanced chains | 16 chains of 794 or 795 flip-flops in the shift simulation's count; the simulation passes on the final netlist with both keys | `flow-22` |
+| SLVT share | at most 28% of instances | 16.61% of 103,852 | `flow-23` |
+| Static IR drop | 2% per rail | 1.38% (9.64 mV) | `flow-23` |
+| Scan | 16 balanced chains | 16 chains of 794 or 795 flip-flops in the shift simulation's count; the simulation passes on the final netlist with both keys | `flow-23` |
 | Coverage | 90% of lines and branches | 99.76% lines, 99.74% branches | `flow-15` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; the survivors are engine `eng_free` with `line_load` stuck at 0 and combine `rel_held` with `s1_valid` stuck at 1 | `flow-15` |
 | Bench | every run passes | every bench item passes | `flow-15` |
-| Power | reported | 96.38 mW on the workload | `flow-22` |
+| Power | reported | 96.39 mW on the workload | `flow-23` |
 
 ## Release 1.0
 
@@ -119,7 +115,7 @@ again.
 The ECO stage (`flow/eco.tcl`) repairs slew, setup and hold on the
 extraction of the routed database in two passes: the first on the
 extracted wires, the second on the legal placement that the first pass's
-legalization gave, with the nets of the moved cells estimated again. Each
+legalization left, with the nets of the moved cells estimated again. Each
 pass's legalization moves only that pass's new and resized cells. The
 stage then routes every signal net again from a fresh global route, while
 the clock nets keep the route stage's wires, so that the clock arrivals
