@@ -380,7 +380,6 @@ Records:
   route and a second repair pass on the legal placement (commits 3ef7cb7
   and a6df678), on ``flow-22``'s route stage. Its ``eco1`` row is the
   round's end, its ``swap`` row the swap stage's own reading (setup at SS,
-  hold at FF), and its ``so`` row the recorded sign-off (SIGNOFF FAIL on
-  rtl, which passed when run alone on the same layout; slack, routing and
-  electrical open). The same record holds trial ``flow-24``, more repair
+  hold at FF), and its ``so`` row the recorded sign-off (SIGNOFF OPEN:
+  slack, routing and electrical open under their rows). The same record holds trial ``flow-24``, more repair
   passes on the same route stage, stopped before its route.

@@ -151,14 +151,17 @@ cell again.
 Sign-off
 --------
 
-``make signoff RECORD=1 SIGNOFF_CORES=4`` (``build/norma_wcb``, checkout
-at 885e671) ran beside trial ``flow-24``'s ECO round on twelve threads, so
-the machine was oversubscribed. It wrote the run's figures to
-``runs/signoff.csv`` and gave:
+``make signoff RECORD=1`` on twelve sign-off jobs (``build/norma_wcb``,
+checkout at c9f7500, whose flow files equal 885e671's, so that no stage
+was rebuilt) wrote the run's figures to ``runs/signoff.csv`` and gave:
 
 .. code-block:: text
 
-   SIGNOFF FAIL norma_wcb (not signed off): 24 passed; failed: rtl; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN norma_wcb (not signed off): 25 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack, routing and electrical are open under their ``signoff/pending``
+rows and no other sign-off check fails; the two project checks that fail
+(below) have rows there too.
 
 =====================================  ==========================================
 Item                                   Result
@@ -179,16 +182,16 @@ Cell area, wire                        14,169.2 um2, 800,699 um
 Power, static IR drop                  96.39 mW, 1.38% (9.64 mV)
 =====================================  ==========================================
 
-``rtl`` failed: it found 1,244 of 12,852 registers' next states and 68
-memory inputs different from the RTL, with 42 registers of the RTL
-without a partner. ``equiv``, which proves the final netlist against the
-synthesized one, passed in the same run, and the RTL is that of run
-``flow-22``, whose final netlist ``rtl`` passed. ``signoff run --only
-rtl`` on the same layout, with the machine otherwise idle but for the
-trial's route, then passed 7 of 7 items in 328 s (7 of 40,510 points on
+A first ``make signoff RECORD=1 SIGNOFF_CORES=4``, run beside trial
+``flow-24``'s ECO round on twelve threads with the machine oversubscribed,
+read the same figures but failed ``rtl``: 1,244 of 12,852 registers'
+next states and 68 memory inputs different from the RTL, 42 registers of
+the RTL without a partner, after about 50 minutes. ``equiv``, which
+proves the final netlist against the synthesized one, passed in that
+run; ``signoff run --only rtl`` on the same layout then passed 7 of 7
+items in 328 s, and so did the recorded run (7 of 40,510 points on
 random cycles, as on ``flow-22``). The failure came with the loaded
-machine, where the check took about 50 minutes; its cause inside the
-check was not traced.
+machine; its cause inside the check was not traced.
 
 The project's checks beside it:
 
@@ -200,12 +203,12 @@ The project's checks beside it:
 - ``clock-wire-report`` fails: 1,476.7 um of trunk wire off M6 and M7 on
   475 of 1,074 trunk nets, against 1,112.7 um on ``flow-22``, since the
   held trunk wires are those of the route stage, which ends at iteration 5;
-- ``check-aging-derate`` failed in func on 31 arcs of the ``cfg_clk``
-  path from ``u_owner/log_rd_q``, whose ratios (0.66 to 1.94) came from the
-  check's underated report taking the other edge through some gates.
-  With the edges held (commit 4197a4f) the check reads 1.1000 on all 228
-  late cell arcs in func and 233 in shift on this layout, and its bad
-  inputs still fail it.
+- ``check-aging-derate`` passes in the recorded run (1.1000 on all 228
+  late cell arcs in func and 233 in shift). In the first run it had
+  failed in func on 31 arcs of the ``cfg_clk`` path from
+  ``u_owner/log_rd_q``, with ratios of 0.66 to 1.94, because the check's
+  underated report took the other edge through some gates; commit
+  4197a4f holds each pin's edge, and its bad inputs still fail it.
 
 Against ``flow-22``, hold now meets at every corner, the route has one
 violation fewer, clock-tree slew, clock-pin slew and port skew are lower,

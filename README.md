@@ -25,9 +25,11 @@ The block is **not signed off**. The latest finished layout is run
 `flow-23` (`runs/flow-23.rst`): the ECO stage of commit 885e671 on the
 route stage of run `flow-22`, which the committed flow built from an empty
 folder and whose inputs have not changed since, so the stage rules kept
-it. Its sign-off misses setup at SS by 134.9 ps on 9 endpoints and the
-data slew limit on 478 pins at SS, and leaves 3 M6 spacing violations;
-hold meets at every corner. Each open item is listed in `signoff/pending`
+it. Its sign-off, `make signoff RECORD=1`, reads SIGNOFF OPEN with 25
+checks passed: setup misses at SS by 134.9 ps on 9 endpoints, the data
+slew limit is missed on 478 pins at SS and 3 M6 spacing violations
+remain, each open under its row; hold meets at every corner. The
+project's clock-tree slew and clock-wire checks fail and are listed too. Each open item is listed in `signoff/pending`
 with its figure, and `runs/README.rst` lists the runs with their records.
 Release 1.0 (below) stays the hand-off.
 
