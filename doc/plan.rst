@@ -504,10 +504,11 @@ slew misses left by the second legalization; after the route setup read
 -164.0 ps at SS and hold +3.6 ps at FF, and after the swap stage
 -134.9 ps. Its sign-off reads setup -134.9 ps at SS on 9 endpoints, hold
 met at every corner (+9.7 ps at FF), 3 M6 spacing violations over
-``u_line_data2`` and 478 slew misses at SS. The worst setup paths
-(``u_combine/s1_hit_q``, ``flush_vec_q`` and the entry gate copies'
-enables) run through drivers whose routed loads give them 100 to 150 ps
-of slew: the route, not the repair, sets their slack.
+``u_line_data2`` and 478 slew misses at SS. Its worst setup path, to
+``u_combine/s1_hit_q[26]``, runs through ``u_combine/_20039_`` (AND4x1)
+at 146.6 ps of output slew on its routed load, where the estimate on
+which the second pass repaired read -8.0 ps at SS at worst; the other
+failing paths were not read one by one.
 
 A second ECO round and the fix stage on the routed wires
 (``flow/unused/eco_fix.tcl``) are not part of the build (README, Scripts

@@ -28,8 +28,8 @@ folder and whose inputs have not changed since, so the stage rules kept
 it. Its sign-off, `make signoff RECORD=1`, reads SIGNOFF OPEN with 25
 checks passed: setup misses at SS by 134.9 ps on 9 endpoints, the data
 slew limit is missed on 478 pins at SS and 3 M6 spacing violations
-remain, each open under its row; hold meets at every corner. The
-project's clock-tree slew and clock-wire checks fail and are listed too. Each open item is listed in `signoff/pending`
+remain; hold meets at every corner. The project's clock-tree slew and
+clock-wire checks fail. Each open item is listed in `signoff/pending`
 with its figure, and `runs/README.rst` lists the runs with their records.
 Release 1.0 (below) stays the hand-off.
 
