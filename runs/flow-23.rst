@@ -51,14 +51,15 @@ ECO round
    eco: 2707 clock nets held with their wires, 3 named by 39 nets in the violations of .../5_route_drc.rpt
    eco: full route, wires and guides of 95830 routed nets removed, 2707 clock nets keep their wires
 
-The first legalization cost 33 ps of setup at SS and 72 slew misses,
-which ``flow-22`` carried into its route unseen; the second pass repaired
+The first legalization cost 33 ps of setup at SS and 72 slew misses; the
+round of ``flow-22``, whose legalization moved 319 cells as far, could
+not see such a loss; the second pass repaired
 them, and its own 230 cells, legalized, left -8.0 ps and 90 slew misses,
 which no pass repaired. The repairs took about 6 minutes in all, pin
 access 7 minutes, the global route 4 minutes (932,123 um, no overflow)
 and the detailed route 61 minutes. The detailed route counted 31,891,
 3,212, 1,976, 113, 23, 13, 13, 3, 3, 3, 3 and 3 violations after its
-iterations 0 to 12 and ended with 3, all M6 metal spacing between VDD and
+successive iterations and ended at iteration 12 with 3, all M6 metal spacing between VDD and
 signal nets at x 82.7 to 83.0 um over ``u_combine/u_line_data2``
 (``5_4_eco_1_drc.rpt``), the kind of design review finding 46; none is a
 short.
